@@ -1,0 +1,406 @@
+Hegemone-SFS interface
+======================
+
+This is what is seen at the ports and registers of ``sfs_top`` and of the correlator partition ``sfs_corr``. The function behind them is in the specification (Hegemone-SFS specification).
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_sym``
+     - in
+     - 1
+     -
+     - symbol clock, 150 MHz, root of the H-tree
+   * - ``rst_sym_n``
+     - in
+     - 1
+     - async
+     - symbol-domain reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk_sym``
+     - a symbol is offered
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - ``clk_sym``
+     - I in [15:0], Q in [31:16], two's complement
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk_sym``
+     - high except while the symbol domain is in reset; no back-pressure
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk_sym``
+     - a record is offered
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk_sym``
+     - the record is taken
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk_sym``
+     - record
+   * - ``sof_strobe``
+     - out
+     - 1
+     - ``clk_sym``
+     - one-cycle pulse per start field passed in LOCK
+   * - ``clk_apb``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk_sym``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - APB-domain reset, active low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``clk_apb``
+     - byte address; bits [1:0] are ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``clk_apb``
+     - APB3 controls
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``clk_apb``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``clk_apb``
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``clk_apb``
+     - ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``clk_apb``
+     - the access failed and changed nothing
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - shift enable; also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode; bypasses the reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20 each
+     - shift clock
+     - 16 partition chains (4 per partition, NE first) and 4 top chains
+
+All ports are on the west edge. The bus bits are placed in the front end's bit order, from ``s_axis_tdata[0]`` at the south.
+
+Symbol stream
+~~~~~~~~~~~~~
+
+There is no back-pressure: the front end offers one symbol per cycle at most, and a symbol offered while ``s_axis_tready`` is low is lost. ``s_axis_tready`` rises on the third rising edge of ``clk_sym`` after ``rst_sym_n`` rises.
+
+Records
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [63:62]
+     - ``state``
+     - lock state of the superframe: 0 SEARCH, 1 SELECT, 2 VERIFY, 3 LOCK
+   * - [61]
+     - ``pass``
+     - LOCK: the score at p* passed ``TRACK_THRESH`` and the strobe was given
+   * - [60]
+     - ``fmt_valid``
+     - LOCK: the format field was captured and decoded
+   * - [59:56]
+     - ``fmt``
+     - decoded format bits, 0 unless ``fmt_valid``
+   * - [55:52]
+     - ``hyp``
+     - SEARCH and VERIFY: id of the best score; LOCK: ``hyp*`` after this superframe's update; SELECT: 0
+   * - [51:32]
+     - ``pos``
+     - SEARCH and VERIFY: position of the best score; LOCK: the p* that was judged; SELECT: 0
+   * - [31:24]
+     - ``seq``
+     - record count since ``CTRL.ENABLE`` was set, modulo 256, dropped records included
+   * - [23:0]
+     - ``score``
+     - SEARCH and VERIFY: best score; LOCK: score at p*; SELECT: W, the number of windows kept. Saturates at 2^24 - 1.
+
+A SEARCH or VERIFY superframe with no score at all gives ``hyp``, ``pos`` and ``score`` of 0. A record stays on ``m_axis_tdata`` with ``m_axis_tvalid`` high until it is taken. A new record is accepted when ``m_axis_tvalid`` is low or ``m_axis_tready`` is high in the cycle it is produced; otherwise it is dropped (see ``STATUS.REC_DROP``). Records are never reordered.
+
+Registers
+---------
+
+All registers are in the symbol domain and are reached through the APB handshake. An access to an address not listed, a write to a read-only register, and a write of a value out of range end with ``apb_pslverr`` and change nothing. Reads of unused bits return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - see fields
+     - [31:16] 0x5F5C, [15:8] N, [7:0] ``HYP_PER_PART``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``
+   * - 0x008
+     - ``STATUS``
+     - RO, bit 3 W1C
+     - 0
+     - [1:0] state, [2] ``LOCKED``, [3] ``REC_DROP``, [4] ``HDR_BANK``, [5] ``HDR_VALID``, [11:8] miss count, [20:16] W
+   * - 0x010
+     - ``SF_LEN``
+     - RW
+     - 612,540
+     - [19:0] superframe length, 1,024 to 1,048,575
+   * - 0x014
+     - ``VERIFY_CFG``
+     - RW
+     - 0x304
+     - [3:0] ``N_VERIFY``, 1 to 15; [11:8] ``LOSS_LIMIT``, 1 to 15
+   * - 0x018
+     - ``LOCK_THRESH``
+     - RW
+     - 16,384
+     - [31:0] threshold on the best VERIFY sum
+   * - 0x01C
+     - ``TRACK_THRESH``
+     - RW
+     - 2,048
+     - [15:0] threshold on the score at p* in LOCK
+   * - 0x020
+     - ``ROW``
+     - RW
+     - 0
+     - [7:0] Walsh-Hadamard row of the start field
+   * - 0x024
+     - ``HYP_EN``
+     - RW
+     - all ones
+     - [N-1:0] one enable per hypothesis
+   * - 0x028
+     - ``SCALE``
+     - RW
+     - 8
+     - [3:0] ``SHIFT``, 0 to 8
+   * - 0x02C
+     - ``FREQ_BASE``
+     - RW
+     - 0
+     - [23:0] base frequency word
+   * - 0x030
+     - ``FREQ_STEP``
+     - RW
+     - 32,768
+     - [23:0] step between hypotheses
+   * - 0x034
+     - ``LOCK_POS``
+     - RO
+     - 0
+     - [19:0] p*, [27:24] ``hyp*``
+   * - 0x038
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - [15:0] records dropped, saturating; cleared with ``REC_DROP``
+   * - 0x400 to 0x7FC
+     - ``CAND[k]``
+     - RO
+     - undefined
+     - candidate table entry k at 0x400 + 4k
+   * - 0x800 to 0xFFC
+     - ``HDR[w]``
+     - RO
+     - undefined
+     - header buffer word w: bits [31:0] at 0x800 + 8w, bits [63:32] at 0x804 + 8w
+
+``SF_LEN``, ``VERIFY_CFG``, ``LOCK_THRESH`` and ``TRACK_THRESH`` can be written only while ``CTRL.ENABLE`` is 0; a write while it is 1 ends with ``apb_pslverr``. ``ROW``, ``HYP_EN``, ``SCALE``, ``FREQ_BASE`` and ``FREQ_STEP`` can be written at any time.
+
+``STATUS.HDR_BANK`` names the bank of the last kept capture and ``HDR_VALID`` says that there is one. ``STATUS`` bits [1:0] read 0 while ``CTRL.ENABLE`` is 0.
+
+Candidate table entry
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:24]
+     - compressed score ``{e, t}``, 0 for a segment without a score
+   * - [23:20]
+     - id
+   * - [19:0]
+     - position
+
+Header buffer word
+~~~~~~~~~~~~~~~~~~
+
+Bank b (0 or 1) holds captured symbol ``4i + s`` of its field in word ``128b + i``, bits ``[16s + 15 : 16s]``, as ``{Q, I}`` of the scaled symbol (8 bits each). Word ``128b + 112`` holds symbols 448 and 449 in its low half and zeros above.
+
+Writes while running
+~~~~~~~~~~~~~~~~~~~~
+
+A write to ``ROW``, ``HYP_EN``, ``FREQ_BASE`` or ``FREQ_STEP`` takes effect between two symbols, the same two in every partition, and restarts every hypothesis, so no metric is valid for the next 255 symbols. A write to ``SCALE`` applies from the next symbol on. Clearing ``CTRL.ENABLE`` stops the state machine in the cycle the write is applied. Setting it starts SEARCH with the next symbol taken.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_sym_n``
+     - 80 ns, four cycles of ``clk_apb``
+     - Clears the whole symbol domain and the partitions: registers to their reset values, state machine stopped, pipelines empty, ``s_axis_tready``, ``m_axis_tvalid`` and ``sof_strobe`` low. Memory contents are kept but not used until rewritten. The APB side sees the reset at once and ends every access that needs the symbol domain with ``apb_pslverr``.
+   * - ``apb_presetn``
+     - 80 ns, four cycles of ``clk_apb``
+     - Clears the APB interface and its side of the handshake, with ``apb_pready`` and ``apb_pslverr`` low. The registers, the state machine and the streams keep running.
+
+Both lengths cover the two-stage synchronizers in both domains and the slowest handshake step. The resets can be asserted and released in any order.
+
+Access in flight and first accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_sym_n`` asserted during an access: the access ends with ``apb_pslverr`` within two cycles of ``clk_apb``, unless the symbol domain had already acknowledged it. A write either takes effect before the reset (and is then cleared by it) or not at all.
+- ``apb_presetn`` asserted during an access: the access is abandoned. A write that the symbol domain had already taken is applied once, and never twice. The symbol domain drops its acknowledge when it sees the request gone.
+- First access after ``rst_sym_n`` rises: an access whose setup phase is less than two ``clk_apb`` cycles after the release ends with ``apb_pslverr``. One that starts six or more ``clk_apb`` cycles after the release completes normally. In between, either can happen.
+- First access after ``apb_presetn`` rises: the interface holds ``apb_pready`` low until its own synchronizer releases and any old acknowledge has dropped, then completes the access normally.
+- First symbol after ``rst_sym_n`` rises: symbols are taken from the cycle ``s_axis_tready`` is high.
+
+Access timing
+~~~~~~~~~~~~~
+
+A register access takes about three ``clk_apb`` cycles for the request to cross, one ``clk_sym`` cycle to act, and three for the acknowledge to return. An access to ``CAND`` or ``HDR`` also waits for a free cycle of the macro, at most about 260 ``clk_sym`` cycles during the SELECT scan.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - APB read of ``CAND`` against a segment write or the SELECT scan
+     - Hardware first. The APB read returns the word as stored in the cycle it is served.
+   * - APB read of ``HDR`` against a capture write or the decoder
+     - Hardware first, as above. The bank named by ``STATUS.HDR_BANK`` is not written until the next kept capture has ended.
+   * - A register write and the state machine in the same cycle
+     - The write is applied between two symbols; the state machine uses the new value from the next symbol.
+   * - A record and a full output (``m_axis_tvalid`` high, ``m_axis_tready`` low)
+     - The new record is dropped, ``STATUS.REC_DROP`` is set and ``DROP_COUNT`` counts it. The record on the port is kept.
+   * - ``STATUS`` W1C and a dropped record in the same cycle
+     - The drop wins: ``REC_DROP`` stays set and ``DROP_COUNT`` becomes 1.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_sym``, ``rst_n``
+     - in
+     - 1 each
+     - clock tap; reset from the top's synchronizer
+   * - ``sym_valid``, ``sym_i``, ``sym_q``
+     - in
+     - 1, 8, 8
+     - scaled symbol
+   * - ``ctl_state``
+     - in
+     - 2
+     - 2 (VERIFY) in a VERIFY superframe, else 0
+   * - ``ctl_win``, ``ctl_first``, ``ctl_addr``
+     - in
+     - 1, 1, 9
+     - the symbol is in a window, first VERIFY superframe, sum address ``32k + offset``
+   * - ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 4, 24
+     - configuration write
+   * - ``part_id``
+     - in
+     - 2
+     - tied in the top: NE 0, SE 1, SW 2, NW 3
+   * - ``chain_in_valid``, ``chain_in_score``, ``chain_in_id``
+     - in
+     - 1, 32, 4
+     - best score so far for the same symbol, from the previous partition
+   * - ``chain_out_valid``, ``chain_out_score``, ``chain_out_id``
+     - out
+     - 1, 32, 4
+     - best score including this partition's, one cycle later
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - four chains
+
+The control fields travel with the symbol they belong to. Every output is driven from a register, and every input is registered near its pin except ``chain_in_*``, which passes through the compare into the ``chain_out_*`` register in the same cycle. ``chain_out_valid`` is low when no hypothesis up to this partition has a score for the symbol. The chain's latency is fixed: the score of a symbol that the partition input register takes at edge t is in the ``chain_out_*`` register from edge t + 12.
+
+Configuration addresses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_addr``
+     - Register
+     - Reset
+   * - 0
+     - ``ROW`` [7:0]
+     - 0
+   * - 1
+     - ``HYP_EN`` [N-1:0], the partition takes bits ``part_id HYP_PER_PART`` and up
+     - all ones
+   * - 2
+     - ``FREQ_BASE`` [23:0]
+     - 0
+   * - 3
+     - ``FREQ_STEP`` [23:0]
+     - 32,768
+
+Other addresses are ignored. Every write, whatever its address, restarts all the partition's hypotheses.

@@ -1,0 +1,333 @@
+Hegemone-SFS specification
+==========================
+
+Hegemone-SFS finds the start of each DVB-S2X superframe in the stream of timing-recovered symbols of a wideband demodulator. It takes one symbol per cycle at up to 150 Mbaud, tests every symbol position under every frequency hypothesis, and pulses ``sof_strobe`` to the carrier loop on each start field it has locked to. Once per superframe it sends a 64-bit record with the lock state, the position, the hypothesis, the score and the four format bits.
+
+The block is built in IHP SG13G2 at 150 MHz as two levels. ``sfs_corr`` is the correlator partition, hardened once and placed four times (``u_corr_nw``, ``u_corr_ne``, ``u_corr_sw``, ``u_corr_se``). ``sfs_top`` holds the input broadcast, the superframe counter and lock state machine, the cross-partition decision, the format decoder, the APB3 registers and the two top memories.
+
+Ports, registers and record fields are given in the interface document (Hegemone-SFS interface). This document gives the function, the pipeline, the memories, the clocking and the floorplan.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Hypotheses per partition
+     - ``sfs_pkg::HYP_PER_PART`` (1 to 3)
+   * - Hypotheses in all, N
+     - 4 x ``HYP_PER_PART``
+   * - Superframe length
+     - ``SF_LEN``, 1,024 to 1,048,575 symbols (612,540 at reset)
+   * - Start field
+     - 270 symbols: 14 padding symbols and 256 chips
+   * - Format field
+     - 450 symbols, four bits
+   * - Segments per superframe
+     - at most 256
+   * - Verify windows
+     - at most 16, 32 positions each
+
+Signal model
+------------
+
+A received symbol is ``r(n) = s(n) exp(j 2 pi f n) + w(n)``, where ``f`` is the residual carrier in cycles per symbol. In the start and format fields every transmitted symbol is ``c (A + jA)`` with a chip ``c`` of +1 or -1.
+
+Start field
+~~~~~~~~~~~
+
+The 14 padding symbols carry chip +1. Chip ``k`` (0 to 255) of the field is
+
+``b(k) = parity(ROW & k) xor q(k)``, chip value ``1 - 2 b(k)``,
+
+where ``parity(ROW & k)`` is entry (ROW, k) of the Sylvester Walsh-Hadamard matrix of order 256 and ``q`` is the field's scrambling sequence. ``q`` follows ``q(k+8) = q(k) xor q(k+3) xor q(k+5) xor q(k+7)`` from ``q(0) = 1`` and ``q(1..7) = 0``, and is ``sfs_pkg::SOSF_SCRAMBLE``. The scrambling breaks the repetition inside the Walsh-Hadamard rows. Without it, row 1 scores 98% of its peak one symbol off the peak, and rows r and r+128 give the same metric. With it, the reference model finds no row whose metric, noiseless, exceeds 4% of its peak anywhere within 270 symbols of the peak (``model/sfs_model.py sidelobes``).
+
+The first 128 chips are the field's first half ``a(i) = 1 - 2 b(i)``, and the last 128 its second half ``h(i) = 1 - 2 b(128 + i)``, for i = 0 to 127. Since ``b(128 + i) = parity(ROW[6:0] & i) xor ROW[7] xor q(128 + i)``, bit 7 of ``ROW`` negates the whole second half.
+
+Format field
+~~~~~~~~~~~~
+
+Symbol ``k`` (0 to 449) of the format field carries chip ``1 - 2 parity(F & (k mod 16))``, where ``F`` is the four-bit format value. The 16 codewords are rows of the Walsh-Hadamard matrix of order 16, repeated. Any two of them agree on 25 or 26 of every 50 consecutive chips.
+
+Function
+--------
+
+Input and scaling
+~~~~~~~~~~~~~~~~~
+
+A symbol is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both high. It is registered at the west edge, then scaled:
+
+``y = sat127((x + 2^(S-1)) >>> S)`` for S > 0, ``y = sat127(x)`` for S = 0,
+
+where ``x`` is I or Q, S is ``SCALE.SHIFT`` (0 to 8) and ``sat127`` limits to -127 to +127. The 8-bit I and Q go to the four partitions.
+
+Derotator
+~~~~~~~~~
+
+Each hypothesis g (0 to N-1) has the frequency word
+
+``F(g) = FREQ_BASE + (g - N/2) FREQ_STEP`` (mod 2^24),
+
+in units of 2^-24 cycles per symbol. The reset step is 32,768, which is Rs/512. At Rs/512 the residual never exceeds Rs/1024, which turns the phase by 45 degrees across the 128 symbols between the two halves and keeps 71% of the metric. At Rs/256 the residual would reach 90 degrees and the metric would vanish.
+
+The phase ``theta`` (24 bits) starts at 0 on each restart of the hypothesis and advances by ``F(g)`` after each symbol. For symbol n with phase ``theta(n)``, with ``p = theta(n)[23:18]``,
+
+``cos_t(p) = round(63 cos(2 pi p / 64))``, ``sin_t(p) = round(63 sin(2 pi p / 64))``,
+
+``u_i = I cos_t + Q sin_t``, ``u_q = Q cos_t - I sin_t``,
+
+``x4 = sat7((u + 512) >>> 10)`` for each of ``u_i`` and ``u_q``, where ``sat7`` limits to -7 to +7. No entry of the table lies on a half.
+
+Correlators and metric
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each hypothesis keeps the last 128 derotated samples ``x4(n-127) .. x4(n)`` and forms two complex sums, one against each half of the field:
+
+``Ca(n) = sum a(i) x4(n - 127 + i)``, ``Cb(n) = sum h(i) x4(n - 127 + i)``, i = 0 to 127.
+
+Each sum has 12-bit I and Q and is rounded to 8 bits, ``C8 = sat127((C + 4) >>> 3)``. ``Ca8(n)`` is written to the hypothesis' delay memory and read back 128 symbols later. The metric is the real part of the differential product, clamped at zero:
+
+``P(n) = Re(conj(Ca8(n-128)) Cb8(n)) = Ia8(n-128) Ib8(n) + Qa8(n-128) Qb8(n)``, ``m(n) = max(P(n), 0)``.
+
+``m(n)`` peaks on the last symbol of the start field. A residual frequency error turns into a fixed phase between the halves and costs ``cos`` of that phase. Since each half has its own chips, the sign between the halves is part of the row, so row 133 does not score under row 5.
+
+A hypothesis restarts on reset, on every configuration write to its partition (row, enables or frequencies), and when it is enabled. A restart sets its phase to 0 and its fill count to 0. ``m(n)`` is valid only for the 256th and later symbols after the last restart, and only while the hypothesis is enabled. An invalid metric is never used: it reads as no score.
+
+Scores and the peak chain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hypothesis gives one score per symbol. Outside VERIFY the score is ``m(n)`` and is present when ``m(n)`` is valid. In VERIFY the score is the hypothesis' updated sum (below), present at window positions while the hypothesis is enabled, and absent elsewhere.
+
+The partition takes the largest present score of its hypotheses (ties to the lower index) and compares it with the score arriving from the previous partition on the peak chain. The chain runs NE, SE, SW, NW and then into the top's decision, and the partitions have ``part_id`` 0, 1, 2 and 3 in that order. Hypothesis j of partition ``part_id`` is global hypothesis ``g = part_id HYP_PER_PART + j``, which is also its 4-bit id. At each hop the incoming score wins if the local one is absent, or if it is larger, or equal with a lower id. The top therefore receives, for each symbol, the largest score over all hypotheses and the lowest id that reaches it.
+
+Superframe counter and lock state machine
+-----------------------------------------
+
+When ``CTRL.ENABLE`` is set, the next symbol taken is position 0 of a SEARCH superframe. Positions count symbols taken, modulo ``SF_LEN``. Clearing ``CTRL.ENABLE`` stops the state machine at once, with no record for the superframe in progress. The partitions keep running.
+
+Positions in this section are those of the symbols whose scores arrive at the decision. The decision sees them in order, one per symbol, at a fixed delay. State changes take effect at superframe boundaries, and all ties between positions go to the earlier one.
+
+SEARCH
+~~~~~~
+
+SEARCH lasts one superframe. The superframe is cut into segments of ``L = (SF_LEN + 255) >> 8`` positions, segment k holding positions ``kL`` to ``kL + L - 1``, and the last segment ending with the superframe. There are ``K = ceil(SF_LEN / L)`` segments (at most 256). At the end of each segment the best score in it is written to candidate table entry k, as the position, the id and the compressed score. A segment with no score writes zero. The compressed score of ``m`` is 0 for ``m = 0``, else ``{e, t}`` with ``e = floor(log2 m) + 1`` in four bits and ``t`` the four bits below the leading one (padded with zeros). It is monotonic in ``m``.
+
+SELECT
+~~~~~~
+
+SELECT lasts one superframe, during which the table is scanned once, entries 0 to K-1 in order. Each entry with a nonzero compressed score has the window start ``ws = min(max(p - 16, 0), SF_LEN - 32)`` and the window ``ws`` to ``ws + 31``. A list of at most 16 kept candidates, in position order, is built:
+
+- If the entry's window overlaps that of the last kept candidate (window starts less than 32 apart), the entry replaces it if its score is larger, and is dropped otherwise.
+- Else, if fewer than 16 are kept, it is appended.
+- Else, if its score is larger than the smallest kept score, the kept candidate with the smallest score (the earliest of equals) is removed and the entry is appended. Otherwise it is dropped.
+
+Since entries arrive in position order, a new entry can overlap only the last kept candidate, so the kept windows never overlap. The number kept is W. The scan takes about K + 4 cycles, which is why ``SF_LEN`` has its minimum of 1,024. If W = 0 the next superframe is SEARCH, else VERIFY.
+
+VERIFY
+~~~~~~
+
+VERIFY lasts ``N_VERIFY`` superframes. Window k (0 to W-1, in position order) gives its 32 positions the sum addresses ``32k + (p - ws_k)``. At each window position every enabled hypothesis adds its metric (0 if invalid) to its own sum for that address, starting from 0 in the first VERIFY superframe:
+
+``S_g(a) = (first ? 0 : S_g(a)) + m_g(n)``.
+
+The updated sum is the hypothesis' score at that position, and the chain brings the best one to the top. In each VERIFY superframe the top keeps the best score and its position and id. At the end of the last, if that score is at least ``LOCK_THRESH``, the block enters LOCK with ``p* =`` that position and ``hyp* =`` that id; otherwise it returns to SEARCH.
+
+LOCK
+~~~~
+
+In LOCK the scores are metrics again, and the sums are idle. At position p* of each superframe the top compares the score at p* with ``TRACK_THRESH``:
+
+- Pass (score present and at least ``TRACK_THRESH``): ``sof_strobe`` pulses, the miss count clears, and ``hyp*`` takes the id that won the chain at p*, so that a drifting carrier carries the locked hypothesis along.
+- Miss: the miss count rises by one. When it reaches ``LOSS_LIMIT`` the block returns to SEARCH at the next boundary, and no further strobe is given meanwhile.
+
+Once the score at p*+1 is in, the three scores at p*-1, p* and p*+1 (absent reads as 0, and p*-1 is the symbol before p*, across a boundary if need be) give a direction. It is left if ``m(p*-1) > m(p*)`` and ``m(p*-1) >= m(p*+1)``, right if ``m(p*+1) > m(p*)`` and ``m(p*+1) > m(p*-1)``, and none otherwise. If the direction is the same as the one from the previous LOCK superframe, and not none, p* moves one position that way (modulo ``SF_LEN``) and the stored direction clears. Otherwise the stored direction becomes this one. A one-symbol slip therefore moves p* within two superframes. A left move from position 0 takes p* to ``SF_LEN - 1``, which is judged again before the next boundary.
+
+Header capture and format decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strobe comes about 19 symbols into the format field, so the capture cannot wait for it. In LOCK the 450 scaled symbols from position p*+1 on are written to the header buffer, four to a word, in the bank that the last kept capture did not use. In the first LOCK superframe the capture is made only when p* is 32 or more, because the decision to lock is made about 18 symbols into that superframe. The capture is kept only if the strobe at p* passed, and is then decoded.
+
+The decoder derotates the 450 symbols with ``F(hyp*)``, the phase starting at 0 on the first one:
+
+``v_i = I cos_t + Q sin_t``, ``v_q = Q cos_t - I sin_t``, ``y = (v + 32) >>> 6``,
+
+with the derotator's table. For each codeword F it adds the chip-weighted symbols over nine blocks of 50,
+
+``X(F, b) = sum c_F(k) y(k)``, k = 50b to 50b + 49,
+
+takes ``|X| = max(|XI|, |XQ|) + (min(|XI|, |XQ|) >> 1)`` for each block, and adds the nine. The largest total gives the four format bits (ties to the lower value). A residual of Rs/1024 turns 0.05 of a cycle in a block, so block magnitudes lose almost nothing where a coherent sum over the whole field would lose most of its amplitude.
+
+Records
+~~~~~~~
+
+One record is produced for each superframe. SEARCH, SELECT and VERIFY records are produced at the superframe's end. A LOCK record is produced when its decode ends, or at the decision at p* when nothing is decoded. Each record carries a sequence number that counts records produced since ``CTRL.ENABLE`` was set. A record that finds ``m_axis_tvalid`` high and ``m_axis_tready`` low in that cycle is dropped, sets ``STATUS.REC_DROP`` and counts in ``DROP_COUNT``. The fields are in the interface document.
+
+Pipeline and strobe latency
+---------------------------
+
+Cycle 0 is the edge at which the last start-field symbol is taken into the input register. The strobe latency is the number of cycles from that edge to the edge after which ``sof_strobe`` is high. Every stage after the input register moves each cycle and carries a valid bit, so gaps in ``s_axis_tvalid`` never delay the strobe. The correlators' sample registers shift, and the phases advance, only on valid symbols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station
+     - Level
+     - Cycles
+     - Total
+   * - Input register (west edge)
+     - top
+     - 0
+     - 0
+   * - Scale and broadcast register
+     - top
+     - 1
+     - 1
+   * - Partition input register
+     - partition
+     - 1
+     - 2
+   * - Derotator
+     - partition
+     - 2
+     - 4
+   * - Correlators
+     - partition
+     - 4
+     - 8
+   * - Differential product (delay memory read early)
+     - partition
+     - 2
+     - 10
+   * - Clamp
+     - partition
+     - 1
+     - 11
+   * - Accumulate (sum read early)
+     - partition
+     - 1
+     - 12
+   * - Local peak
+     - partition
+     - 1
+     - 13
+   * - Peak chain, NE, SE, SW, NW
+     - partitions
+     - 4
+     - 17
+   * - Decision
+     - top
+     - 1
+     - 18
+   * - Strobe register at its pin
+     - top
+     - 1
+     - 19
+
+The counts are for NE. The top delays the broadcast by 0, 1, 2 and 3 cycles for NE, SE, SW and NW, together with the configuration writes, so that each hop compares scores of the same symbol. The strobe latency is therefore 19 cycles against a limit of 24, and the five spare cycles are kept for repeater stations that the spine may need. The top knows which position each arriving score belongs to from a marker that it sends through its own 17-stage delay line beside the partitions.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Kit macro
+     - Count
+     - Access
+   * - Delay memory
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - one per hypothesis
+     - ``Ca8(n)`` written at ``w`` and read at ``w - 128`` on every symbol
+   * - Sum memory
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - one per hypothesis
+     - two sums a word, one read and one write per two window positions
+   * - Header buffer
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - two banks of 113 words, one write per four captured symbols, then 113 reads
+   * - Candidate table
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - one write per segment, K reads in SELECT
+
+Each macro sits behind a wrapper (``sfs_ram_dp256x16``, ``sfs_ram_sp256x64``, ``sfs_ram_sp256x32``) that ties the BIST pins off and ``A_DLY``/``B_DLY`` to 1. At the slow corner the read data leaves the macro 5.2 ns after its clock, 5.5 ns with the 5% derate, which leaves about 0.6 ns for the capture register's setup and the uncertainty. Read data therefore goes straight into a register next to the macro. At the fast corner the data inputs need about 0.4 ns of hold, so each SRAM is clocked no later than the registers that drive and capture it, and at most 0.3 ns earlier.
+
+Sum memory port
+~~~~~~~~~~~~~~~
+
+The sum memory has one port and needs one read and one write per two window positions. A fixed read lead and write lag would collide at rates below one symbol per cycle or after a gap in ``s_axis_tvalid``, so the port is given out by free cycle. Since the windows are in position order, the words are read in address order 0, 1, 2 and so on in every VERIFY superframe after the first. One prefetch register holds the next word, read as soon as the previous word has been taken. One write-back buffer holds the last completed word until the port is free. A read goes first when both want the port. A word is never read again in the same superframe, so no read can see a word that is still waiting in the write-back buffer.
+
+APB reads of memories
+~~~~~~~~~~~~~~~~~~~~~
+
+APB can read the candidate table and the header buffer. Hardware accesses have priority, so an APB read waits for a cycle in which the macro is free, and returns the word as stored in that cycle. The longest wait is the SELECT scan, about K + 4 cycles of ``clk_sym``.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk_sym`` (150 MHz) clocks everything but the APB interface, which runs on ``clk_apb`` (50 MHz, asynchronous). In scan shift both run at 25 MHz. Each hypothesis has one clock gate (``sg13g2_slgcp_1`` behind ``sfs_clock_gate``), enabled by its enable bit, with ``scan_en`` as its test enable. It gates the hypothesis' derotator, sample registers, correlators, delay memory and metric. The phase, the fill count and the sums stay on the free clock, so that a restart always takes effect.
+
+Each reset has a synchronizer in its own domain (asynchronous assertion, release on the second edge), bypassed by ``scan_mode``. The partitions take ``rst_n`` from the top's symbol-domain synchronizer.
+
+All registers are in the symbol domain. An APB access is one four-phase request and acknowledge handshake: the APB side holds address, data and direction while its request is up, the symbol domain acts on the synchronized request and raises its acknowledge with the read data held, and the APB side completes the access on the synchronized acknowledge and drops its request. A new request waits until the acknowledge is low. The symbol domain's synchronized reset is also synchronized into the APB domain, asserting at once, so the APB side knows when the symbol domain is in reset. Each reset's effect and its minimum length are given in the interface document.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+Port delays in the SDC count from the mean clock arrival at the port registers, as the sign-off limits define them. The front end and the carrier loop see the ``clk_sym`` pin, though, so we also hold the output registers to at most 2.4 ns of insertion delay at the slow corner, and every other register and SRAM within 0.8 ns of them. The strobe then leaves within 3.17 ns of the pin's edge and the records within 3.47 ns. The H-tree and the partitions' trees are built to this budget, which is tighter than the 5.1 ns insertion limit, and our own flat timing script times the ports from the pin.
+
+Floorplan
+---------
+
+The outline is a 1.3:1 rectangle of at most 7 mm2. The partitions sit in a 2x2 array, mirrored, around a cross-shaped spine, with plain channels of at most 40 um between them. The first cut, before synthesis sets the size, is a die of 2,940 x 2,260 um: the spine is a horizontal band at y = 1,000 to 1,260 um, crossed by a vertical channel at x = 1,450 to 1,490 um, and the partitions are 1,450 x 1,000 um (NW in R0 at (0, 1,260), NE in MY at (1,490, 1,260), SW in MX at (0, 0), SE in R180 at (1,490, 0)).
+
+- Inside a partition each hypothesis has a horizontal slice, slice 0 next to the spine. The slice's sum memory and delay memory sit in a row along its outer side, pins facing the slice's logic. An inner column about 200 um wide carries symbols up and scores down.
+- The partition's pins lie on its spine-facing edge, in the inner half. The clock pin is at the middle of that edge, where the H-tree tap lands.
+- The top's west end holds the ports, the input, record and strobe registers and the APB logic. The candidate table, the lock state machine, the decision and the H-tree root are near the centre. The header buffer and the format decoder sit in the east half on the broadcast bus.
+- Every wide interface leaves by the west edge in the front end's bit order.
+
+The partitions route on Metal1 to Metal5 and have their supply straps on TopMetal1. Their grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and the TopMetal1 straps. The top adds TopMetal2 straps over the whole die. ``clk_sym`` runs on TopMetal2 along the spine to the H-tree root at the die centre, and on TopMetal1 for the stubs to the four taps, in tracks that the top's grid leaves free.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Where it is measured
+   * - Cells
+     - about 136,000 in all
+     - first synthesis, which sets ``HYP_PER_PART``
+   * - Partition utilization
+     - 63% at RTL freeze
+     - own script on the placed partition
+   * - Outline
+     - at most 7 mm2, 1.3:1
+     - own script
+   * - Static IR drop
+     - 2.0% in the partition and 1.0% in the top
+     - sign-off, each level
+   * - H-tree taps
+     - within 150 ps of each other
+     - own H-tree report, every corner
+   * - Insertion delay
+     - at most 5.1 ns, and 2.4 ns at the output registers
+     - own script, flat
+   * - Skew
+     - 0.6 ns within a partition, 0.8 ns across the subsystem
+     - own script, flat
+   * - Hold buffers
+     - under 2% of cell area
+     - own script
+   * - Strobe latency
+     - at most 24 cycles
+     - bench (``FIGURE strobe_latency_cycles``)
+   * - Throughput
+     - one symbol per cycle
+     - bench (``FIGURE symbols_per_cycle``)
