@@ -42,7 +42,7 @@ The 14 padding symbols carry chip +1. Chip ``k`` (0 to 255) of the field is
 
 ``b(k) = parity(ROW & k) xor q(k)``, chip value ``1 - 2 b(k)``,
 
-where ``parity(ROW & k)`` is entry (ROW, k) of the Sylvester Walsh-Hadamard matrix of order 256 and ``q`` is the field's scrambling sequence. ``q`` follows ``q(k+8) = q(k) xor q(k+3) xor q(k+5) xor q(k+7)`` from ``q(0) = 1`` and ``q(1..7) = 0``, and is ``sfs_pkg::SOSF_SCRAMBLE``. The scrambling breaks the repetition inside the Walsh-Hadamard rows. Without it, row 1 scores 98% of its peak one symbol off the peak, and rows r and r+128 give the same metric. With it, the reference model finds no row whose metric, noiseless, exceeds 4% of its peak anywhere within 270 symbols of the peak (``model/sfs_model.py sidelobes``).
+where ``parity(ROW & k)`` is entry (ROW, k) of the Sylvester Walsh-Hadamard matrix of order 256 and ``q`` is the field's scrambling sequence. ``q`` follows ``q(k+8) = q(k) xor q(k+3) xor q(k+5) xor q(k+7)`` from ``q(0) = 1`` and ``q(1..7) = 0``, and is ``sfs_pkg::SOSF_SCRAMBLE``. The scrambling breaks the repetition inside the Walsh-Hadamard rows. Without it, row 1 scores 98% of its peak two symbols off the peak. With it, the reference model finds no row whose noiseless metric exceeds 4% of its peak anywhere within 270 symbols of the peak (worst row 52, 3.8%), and a row scores at most 4.8% of its peak when row r+128 is sent (``sfs_model.py sidelobes``).
 
 The first 128 chips are the field's first half ``a(i) = 1 - 2 b(i)``, and the last 128 its second half ``h(i) = 1 - 2 b(128 + i)``, for i = 0 to 127. Since ``b(128 + i) = parity(ROW[6:0] & i) xor ROW[7] xor q(128 + i)``, bit 7 of ``ROW`` negates the whole second half.
 
