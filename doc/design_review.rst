@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a fixed read lead and write lag, the single-port sum memory sees the write of word k and the read of word k+1 in the same cycle at 75 Mbaud, and after one idle cycle between positions 2k+1 and 2k+2 at 150 Mbaud.
+     - serious
+     - The port is given out by free cycle, with a prefetch register, a write-back buffer and reads first. Words are read in address order.
+     - Bench runs ``workload`` at full rate, at two symbols in three cycles and with random gaps, with VERIFY results checked against the model. RTL assertions that no write-back is lost and that each prefetched word is the one needed.
+   * - R2
+     - A header capture started by the strobe misses format symbols 1 to 18 and offsets every codeword.
+     - serious
+     - In LOCK the capture starts at p*+1 and is kept only if the strobe at p* passes.
+     - Bench checks of the format bits in every LOCK record, with gaps inside the format field in the gap runs.
+   * - R3
+     - A coherent 450-symbol correlation keeps 0.135 of its amplitude when the carrier sits halfway between hypotheses.
+     - serious
+     - Derotation with the locked frequency and the sum of nine 50-symbol block magnitudes.
+     - Bench run ``between`` (carrier halfway between two hypotheses, with noise).
+   * - R4
+     - With every input registered each hop took two cycles, and NW compared its score for symbol n+6 with NE's for symbol n.
+     - serious
+     - One cycle per hop through the compare, and the broadcast staggered by 0 to 3 cycles.
+     - Bench runs ``part_ne``, ``part_se``, ``part_sw`` and ``part_nw`` (winner in each partition), and the strobe latency figure.
+   * - R5
+     - Leaky sums follow a one-symbol slip only after about 44 superframes and keep strobing for about 163 superframes after the signal stops.
+     - serious
+     - Strobe, miss count and slip tracking use this superframe's scores at p*-1, p* and p*+1. The sums are used in VERIFY only.
+     - Bench run ``slip`` (p* moves within two superframes, strobe stops at once when the field is removed, LOCK left after the miss limit).
+   * - R6
+     - The delay memory and sample registers hold nothing valid for 255 symbols after reset, and unknowns reach the candidate table and the strobe in a netlist simulation.
+     - serious
+     - A fill count holds each metric invalid for 255 symbols after every restart (reset, configuration write, enable).
+     - Bench run ``rowchange``; the four-state reset simulation and gate simulation from random starts (not yet run).
+   * - R7
+     - About 685,000 um2 per partition with scan flops against about 681,000 um2 that 7 mm2 at 1.3:1 and 63% allow.
+     - serious
+     - The first synthesis with scan flops sets the outline and ``HYP_PER_PART``. Area is recovered in the microarchitecture.
+     - Utilization and outline script on the placed partition and top, reported in the run records.
+   * - R8
+     - With two hypotheses, 1.3:1 needs partitions about 1,232 um wide, narrower than one macro row and the column.
+     - minor
+     - The floorplan is derived for the value of ``HYP_PER_PART`` in use.
+     - Floorplan check script against the value in the package.
+   * - R9
+     - Clock to read data is 5.24 ns, 5.50 ns with derate, leaving 0.63 ns, and an SRAM clocked 0.6 ns late fails. A late SRAM clock also costs hold buffers on 240 data pins per partition.
+     - serious
+     - Each SRAM is clocked no later than its registers and at most 0.3 ns earlier. Read data goes straight into a register.
+     - Placed and routed timing at both corners, the skew script and the hold-buffer share (after clock tree synthesis, not yet run).
+   * - R10
+     - The top's logic needs about 80% of the spine's free area and does not fit in its west half.
+     - minor
+     - The header buffer and the decoder move to the east half on the broadcast bus.
+     - Density map of the placed top and congestion at global route.
+   * - R11
+     - The metric ``|conj(C(n-128)) C(n)|`` ignores the sign between the halves, so a signal on row 133 locks when row 5 is selected.
+     - serious
+     - Each half has its own correlator, and the metric is the real part of the product clamped at zero, with a default step of Rs/512 so that the residual phase stays within 45 degrees.
+     - Bench run ``wrongrow`` (row r+128 sent, no lock and no strobe).
+   * - R12
+     - For row 1 the neighbouring positions score 98 to 100% of the true start, so noise moves p* off the field while the block reports lock. Row 3 does the same at an offset of two.
+     - serious
+     - The start field is defined by its transmitted chips, scrambled, and each half is correlated with its own 128 chips. The model checks that no row's noiseless sidelobe within 270 symbols exceeds 4% of its peak.
+     - Model sidelobe check over all 256 rows; bench run ``row1`` (p* held for at least eight LOCK superframes).
+   * - R13
+     - Output delays of 3.0 and 3.3 ns leave 3.47 and 3.17 ns after the clock edge at the pin, but the plan allowed 5.1 ns of insertion delay to the output registers.
+     - serious
+     - Output registers at most 2.4 ns after the ``clk_sym`` pin at the slow corner, every other register within 0.8 ns of them, and port timing from the pin in our own flat timing script.
+     - Flat timing and the insertion-delay script after clock tree synthesis (not yet run).
+   * - R14
+     - The locked hypothesis never changes, so a drifting carrier keeps the strobe alive while the decoder derotates with the wrong frequency and the format bits become arbitrary.
+     - serious
+     - At each passing strobe ``hyp*`` takes the chain's winner at p*, and that superframe's decode uses it.
+     - Bench run ``drift``.
