@@ -142,12 +142,12 @@ In LOCK the scores are metrics again, and the sums are idle. At position p* of e
 - Pass (score present and at least ``TRACK_THRESH``): ``sof_strobe`` pulses, the miss count clears, and ``hyp*`` takes the id that won the chain at p*, so that a drifting carrier carries the locked hypothesis along.
 - Miss: the miss count rises by one. When it reaches ``LOSS_LIMIT`` the block returns to SEARCH at the next boundary, and no further strobe is given meanwhile.
 
-Once the score at p*+1 is in, the three scores at p*-1, p* and p*+1 (absent reads as 0, and p*-1 is the symbol before p*, across a boundary if need be) give a direction. It is left if ``m(p*-1) > m(p*)`` and ``m(p*-1) >= m(p*+1)``, right if ``m(p*+1) > m(p*)`` and ``m(p*+1) > m(p*-1)``, and none otherwise. If the direction is the same as the one from the previous LOCK superframe, and not none, p* moves one position that way (modulo ``SF_LEN``) and the stored direction clears. Otherwise the stored direction becomes this one. A one-symbol slip therefore moves p* within two superframes. A left move from position 0 takes p* to ``SF_LEN - 1``, which is judged again before the next boundary.
+Once the score at p*+1 is in, the three scores at p*-1, p* and p*+1 give a direction. An absent score reads as 0. p*-1 is the symbol before p*, across a boundary if need be, and reads as 0 if it belonged to a superframe that was not LOCK. It is left if ``m(p*-1) > m(p*)`` and ``m(p*-1) >= m(p*+1)``, right if ``m(p*+1) > m(p*)`` and ``m(p*+1) > m(p*-1)``, and none otherwise. If the direction is the same as the one from the previous LOCK superframe, and not none, p* moves one position that way (modulo ``SF_LEN``) and the stored direction clears. Otherwise the stored direction becomes this one. A one-symbol slip therefore moves p* within two superframes. A left move from position 0 takes p* to ``SF_LEN - 1``, which is judged again before the next boundary. A right move from ``SF_LEN - 1`` takes p* to 0, which has just passed, so the next superframe has no judgement.
 
 Header capture and format decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The strobe comes about 19 symbols into the format field, so the capture cannot wait for it. In LOCK the 450 scaled symbols from position p*+1 on are written to the header buffer, four to a word, in the bank that the last kept capture did not use. In the first LOCK superframe the capture is made only when p* is 32 or more, because the decision to lock is made about 18 symbols into that superframe. The capture is kept only if the strobe at p* passed, and is then decoded.
+The strobe comes about 19 symbols into the format field, so the capture cannot wait for it. In LOCK the 450 scaled symbols from position p*+1 on are written to the header buffer, four to a word, in the bank that the last kept capture did not use (bank 1 for the first capture after reset). In the first LOCK superframe the capture is made only when p* is 32 or more, because the decision to lock is made about 18 symbols into that superframe. The capture is kept only if the strobe at p* passed, and is then decoded.
 
 The decoder derotates the 450 symbols with ``F(hyp*)``, the phase starting at 0 on the first one:
 
@@ -162,7 +162,7 @@ takes ``|X| = max(|XI|, |XQ|) + (min(|XI|, |XQ|) >> 1)`` for each block, and add
 Records
 ~~~~~~~
 
-One record is produced for each superframe. SEARCH, SELECT and VERIFY records are produced at the superframe's end. A LOCK record is produced when its decode ends, or at the decision at p* when nothing is decoded. Each record carries a sequence number that counts records produced since ``CTRL.ENABLE`` was set. A record that finds ``m_axis_tvalid`` high and ``m_axis_tready`` low in that cycle is dropped, sets ``STATUS.REC_DROP`` and counts in ``DROP_COUNT``. The fields are in the interface document.
+SEARCH, SELECT and VERIFY give one record at the end of each superframe. LOCK gives one record for each judgement at p*, which is one per superframe unless p* has just moved across the boundary. A LOCK record is produced when its decode ends, or at the judgement when nothing is decoded. The decode takes about 640 cycles after the last captured symbol, so a LOCK record can follow the next superframe's boundary. Records wait in a four-deep queue so that they leave in order. Each record carries a sequence number that counts records produced since ``CTRL.ENABLE`` was set. A record that finds ``m_axis_tvalid`` high and ``m_axis_tready`` low in that cycle is dropped, sets ``STATUS.REC_DROP`` and counts in ``DROP_COUNT``. The fields are in the interface document.
 
 Pipeline and strobe latency
 ---------------------------

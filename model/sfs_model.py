@@ -398,6 +398,7 @@ class SfsModel:
         hdr_bank = 0
         hdr_valid = False
         delivered = np.full(count, -1, dtype=np.int64)
+        lock_at = np.zeros(count, dtype=bool)
 
         for n in range(count):
             for address, data in by_symbol.get(n, []):
@@ -453,6 +454,7 @@ class SfsModel:
                 score = int(best_score[n]) if present else 0
                 sid = int(best_id[n]) if present else 0
             delivered[n] = score if present else -1
+            lock_at[n] = state == LOCK
 
             if state in (SEARCH, VERIFY) and present:
                 if sf_best is None or score > sf_best[0]:
@@ -497,7 +499,7 @@ class SfsModel:
                             cap_q = sym_q[n + 1 : last + 1]
                             freq = freq_word(regs.freq_base, regs.freq_step, hyp_star, self.n_hyp)
                             fmt, _ = decode_format(cap_i, cap_q, freq)
-                            bank = hdr_bank ^ 1 if hdr_valid else 0
+                            bank = hdr_bank ^ 1
                             if result.hdr is None:
                                 result.hdr = header_words(cap_i, cap_q)
                                 result.hdr_bank = bank
@@ -509,7 +511,7 @@ class SfsModel:
 
                 if direction_due is not None and n == direction_due[0]:
                     centre_index = direction_due[1]
-                    left = max(int(delivered[centre_index - 1]), 0) if centre_index > 0 else 0
+                    left = max(int(delivered[centre_index - 1]), 0) if centre_index > 0 and lock_at[centre_index - 1] else 0
                     centre = max(int(delivered[centre_index]), 0)
                     right = max(int(delivered[n]), 0)
                     if left > centre and left >= right:
