@@ -156,7 +156,7 @@ Records
      - ``score``
      - SEARCH and VERIFY: best score; LOCK: score at p*; SELECT: W, the number of windows kept. Saturates at 2^24 - 1.
 
-A SEARCH or VERIFY superframe with no score at all gives ``hyp``, ``pos`` and ``score`` of 0. A record stays on ``m_axis_tdata`` with ``m_axis_tvalid`` high until it is taken. A new record is accepted when ``m_axis_tvalid`` is low or ``m_axis_tready`` is high in the cycle it is produced; otherwise it is dropped (see ``STATUS.REC_DROP``). Records are never reordered.
+A SEARCH or VERIFY superframe with no score at all gives ``hyp``, ``pos`` and ``score`` of 0. A record stays on ``m_axis_tdata`` with ``m_axis_tvalid`` high until it is taken. A new record is accepted when ``m_axis_tvalid`` is low or ``m_axis_tready`` is high in the cycle it is produced; otherwise it is dropped (see ``STATUS.REC_DROP``). Records are never reordered. A LOCK record is produced when its decode ends and waits for it in a four-deep queue, with any later records behind it. A record that finds that queue full is dropped in the same way.
 
 Registers
 ---------
