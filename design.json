@@ -1,0 +1,109 @@
+{
+  "top": "sfs_top",
+  "files": [
+    "rtl/sfs_pkg.sv",
+    "rtl/sfs_accumulator.sv",
+    "rtl/sfs_apb_if.sv",
+    "rtl/sfs_cand_table.sv",
+    "rtl/sfs_chain_hop.sv",
+    "rtl/sfs_clock_gate.sv",
+    "rtl/sfs_corr.sv",
+    "rtl/sfs_corr_cfg.sv",
+    "rtl/sfs_corr_tree.sv",
+    "rtl/sfs_correlator.sv",
+    "rtl/sfs_derotator.sv",
+    "rtl/sfs_fmt_decoder.sv",
+    "rtl/sfs_hdr_capture.sv",
+    "rtl/sfs_hypothesis.sv",
+    "rtl/sfs_input_stage.sv",
+    "rtl/sfs_local_peak.sv",
+    "rtl/sfs_lock_fsm.sv",
+    "rtl/sfs_metric.sv",
+    "rtl/sfs_ram_dp256x16.sv",
+    "rtl/sfs_ram_sp256x32.sv",
+    "rtl/sfs_ram_sp256x64.sv",
+    "rtl/sfs_record_out.sv",
+    "rtl/sfs_regs.sv",
+    "rtl/sfs_reset_sync.sv",
+    "rtl/sfs_select.sv",
+    "rtl/sfs_sincos.sv",
+    "rtl/sfs_sync.sv",
+    "rtl/sfs_top.sv",
+    "rtl/sfs_window_seq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_sym",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_sym_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sfs_tb",
+    "files": [
+      "tb/sfs_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=paced",
+      "+test=gaps",
+      "+test=between",
+      "+test=partitions",
+      "+test=slip",
+      "+test=rowchange",
+      "+test=wrongrow",
+      "+test=drift",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=apb"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sfs_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "sfs_corr"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sfs_top_func.sdc",
+      "constraints/sfs_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
