@@ -16,7 +16,7 @@ Sizes
    * - Item
      - Value
    * - Hypotheses per partition
-     - ``sfs_pkg::HYP_PER_PART`` (1 to 3)
+     - ``sfs_pkg::HYP_PER_PART`` = 2 (range 1 to 3), set from the first synthesis
    * - Hypotheses in all, N
      - 4 x ``HYP_PER_PART``
    * - Superframe length

@@ -2,7 +2,7 @@
 package sfs_pkg;
 
   // SIZING
-  localparam int HYP_PER_PART = 3;
+  localparam int HYP_PER_PART = 2;
   localparam int N_PART       = 4;
   localparam int N_HYP        = N_PART * HYP_PER_PART;
   localparam int HYP_ID_W     = 4;
