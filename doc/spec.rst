@@ -93,7 +93,7 @@ Each sum has 12-bit I and Q and is rounded to 8 bits, ``C8 = sat127((C + 4) >>> 
 
 ``m(n)`` peaks on the last symbol of the start field. A residual frequency error turns into a fixed phase between the halves and costs ``cos`` of that phase. Since each half has its own chips, the sign between the halves is part of the row, so row 133 does not score under row 5.
 
-A hypothesis restarts on reset, on every configuration write to its partition (row, enables or frequencies), and when it is enabled. A restart sets its phase to 0 and its fill count to 0. ``m(n)`` is valid only for the 256th and later symbols after the last restart, and only while the hypothesis is enabled. An invalid metric is never used: it reads as no score.
+A hypothesis restarts on reset, on every configuration write to its partition (row, enables or frequencies), and when it is enabled. A restart sets its phase to 0 and its fill count to 0. ``m(n)`` is valid only for the 256th and later symbols after the last restart, and only while the hypothesis is enabled. A symbol still in the partition's pipeline when a restart takes effect loses its metric as well. An invalid metric is never used: it reads as no score.
 
 Scores and the peak chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
