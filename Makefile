@@ -1,0 +1,129 @@
+include tools/tools.mk
+include flow/flow.mk
+.DEFAULT_GOAL := all
+
+SIGNOFF := signoff
+SIGNOFF_JOBS := 4
+CONTEXTS := ne se sw nw
+
+RTL := $(wildcard rtl/*.sv)
+CORR_SDC := $(addprefix constraints/,sfs_settings.sdc sfs_corr.sdc sfs_corr_func.sdc sfs_corr_shift.sdc sfs_corr_context.sdc)
+TOP_SDC := $(addprefix constraints/,sfs_settings.sdc sfs_top.sdc sfs_top_func.sdc sfs_top_shift.sdc)
+SYNTH_DEPS := tools/synth.tcl tools/tools.mk
+
+CORR_SYNTH := build/sfs_corr/synth
+TOP_SYNTH := build/sfs_top/synth
+CORR_NETLIST := $(CORR_SYNTH)/sfs_corr.v
+TOP_NETLIST := $(TOP_SYNTH)/sfs_top.v
+CORR_DEF := build/sfs_corr/place/sfs_corr.def
+TOP_DEF := build/sfs_top/place/sfs_top.def
+
+.PHONY: all synth synth-corr synth-top synth-sweep equivalence equivalence-corr equivalence-top bench early check-floorplan ci
+
+all: synth place
+
+# SYNTHESIS
+# The partition is synthesized with the NE budgets, whose chain figures are the tightest of the four contexts.
+SYNTH_CONTEXT := ne
+
+synth: synth-corr synth-top $(TOP_SYNTH)/counts.txt
+synth-corr: $(CORR_NETLIST) $(CORR_SYNTH)/sdc.ok
+synth-top: $(TOP_NETLIST) $(TOP_SYNTH)/sdc.ok
+
+$(CORR_NETLIST): designs/sfs_corr.json $(RTL) $(CORR_SDC) $(SYNTH_DEPS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,sfs_corr,$(@D),rtl/sfs_pkg.sv,$(SYNTH_CONTEXT))
+
+$(TOP_NETLIST): design.json $(RTL) $(TOP_SDC) $(SYNTH_DEPS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,sfs_top,$(@D),rtl/sfs_pkg.sv,-)
+
+$(TOP_SYNTH)/counts.txt: $(CORR_NETLIST) $(TOP_NETLIST) tools/synth_counts.tcl
+	$(call synth_counts,$@,synth $(CORR_SYNTH) $(TOP_SYNTH))
+
+# CONSTRAINT CHECKS
+# Every mode, and every context of the partition, is read against the synthesized netlists. The top is read with the
+# partition's netlist below it, so that the whole design is timed.
+define corr_sdc_check
+	$(call sdc_check,sfs_corr,$(1),$(2),$(CORR_NETLIST),$(CORR_SYNTH)/sdc_$(1)_$(2).log)
+
+endef
+
+$(CORR_SYNTH)/sdc.ok: $(CORR_NETLIST) $(CORR_SDC) tools/sdc_check.tcl
+	$(foreach mode,func shift,$(foreach context,$(CONTEXTS),$(call corr_sdc_check,$(mode),$(context))))
+	touch $@
+
+$(TOP_SYNTH)/sdc.ok: $(CORR_NETLIST) $(TOP_NETLIST) $(TOP_SDC) tools/sdc_check.tcl
+	$(call sdc_check,sfs_top,func,-,$(CORR_NETLIST) $(TOP_NETLIST),$(TOP_SYNTH)/sdc_func.log)
+	$(call sdc_check,sfs_top,shift,-,$(CORR_NETLIST) $(TOP_NETLIST),$(TOP_SYNTH)/sdc_shift.log)
+	touch $@
+
+# HYPOTHESES PER PARTITION
+# Both levels are synthesized from scratch copies of the package with HYP_PER_PART at 3, 2 and 1.
+SWEEP := 3 2 1
+
+synth-sweep: build/f1/counts.txt
+
+.PRECIOUS: build/f1/hyp%/sfs_pkg.sv
+build/f1/hyp%/sfs_pkg.sv: rtl/sfs_pkg.sv
+	mkdir -p $(@D)
+	sed 's/\(localparam int HYP_PER_PART *= *\)[0-9]*;/\1$*;/' $< > $@
+	grep -q 'localparam int HYP_PER_PART *= *$*;' $@
+
+build/f1/hyp%/sfs_corr/sfs_corr.v: build/f1/hyp%/sfs_pkg.sv designs/sfs_corr.json $(RTL) $(CORR_SDC) $(SYNTH_DEPS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,sfs_corr,$(@D),$<,$(SYNTH_CONTEXT))
+
+build/f1/hyp%/sfs_top/sfs_top.v: build/f1/hyp%/sfs_pkg.sv design.json $(RTL) $(TOP_SDC) $(SYNTH_DEPS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,sfs_top,$(@D),$<,-)
+
+build/f1/counts.txt: $(foreach n,$(SWEEP),build/f1/hyp$(n)/sfs_corr/sfs_corr.v build/f1/hyp$(n)/sfs_top/sfs_top.v) tools/synth_counts.tcl
+	$(call synth_counts,$@,$(foreach n,$(SWEEP),hyp$(n) build/f1/hyp$(n)/sfs_corr build/f1/hyp$(n)/sfs_top))
+
+# EQUIVALENCE
+# EQ_SCAN=1 compares in functional mode, without scan_out, as a netlist with stitched chains needs.
+EQ_SCAN ?= 0
+
+equivalence: equivalence-corr equivalence-top
+equivalence-corr: build/sfs_corr/equivalence/pass
+equivalence-top: build/sfs_top/equivalence/pass
+
+define prove
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call eq_prepare,$(1),build/$(1)/synth,$<,$(@D),$(EQ_SCAN))
+	$(call equivalence,$(@D))
+	touch $@
+endef
+
+build/sfs_corr/equivalence/pass: $(CORR_NETLIST) tools/eq_prepare.tcl
+	$(call prove,sfs_corr)
+
+build/sfs_top/equivalence/pass: $(TOP_NETLIST) tools/eq_prepare.tcl
+	$(call prove,sfs_top)
+
+# SIGN-OFF CHECKS
+bench:
+	$(SIGNOFF) run signoff/sfs_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/sfs_top.bench
+	$(SIGNOFF) run signoff/sfs_corr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/sfs_corr.bench
+
+early: $(CORR_DEF) $(TOP_DEF)
+	for context in $(CONTEXTS); do \
+	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context --early $(CORR_DEF) \
+	    --out build/signoff/sfs_corr-$$context.early || exit 1; \
+	done
+	$(SIGNOFF) run signoff/sfs_top.toml --early $(TOP_DEF) --out build/signoff/sfs_top.early
+
+check-floorplan: $(CORR_DEF) $(TOP_DEF)
+	$(FLOORPLAN_CHECK)
+
+# CI
+# The order follows the cost of a failure: the bench first, then synthesis with its constraint checks, placement, the
+# floorplan check, the early sign-off and the equivalence proofs.
+ci:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) equivalence

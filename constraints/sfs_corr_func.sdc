@@ -1,0 +1,3 @@
+set sym_period 6.666
+set test_mode 0
+source [file join [file dirname [info script]] sfs_corr.sdc]
