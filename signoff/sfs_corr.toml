@@ -10,6 +10,30 @@ context = "ne"
 synth = "build/sfs_corr/synth/sfs_corr.v"
 def = "build/sfs_corr/place/sfs_corr.def"
 
+# The partition's own port budgets, derived in the constraints' notes from the pipeline and the hop lengths.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "chain_in_*"
+input_ns = [0.0, 2.61]
+
+[[timing.port]]
+name = "chain_out_*"
+output_ns = [0.0, 4.30]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfs_corr_func.sdc"]

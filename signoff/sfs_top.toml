@@ -6,6 +6,37 @@ patience = 4
 synth = "build/sfs_top/synth/sfs_top.v"
 def = "build/sfs_top/place/sfs_top.def"
 
+# Port entries for the modes and ports that the locked limits leave open. The budgets of a stream's handshake
+# signal follow its stream; the scan ports are timed against both clocks in shift.
+[[timing.port]]
+name = "s_axis_*"
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "m_axis_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "sof_strobe"
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "apb_*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfs_top_func.sdc"]
