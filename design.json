@@ -94,8 +94,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/sfs_top_func.sdc",
-      "constraints/sfs_top_shift.sdc"
+      "constraints/sfs_top_func.sdc"
     ]
   },
   "goal": {

@@ -82,8 +82,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/sfs_corr_func.sdc",
-      "constraints/sfs_corr_shift.sdc"
+      "constraints/sfs_corr_func.sdc"
     ]
   },
   "goal": {
