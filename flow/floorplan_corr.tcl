@@ -1,0 +1,169 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical
+read_timing slow
+read_verilog $build_dir/sfs_corr/synth/sfs_corr.v
+link_design sfs_corr
+flow_hook floorplan_start
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# MEMORIES BY HYPOTHESIS
+set slices {}
+foreach inst [memory_instances] {
+  if {![regexp {g_hyp\D{0,3}(\d+)} [$inst getName] -> index]} {
+    error "memory [$inst getName] names no hypothesis"
+  }
+  set role [expr {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x16_c2_bm_bist" ? "delay" : "sum"}]
+  if {[dict exists $slices $index $role]} {
+    error "hypothesis $index has two $role memories"
+  }
+  dict set slices $index $role $inst
+}
+set slice_count [dict size $slices]
+if {$slice_count == 0} {
+  error "no memories found in the netlist"
+}
+for {set index 0} {$index < $slice_count} {incr index} {
+  if {![dict exists $slices $index delay] || ![dict exists $slices $index sum]} {
+    error "hypothesis $index lacks a memory"
+  }
+}
+
+# AREA WITH SCAN FLOPS
+# The flops become scan flops after this stage, so the outline is sized for their twins.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twins [$master getName]]]
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# OUTLINE
+# The die of the top is two partitions plus the channel wide and two partitions plus the spine tall, at the
+# aspect ratio. With the least spine the partition's width follows from its height, and the core holds the
+# cells at the target utilization beside the memories. Where that is narrower than the memory row and the
+# inner column, the row and column set the width, and the spine grows to keep the aspect ratio.
+set row_height [microns [[$db findMaster sg13g2_inv_1] getHeight]]
+set site_width [microns [[$db findMaster sg13g2_fill_1] getWidth]]
+set margin_x [expr {$partition_margin_sites * $site_width}]
+set margin_y [expr {$partition_margin_rows * $row_height}]
+set least_spine [expr {$least_spine_rows * $row_height}]
+set channel [expr {$channel_sites * $site_width}]
+set core_area [expr {$cell_area / $utilization + $macro_area}]
+set offset [expr {2 * $aspect_ratio * $margin_y + ($aspect_ratio * $least_spine - $channel) / 2 - 2 * $margin_x}]
+set core_height [expr {(-$offset + sqrt($offset ** 2 + 4 * $aspect_ratio * $core_area)) / (2 * $aspect_ratio)}]
+set core_width [snap_up [expr {$aspect_ratio * $core_height + $offset}] $site_width]
+
+set delay_width [microns [[$db findMaster RM_IHPSG13_2P_256x16_c2_bm_bist] getWidth]]
+set sum_width [microns [[$db findMaster RM_IHPSG13_1P_256x64_c2_bm_bist] getWidth]]
+set least_width [expr {$delay_width + $macro_gap + $sum_width + $column_width}]
+if {$core_width < $least_width} {
+  set core_width [snap_up $least_width $site_width]
+}
+set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+make_kit_tracks
+
+# SLICES
+# Slice 0 lies on the spine-facing (south) edge. Each slice's memories sit along its north side with their
+# pins down towards the slice's logic, the delay memory against the west edge.
+set slice_height [expr {$core_height / $slice_count}]
+for {set index 0} {$index < $slice_count} {incr index} {
+  set top [expr {$margin_y + ($index + 1) * $slice_height}]
+  if {$index < $slice_count - 1} {
+    set top [expr {$top - $macro_halo}]
+  }
+  set x $margin_x
+  foreach role {delay sum} {
+    set inst [dict get $slices $index $role]
+    set height [microns [[$inst getMaster] getHeight]]
+    set y [expr {$margin_y + [snap_down [expr {$top - $height - $margin_y}] $row_height]}]
+    $inst setOrient R0
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $macro_gap}]
+  }
+}
+
+# KEEP-OUTS
+# The gap between a slice's two memories is closed to cells, and a soft band below each pin edge leaves
+# room for the pin wiring and for the buffers that repair puts there.
+dict for {index memories} $slices {
+  set delay [[dict get $memories delay] getBBox]
+  set sum [[dict get $memories sum] getBBox]
+  add_blockage [microns [$delay xMax]] [microns [$sum yMin]] [microns [$sum xMin]] [microns [$sum yMax]] 0
+  foreach box [list $delay $sum] {
+    add_blockage [microns [$box xMin]] [expr {[microns [$box yMin]] - $pin_keepout}] \
+      [microns [$box xMax]] [microns [$box yMin]] 1
+  }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# Every pin is on the south edge in its east half, with clk_sym at the middle of the edge where the
+# H-tree tap lands. The chain pins take the inner corner, next to the neighbouring partitions.
+set pins {}
+foreach pattern $partition_pin_order {
+  set names [lmap bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match $pattern $name] || [$bterm getSigType] in {POWER GROUND}} continue
+    set name
+  }]
+  foreach name [lsort -dictionary $names] {
+    if {$name ni $pins} {
+      lappend pins $name
+    }
+  }
+}
+set signal_count [llength [lmap bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set bterm
+}]]
+if {[llength $pins] != $signal_count} {
+  error "the pin order covers [llength $pins] of $signal_count ports"
+}
+
+set clock_x [snap_down [expr {$die_width / 2}] $track_pitch_x]
+place_pin -pin_name clk_sym -layer $partition_pin_layer -location [list $clock_x 0] -force_to_die_boundary
+set first_x [snap_up [expr {$clock_x + $clock_pin_gap}] $track_pitch_x]
+set last_x [snap_down [expr {$die_width - $partition_pin_margin}] $track_pitch_x]
+set pin_pitch [snap_down [expr {($last_x - $first_x) / ([llength $pins] - 2)}] $track_pitch_x]
+set x $first_x
+foreach name [lrange $pins 1 end] {
+  place_pin -pin_name $name -layer $partition_pin_layer -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + $pin_pitch}]
+}
+
+# REPORT
+set report [open [stage_dir floorplan]/outline.rpt w]
+puts $report "hypotheses (slices)       $slice_count"
+puts $report "cell area with scan flops [format %.0f $cell_area] um2"
+puts $report "memory area               [format %.0f $macro_area] um2"
+puts $report "core                      [format %.2f $core_width] x [format %.2f $core_height] um"
+puts $report "die                       [format %.2f $die_width] x [format %.2f $die_height] um"
+puts $report "utilization               [format %.3f [expr {$cell_area / ($core_width * $core_height - $macro_area)}]]"
+puts $report "pins                      [llength $pins], pitch $pin_pitch um, clk_sym at x = $clock_x um"
+set spine [spine_height $die_width $die_height $row_height $channel]
+set top_width [expr {2 * $die_width + $channel}]
+set top_height [expr {2 * $die_height + $spine}]
+puts $report "spine                     [format %.2f $spine] um"
+puts $report "top die                   [format %.2f $top_width] x [format %.2f $top_height] um,\
+  [format %.3f [expr {$top_width * $top_height / 1e6}]] mm2, [format %.3f [expr {$top_width / $top_height}]]:1"
+close $report
+flow_hook floorplan_end
+save_stage floorplan

@@ -1,0 +1,91 @@
+# PROGRAMS
+# The make include in tools/ names the router (PNR) and may name a folder of hook scripts (FLOW_HOOKS).
+# Without it OpenROAD runs the stages. Pictures and the floorplan check read DEF in OpenROAD.
+BUILD ?= build
+PNR ?= openroad -no_init -exit
+OPENROAD ?= openroad
+THREADS ?= 8
+CONTEXT ?= ne
+
+CORR := $(BUILD)/sfs_corr
+TOP := $(BUILD)/sfs_top
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+PLACE_CORR_SDC := $(addprefix constraints/,sfs_settings.sdc sfs_corr.sdc sfs_corr_func.sdc sfs_corr_shift.sdc sfs_corr_context.sdc)
+PLACE_TOP_SDC := $(addprefix constraints/,sfs_settings.sdc sfs_top.sdc sfs_top_func.sdc sfs_top_shift.sdc)
+CORR_VIEWS := $(CORR)/abstract/sfs_corr.lef $(foreach corner,slow typ fast,$(CORR)/abstract/sfs_corr_$(corner).lib)
+
+# $(call pnr,LEVEL,SCRIPT,LOG,ENVIRONMENT) and $(call stage,LEVEL,SCRIPT,LOG NAME,ENVIRONMENT)
+pnr = LEVEL=$(1) BUILD_DIR=$(BUILD) THREADS=$(THREADS) CONTEXT=$(CONTEXT) $(4) \
+  $(if $(FLOW_HOOKS),FLOW_HOOKS=$(FLOW_HOOKS)) $(PNR) -log $(3) flow/$(2).tcl
+stage = mkdir -p $(dir $@) && $(call pnr,$(1),$(2),$(dir $@)$(3).log,$(4))
+
+# PARTITION
+$(CORR)/floorplan/sfs_corr.odb $(CORR)/floorplan/sfs_corr.def &: $(CORR)/synth/sfs_corr.v flow/floorplan_corr.tcl $(FLOW_COMMON)
+	$(call stage,sfs_corr,floorplan_corr,floorplan)
+
+$(CORR)/scan/sfs_corr.odb $(CORR)/scan/sfs_corr.def &: $(CORR)/floorplan/sfs_corr.odb flow/scan.tcl flow/dft.tcl $(FLOW_COMMON)
+	$(call stage,sfs_corr,scan,scan)
+
+$(CORR)/pdn/sfs_corr.odb $(CORR)/pdn/sfs_corr.def &: $(CORR)/scan/sfs_corr.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call stage,sfs_corr,pdn,pdn)
+
+$(CORR)/place/sfs_corr.odb $(CORR)/place/sfs_corr.def &: $(CORR)/pdn/sfs_corr.odb flow/place.tcl flow/dft.tcl $(FLOW_COMMON) $(PLACE_CORR_SDC)
+	$(call stage,sfs_corr,place,place)
+
+$(CORR)/abstract/sfs_corr.lef: $(CORR)/place/sfs_corr.odb flow/abstract.tcl $(FLOW_COMMON)
+	$(call stage,sfs_corr,abstract,lef,VIEW=lef)
+
+$(CORR)/abstract/sfs_corr_%.lib: $(CORR)/place/sfs_corr.odb flow/abstract.tcl $(FLOW_COMMON) $(PLACE_CORR_SDC)
+	$(call stage,sfs_corr,abstract,$*,VIEW=$*)
+
+# TOP
+$(TOP)/floorplan/sfs_top.odb $(TOP)/floorplan/sfs_top.def &: $(TOP)/synth/sfs_top.v $(CORR_VIEWS) flow/floorplan_top.tcl flow/sfs_top.pins $(FLOW_COMMON)
+	$(call stage,sfs_top,floorplan_top,floorplan)
+
+$(TOP)/scan/sfs_top.odb $(TOP)/scan/sfs_top.def &: $(TOP)/floorplan/sfs_top.odb flow/scan.tcl flow/dft.tcl $(FLOW_COMMON)
+	$(call stage,sfs_top,scan,scan)
+
+$(TOP)/pdn/sfs_top.odb $(TOP)/pdn/sfs_top.def &: $(TOP)/scan/sfs_top.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call stage,sfs_top,pdn,pdn)
+
+$(TOP)/place/sfs_top.odb $(TOP)/place/sfs_top.def &: $(TOP)/pdn/sfs_top.odb flow/place.tcl flow/dft.tcl $(FLOW_COMMON) $(PLACE_TOP_SDC)
+	$(call stage,sfs_top,place,place)
+
+# TIMING AT PLACEMENT
+# The partition is timed in each of its four contexts, the top in both modes.
+.PHONY: place place-timing corr-timing top-timing abstract
+place: $(CORR)/place/sfs_corr.odb $(TOP)/place/sfs_top.odb
+abstract: $(CORR_VIEWS)
+place-timing: corr-timing top-timing
+
+corr-timing: $(CORR)/place/sfs_corr.odb flow/timing.tcl $(PLACE_CORR_SDC)
+	for context in ne se sw nw; do \
+	  $(call pnr,sfs_corr,timing,$(CORR)/place/timing_func_$$context.log,MODE=func CONTEXT=$$context) || exit 1; \
+	done
+	$(call pnr,sfs_corr,timing,$(CORR)/place/timing_shift_ne.log,MODE=shift CONTEXT=ne)
+
+top-timing: $(TOP)/place/sfs_top.odb flow/timing.tcl $(PLACE_TOP_SDC) $(CORR_VIEWS)
+	$(call pnr,sfs_top,timing,$(TOP)/place/timing_func.log,MODE=func)
+	$(call pnr,sfs_top,timing,$(TOP)/place/timing_shift.log,MODE=shift)
+
+# CHECKS AND PICTURES
+.PHONY: report-area images
+FLOORPLAN_CHECK = \
+  LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl && \
+  LEVEL=sfs_top BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+report-area: $(CORR)/place/sfs_corr.def $(TOP)/place/sfs_top.def
+	LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit scripts/report_area.tcl
+	LEVEL=sfs_top BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit scripts/report_area.tcl
+
+images: doc/images/sfs_corr_place.png doc/images/sfs_top_place.png
+
+# $(call picture,LEVEL,WIDTH): the top's cells are drawn only at about 3 um a pixel.
+picture = LEVEL=$(1) BUILD_DIR=$(BUILD) IMAGE=$(abspath $@) IMAGE_WIDTH=$(2) QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -no_init -exit flow/images.tcl
+
+doc/images/sfs_corr_place.png: $(CORR)/place/sfs_corr.def flow/images.tcl
+	$(call picture,sfs_corr,480)
+
+doc/images/sfs_top_place.png: $(TOP)/place/sfs_top.def $(CORR)/abstract/sfs_corr.lef flow/images.tcl
+	$(call picture,sfs_top,960)

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/dft.tcl
+
+load_stage pdn slow
+
+# The scan inputs are left free here, so that scan_en gets a buffer tree and the shift paths are timed.
+set SCAN_FREE 1
+read_constraints func
+set_routing_layers -signal $signal_layers
+flow_hook place_start
+
+# GLOBAL PLACEMENT
+set scan_ports [free_scan_ports]
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+if {$level eq "sfs_corr"} {
+  stitch_scan_chains $scan_ports south [stage_dir place]/chains.rpt
+} else {
+  stitch_scan_chains $scan_ports west [stage_dir place]/chains.rpt
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+flow_hook place_repair
+repair_timing -setup
+detailed_placement
+check_placement
+global_connect
+
+# REPORTS
+set folder [stage_dir place]
+report_design_area
+report_worst_slack -max -digits 3 > $folder/repair.rpt
+report_tns -digits 3 >> $folder/repair.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $folder/repair.rpt
+flow_hook place_end
+save_stage place
