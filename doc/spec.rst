@@ -283,7 +283,15 @@ Port delays in the SDC count from the mean clock arrival at the port registers, 
 Floorplan
 ---------
 
-The outline is a 1.3:1 rectangle of at most 7 mm2. The partitions sit in a 2x2 array, mirrored, around a cross-shaped spine, with plain channels of at most 40 um between them. The first cut, before synthesis sets the size, is a die of 2,940 x 2,260 um: the spine is a horizontal band at y = 1,000 to 1,260 um, crossed by a vertical channel at x = 1,450 to 1,490 um, and the partitions are 1,450 x 1,000 um (NW in R0 at (0, 1,260), NE in MY at (1,490, 1,260), SW in MX at (0, 0), SE in R180 at (1,490, 0)).
+The outline is a 1.3:1 rectangle of at most 7 mm2. The partitions sit in a 2x2 array, mirrored, around a cross-shaped spine, with plain channels of at most 40 um between them. NW is placed in R0, NE in MY, SW in MX and SE in R180, so that in R0 the spine-facing edge is south and the inner edge is east.
+
+The sizes follow from the first synthesis at two hypotheses (see the run record of the first synthesis), as the floorplan scripts derive them:
+
+- The partition's width is set by one slice's memory row (the delay memory, 419.95 um, then the sum memory, 784.48 um, with their gaps) and the 200 um inner column, which gives 1,434.24 um. Its height is set by 63% utilization of the area left beside the memories, which gives 786.24 um for two slices.
+- The die is two partitions and the 40 um channel wide, 2,908.32 um, and 1.3 times less tall, 2,237.76 um (6.51 mm2). The spine takes the height that the partitions leave, 665.28 um.
+- With three hypotheses the same derivation gave 7.58 mm2, over the limit, which is the area risk of R7.
+
+An earlier cut that sized the partitions for 1.3:1 at the plan's 260 um spine left only 71 um beside the memory row for the 315 nets that cross it, and global routing overflowed by up to 202%. The spine is therefore taller than the plan's, and the top's logic fills only about a quarter of it.
 
 - Inside a partition each hypothesis has a horizontal slice, slice 0 next to the spine. The slice's sum memory and delay memory sit in a row along its outer side, pins facing the slice's logic. An inner column about 200 um wide carries symbols up and scores down.
 - The partition's pins lie on its spine-facing edge, in the inner half. The clock pin is at the middle of that edge, where the H-tree tap lands.
