@@ -1,0 +1,65 @@
+Runs
+====
+
+One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and the SDC's uncertainty, hold at the slow corner with ideal clocks unless the stage has a tree. Area is the placed design area with macros. Overflow is the placer's final density overflow before global routing. The commit is the one whose files made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synth-1
+     - 092a8b8
+     - both
+     - synthesis
+     - +0.03 / +0.09 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 447,650 / 359,556 standard cells
+   * - place-0
+     - 092a8b8
+     - sfs_corr
+     - global route at placement
+     - not read
+     - not read
+     - not read
+     - up to 202% on 3% of the die
+     - n/a
+     - n/a
+   * - place-1
+     - 25eb803
+     - sfs_corr
+     - placement
+     - +0.469 (each context)
+     - 0
+     - -0.637
+     - 0.099
+     - n/a
+     - 827,858
+   * - place-1
+     - 25eb803
+     - sfs_top
+     - placement
+     - +0.112
+     - 0
+     - -0.630
+     - 0.099
+     - n/a
+     - 5,099,125 (partitions included)
+
+Records
+-------
+
+- Hegemone-SFS first synthesis (``first-synthesis.rst``): cell counts at three, two and one hypotheses, and the choice of two.
+- First placement (``first-placement.rst``): the partition's memory row and the spine height.
+- First bench run (``first-bench.rst``): ten of twelve runs pass; the first access after a symbol-domain reset.
