@@ -18,6 +18,7 @@ module sfs_tb;
   localparam int DRAIN_EXTRA = 400;
   localparam real APB_PERIOD_NS = 20.0;
   localparam real APB_PHASE_NS = 7.3;
+  localparam real APB_DRIVE_NS = 1.0;      // master output delay after the clk_apb edge
   localparam real RESET_MIN_NS = 80.0;
 
   localparam logic [11:0] A_ID           = 12'h000;
@@ -478,6 +479,8 @@ module sfs_tb;
   real setup_time = 0.0;
   bit debug = 0;
 
+  // The master drives its outputs APB_DRIVE_NS after the edge, never at it. Verilator lets a flop see a
+  // nonblocking assignment made by a task at the same clock edge, so the slave would take psel one cycle early.
   task automatic apb_xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit slverr, output bit aborted);
     int waited;
@@ -491,13 +494,14 @@ module sfs_tb;
     // setup phase
     @(posedge clk_apb or negedge apb_presetn);
     if (apb_presetn) begin
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite <= write;
-      apb_paddr <= addr;
-      apb_pwdata <= write ? wdata : rand32();
       setup_time = $realtime;
       ->setup_event;
+      #(APB_DRIVE_NS);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = addr;
+      apb_pwdata = write ? wdata : rand32();
       @(posedge clk_apb or negedge apb_presetn);
     end
 
@@ -505,7 +509,8 @@ module sfs_tb;
     if (!apb_presetn) begin
       aborted = 1;
     end else begin
-      apb_penable <= 1'b1;
+      #(APB_DRIVE_NS);
+      apb_penable = 1'b1;
       waited = 0;
       forever begin
         @(posedge clk_apb or negedge apb_presetn);
@@ -527,8 +532,9 @@ module sfs_tb;
       slverr = apb_pslverr;
     end
     xfer_end_apb_cycle = apb_cycle;
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    #(APB_DRIVE_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
     apb_busy = 0;
   endtask
 
@@ -1238,6 +1244,24 @@ module sfs_tb;
         fail($sformatf("sweep %0d: %0d of %0d first accesses in the first cycle after rst_sym_n completed, expected pslverr",
                        kind, early_misses, steps));
     end
+
+    // first access with its setup phase in the second cycle after rst_sym_n, over the clk_apb phase
+    early_misses = 0;
+    early_misses_quiet = 1;
+    for (int step = 0; step < steps; step++) begin
+      @(posedge clk_apb);
+      #(0.37 + real'(step) * APB_PERIOD_NS / real'(steps));
+      pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+      shadow_reset();
+      @(posedge clk_apb);
+      first_access($sformatf("sweep 3/%0d", step), 1);
+      repeat (6)
+        @(posedge clk_apb);
+    end
+    early_misses_quiet = 0;
+    if (early_misses > 0)
+      fail($sformatf("sweep 3: %0d of %0d first accesses in the second cycle after rst_sym_n completed, expected pslverr",
+                     early_misses, steps));
     reset_all();
     begin_case();
     run_to_lock("after the reset sweep");
