@@ -31,6 +31,8 @@ module sfs_apb_if (
   logic        ack_sync;
   logic [1:0]  phase;
   logic        settled;
+  logic        sym_ready_delayed;
+  logic        sym_open;
 
   sfs_sync u_ack_sync (
     .clk   (clk),
@@ -38,6 +40,19 @@ module sfs_apb_if (
     .d     (ack),
     .q     (ack_sync)
   );
+
+  // An access is taken only once sym_ready has been high for a full cycle. The synchronizers alone can
+  // release 27 ns after rst_sym_n rises, too early for a setup phase that starts just under two cycles
+  // after the release, which must still end with pslverr.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_ready_delayed <= 1'b0;
+    end else begin
+      sym_ready_delayed <= sym_ready;
+    end
+  end
+
+  assign sym_open = sym_ready && sym_ready_delayed;
 
   // After a reset of this side the acknowledge synchronizer reads low for two
   // cycles whatever the symbol side holds, so it is trusted only after that.
@@ -72,7 +87,7 @@ module sfs_apb_if (
 
         IDLE: begin
           if (psel && !pready) begin
-            if (!sym_ready) begin
+            if (!sym_open) begin
               prdata  <= '0;
               pslverr <= 1'b1;
               pready  <= 1'b1;
@@ -87,7 +102,7 @@ module sfs_apb_if (
         end
 
         default: begin
-          if (!sym_ready) begin
+          if (!sym_open) begin
             req     <= 1'b0;
             prdata  <= '0;
             pslverr <= 1'b1;
