@@ -29,6 +29,16 @@ sdc_check = LEVEL=$(1) MODE=$(2) CONTEXT=$(3) NETLISTS="$(4)" KIT_REF=$(KIT_REF)
 
 # SIMULATION
 SIM = $(POPPY) sim
+SIM_THREADS := 4
+
+# $(call simulate,TOP,FILES,INCLUDE_DIR,LOG) runs a bench in four states with the kit's untimed memory models.
+# The simulator exits 1 on an error message or a failed assertion. A run past half an hour is stopped.
+simulate = timeout 1800 $(SIM) +define+FUNCTIONAL -nospecify --threads $(SIM_THREADS) --seed 1 --top $(1) \
+	$(if $(3),+incdir+$(3)) $(2) > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
+
+# $(call write_netlist,DATABASE,NETLIST,LOG) writes the Verilog netlist of a placed or routed database.
+write_netlist = DATABASE=$(1) NETLIST=$(2) $(LAYPNR) -exit -no_init -threads $(SIM_THREADS) tests/scan/netlist.tcl \
+	> $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 
 # EQUIVALENCE
 # $(call eq_prepare,LEVEL,SYNTH_DIR,NETLIST,DIR,SCAN) lays out DIR/in/ and the job, with SCAN 1 for a netlist with
