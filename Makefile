@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include tests/sim.mk
 .DEFAULT_GOAL := all
 
 SIGNOFF := signoff

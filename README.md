@@ -35,10 +35,11 @@ Closed:
 - Full RTL of both levels, proved equal to their synthesized netlists.
 - Self-checking top-level testbench, twelve runs, all passing, with the figures above.
 - Constraints by mode and level, the flow to placement at both levels, the floorplan check and the early sign-off of both levels.
+- Scan shift simulation through all twenty chains of the placed netlists (19,927 flops, no wrong bit) and the four-state reset simulation (no control output unknown after any reset) on the RTL and the synthesized netlists.
 
 Open (see `tb/pending` and the run records):
 - Clock trees, the H-tree, routing, GDS, hand-off views, the full sign-off runs, flat timing and the own scripts for insertion delay, skew, taps and hold buffers.
-- Coverage and mutants (after the bench passes), gate simulation, the scan shift and four-state reset simulations.
+- Coverage and mutants, and gate simulation under the sign-off command.
 
 ## Building and testing
 
@@ -46,7 +47,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     bash .ci/run
 
-It runs, in order: `make bench` (the sign-off command's lock, design and bench checks at both levels), `make synth` (both levels with their constraint checks), `make place` (floorplan, scan, grid, placement and the partition's abstract at both levels), `make check-floorplan`, `make early` (the sign-off command's early run on each level's placed DEF, the partition in all four contexts) and `make equivalence` (each synthesized netlist against the RTL). It ends with a line `N passed, N failed`.
+It runs, in order: `make bench` (the sign-off command's lock, design and bench checks at both levels), `make synth` (both levels with their constraint checks), `make place` (floorplan, scan, grid, placement and the partition's abstract at both levels), `make check-floorplan`, `make early` (the sign-off command's early run on each level's placed DEF, the partition in all four contexts), `make equivalence` (each synthesized netlist against the RTL) and `make sim` (a scan shift simulation through all twenty chains of the placed netlists, and a four-state reset simulation of the RTL and the synthesized netlists in which no control output may be unknown). It ends with a line `N passed, N failed`.
 
 `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/` from the reference model.
 
