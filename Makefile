@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tests/sim.mk
+include scripts/checks.mk
 .DEFAULT_GOAL := all
 
 SIGNOFF := signoff

@@ -62,3 +62,32 @@ puts [format "%-34s %d, %.0f um2 in the core" "macros" $macro_count $macro_area]
 puts [format "%-34s %.3f" "utilization (cells / core less macros)" [expr {$cell_area / ($core_area - $macro_area)}]]
 puts [format "%-34s %.2f x %.2f um, %.3f mm2, %.3f:1" "top outline" \
   $top_width $top_height [expr {$top_width * $top_height / 1e6}] [expr {$top_width / $top_height}]]
+
+# TARGETS
+# The partition is judged on its netlist at RTL freeze, with scan flops and before the placer's repairs, so the
+# make target gives the scan stage's layout. Utilization is a whole percent.
+if {![info exists ::env(CHECK)] || !$::env(CHECK)} {
+  exit 0
+}
+set problems {}
+if {$level eq "sfs_corr"} {
+  set used [expr {round(100 * $cell_area / ($core_area - $macro_area))}]
+  if {$used != 63} {
+    lappend problems "partition utilization is $used%, not 63%"
+  }
+}
+set top_area [expr {$top_width * $top_height / 1e6}]
+if {$top_area > 7.0} {
+  lappend problems [format "the outline is %.3f mm2, over 7 mm2" $top_area]
+}
+if {abs($top_width / $top_height - 1.3) > 0.005} {
+  lappend problems [format "the outline is %.3f:1, not 1.3:1" [expr {$top_width / $top_height}]]
+}
+if {[llength $problems]} {
+  puts "FAIL: area of $level"
+  foreach problem $problems {
+    puts "     $problem"
+  }
+  exit 1
+}
+puts "PASS: area of $level"

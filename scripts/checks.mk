@@ -1,0 +1,92 @@
+# OWN CHECKS
+# Targets that the sign-off command leaves to the project. Each script prints its figures and PASS or FAIL, and
+# exits non-zero on a miss or when it cannot run. The flat checks read the top's netlist and the partition's
+# netlist, each with its own parasitics. Hold cells are counted in the layouts of CHECK_STAGE. Every level, corner
+# and mode of a target is run, and the target fails if one of them failed.
+CHECK_DIR := $(BUILD)/checks
+CHECK_STAGE ?= final
+CHECK_THREADS := 4
+CHECK_CORNERS := slow typ fast
+ESTIMATE ?= 0
+
+CHECK_TARGETS := checks check-views check-area check-hold-buffers check-insertion check-skew check-taps flat-timing
+.PHONY: $(CHECK_TARGETS)
+$(CHECK_TARGETS): PNR_THREADS := $(CHECK_THREADS)
+$(CHECK_TARGETS): THREADS := $(CHECK_THREADS)
+
+checks: check-area check-hold-buffers check-insertion check-skew check-taps flat-timing
+
+# $(call run_check,SCRIPT,LOG,ENVIRONMENT) keeps the whole output in LOG and prints the verdicts and figures.
+run_check = mkdir -p $(dir $(2)) && LEVEL=sfs_top BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) $(3) \
+  $(PNR) scripts/$(1).tcl > $(2) 2>&1; code=$$?; \
+  grep -E '^(PASS|FAIL|NOTE|     )' $(2); test $$code -eq 0 && grep -q '^PASS: ' $(2)
+
+# VIEWS FOR FLAT TIMING
+# By default the flat checks read the hand-off netlists and parasitics that the flow writes for each level.
+# FLAT_FROM=signoff reads those that whole sign-off runs of both levels extracted. FLAT_FROM=export writes them
+# here from the layouts of CHECK_STAGE, extracted with the kit's one set of rules, or with ESTIMATE=1 estimated
+# from a placement that has no wires yet. No layout is a prerequisite here, so that a check never starts a
+# stage of the flow: a missing file fails the check.
+FLAT_FROM ?= views
+ifeq ($(FLAT_FROM),views)
+FLAT_FILES = TOP_NETLIST=$(BUILD)/sfs_top/views/sfs_top.v CORR_NETLIST=$(BUILD)/sfs_corr/final/sfs_corr.v \
+  TOP_SPEF=$(BUILD)/sfs_top/views/sfs_top.spef CORR_SPEF='$(BUILD)/sfs_corr/final/sfs_corr_{corner}.spef'
+FLAT_DEPS :=
+else ifeq ($(FLAT_FROM),signoff)
+FLAT_TOP_RUN ?= $(BUILD)/signoff/sfs_top
+FLAT_CORR_RUN ?= $(BUILD)/signoff/sfs_corr-ne
+FLAT_FILES = TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v CORR_NETLIST=$(FLAT_CORR_RUN)/layout/final.v \
+  TOP_SPEF='$(FLAT_TOP_RUN)/parasitics/{corner}.spef' CORR_SPEF='$(FLAT_CORR_RUN)/parasitics/{corner}.spef'
+FLAT_DEPS :=
+else
+CHECK_VIEWS := $(CHECK_DIR)/views/$(CHECK_STAGE)
+FLAT_FILES = TOP_NETLIST=$(CHECK_VIEWS)/sfs_top/sfs_top.v CORR_NETLIST=$(CHECK_VIEWS)/sfs_corr/sfs_corr.v \
+  TOP_SPEF=$(CHECK_VIEWS)/sfs_top/sfs_top.spef CORR_SPEF=$(CHECK_VIEWS)/sfs_corr/sfs_corr.spef
+FLAT_DEPS := check-views
+endif
+
+# $(call export_views,LEVEL) writes the netlist and parasitics of a level's database.
+export_views = mkdir -p $(CHECK_VIEWS)/$(1) && LEVEL=$(1) BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) \
+  DATABASE=$(BUILD)/$(1)/$(CHECK_STAGE)/$(1).odb VIEW_DIR=$(CHECK_VIEWS)/$(1) ESTIMATE=$(ESTIMATE) \
+  $(PNR) scripts/export_views.tcl > $(CHECK_VIEWS)/$(1)/export.log 2>&1 || { tail -n 20 $(CHECK_VIEWS)/$(1)/export.log; exit 1; }
+
+check-views:
+	$(call export_views,sfs_corr)
+	$(call export_views,sfs_top)
+
+# AREA AND OUTLINE
+# The partition's utilization target holds at RTL freeze, on the scan stage's layout before the placer's repairs.
+area_check = mkdir -p $(CHECK_DIR) && LEVEL=$(1) BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) CHECK=1 DEF=$(2) \
+  $(OPENROAD) -no_init -exit scripts/report_area.tcl > $(CHECK_DIR)/area_$(1).log 2>&1; code=$$?; \
+  sed -n '/^$(1) /,$$p' $(CHECK_DIR)/area_$(1).log; test $$code -eq 0 && grep -q '^PASS: ' $(CHECK_DIR)/area_$(1).log
+
+check-area:
+	status=0; { $(call area_check,sfs_corr,$(BUILD)/sfs_corr/scan/sfs_corr.def); } || status=1; \
+	  { $(call area_check,sfs_top,$(BUILD)/sfs_top/place/sfs_top.def); } || status=1; exit $$status
+
+# HOLD CELLS
+hold_check = $(call run_check,check_hold_buffers,$(CHECK_DIR)/hold_$(1).log,LEVEL=$(1) DATABASE=$(BUILD)/$(1)/$(CHECK_STAGE)/$(1).odb)
+
+check-hold-buffers:
+	status=0; $(foreach level,sfs_corr sfs_top,{ $(call hold_check,$(level)); } || status=1;) exit $$status
+
+# CLOCK TREE, FLAT
+check-insertion: $(FLAT_DEPS)
+	$(call run_check,check_insertion,$(CHECK_DIR)/insertion_slow.log,$(FLAT_FILES) CORNER=slow)
+
+check-skew: $(FLAT_DEPS)
+	status=0; $(foreach corner,slow fast,{ $(call run_check,check_skew,$(CHECK_DIR)/skew_$(corner).log,$(FLAT_FILES) CORNER=$(corner)); } || status=1;) exit $$status
+
+check-taps: $(FLAT_DEPS)
+	status=0; $(foreach corner,$(CHECK_CORNERS),{ $(call run_check,check_taps,$(CHECK_DIR)/taps_$(corner).log,$(FLAT_FILES) CORNER=$(corner)); } || status=1;) exit $$status
+
+# TIMING, FLAT
+# Both modes at the slow and fast corners from the mean register arrival, as the sign-off limits count, and the
+# symbol clock's ports from the clk_sym pin in func.
+FLAT_RUNS := func-slow-mean func-fast-mean shift-slow-mean shift-fast-mean func-slow-pin func-fast-pin
+flat_run = $(call run_check,flat_timing,$(CHECK_DIR)/flat_$(1).log,$(FLAT_FILES) \
+  MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1))) REFERENCE=$(word 3,$(subst -, ,$(1))) \
+  REPORT=$(CHECK_DIR)/flat_$(1).rpt)
+
+flat-timing: $(FLAT_DEPS)
+	status=0; $(foreach run,$(FLAT_RUNS),{ $(call flat_run,$(run)); } || status=1;) exit $$status
