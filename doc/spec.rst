@@ -280,6 +280,8 @@ Clock tree budget
 
 Port delays in the SDC count from the mean clock arrival at the port registers, as the sign-off limits define them. The front end and the carrier loop see the ``clk_sym`` pin, though, so we also hold the output registers to at most 2.4 ns of insertion delay at the slow corner, and every other register and SRAM within 0.8 ns of them. The strobe then leaves within 3.17 ns of the pin's edge and the records within 3.47 ns. The H-tree and the partitions' trees are built to this budget, which is tighter than the 5.1 ns insertion limit, and our own flat timing script times the ports from the pin.
 
+The same reference applies to the inputs. The front end launches its data from the pin's edge with no minimum delay, and the input registers are clocked about 2 ns later at the slow corner, so a symbol can change before they have taken it. The input paths (``s_axis_*``, ``m_axis_tready``) therefore carry enough delay to meet hold against the pin's edge at both corners, and setup still has several nanoseconds to spare because the inputs arrive at most 2.7 ns after the edge.
+
 Floorplan
 ---------
 
