@@ -202,6 +202,8 @@ module sfs_hdr_capture
   );
 
   // READ DATA REGISTER NEXT TO THE MACRO
+  // DOUT is taken on every cycle, with no load enable, so that no mux sits in the read path. The word is used only in
+  // the cycle that dec_valid or apb_valid marks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_dec <= 1'b0;
@@ -214,9 +216,7 @@ module sfs_hdr_capture
       macro_apb <= read_apb;
       dec_valid <= macro_dec;
       apb_valid <= macro_apb;
-      if (macro_dec || macro_apb) begin
-        rd_data <= ram_rdata;
-      end
+      rd_data   <= ram_rdata;
     end
   end
 
