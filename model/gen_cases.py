@@ -26,6 +26,8 @@ from sfs_model import (
     LOCK,
     ROOT,
     SEARCH,
+    SELECT,
+    VERIFY,
     ModelError,
     SfsModel,
     check_sincos_rtl,
@@ -202,6 +204,61 @@ def case_drift(name, n_hyp):
     return dict(tx=tx, events=events, sf_len=sf_len, hyp=(first, last), pstar=lead + 269, min_lock=8)
 
 
+def case_wrap(name, n_hyp):
+    rng = rng_for(name)
+    sf_len, count, row, lead = 1024, 22, 113, 756
+    g = n_hyp // 2 - 1
+    plan = frames(count + 1, sf_len, row, rng)
+
+    # p* starts at 1, steps left to 0 and across the boundary to SF_LEN - 1, then right back to 0.
+    plan[7].length = sf_len - 1
+    plan[11].length = sf_len - 1
+    plan[15].length = sf_len + 1
+    tx = transmit(plan, lead, stream_length(count, sf_len, sf_len - 1), centre(g, n_hyp), rng, snr_db=3.0)
+    events = configure(sf_len, row, n_verify=1, loss_limit=4, lock_thresh=4096)
+    return dict(tx=tx, events=events, sf_len=sf_len, hyp=g, pstar=(lead + 269) % sf_len)
+
+
+def case_nohyp(name, n_hyp):
+    rng = rng_for(name)
+    sf_len, count, row, lead = 1024, 8, 204, 450
+    g = n_hyp // 2
+    tx = transmit(frames(count + 1, sf_len, row, rng), lead, stream_length(count, sf_len, lead + 269),
+                  centre(g, n_hyp), rng, snr_db=3.0)
+
+    # No hypothesis runs in the first two superframes, so SELECT keeps no window.
+    events = configure(sf_len, row, n_verify=1, lock_thresh=4096, hyp_en=0)
+    enable_at = 2 * sf_len + 100
+    events.append((enable_at, ADDR_HYP_EN, (1 << n_hyp) - 1))
+    return dict(tx=tx, events=events, sf_len=sf_len, hyp=g, pstar=lead + 269, enable_at=enable_at)
+
+
+def case_strong(name, n_hyp):
+    rng = rng_for(name)
+    sf_len, count, row, lead = 1024, 20, 88, 420
+    g = n_hyp // 4
+
+    # A clean, strong field over 15 VERIFY superframes takes the sums past bit 15.
+    tx = transmit(frames(count + 1, sf_len, row, rng), lead, stream_length(count, sf_len, lead + 269),
+                  centre(g, n_hyp), rng, snr_db=20.0, amplitude=23000)
+    events = configure(sf_len, row, n_verify=15, lock_thresh=200000)
+    return dict(tx=tx, events=events, sf_len=sf_len, hyp=g, pstar=lead + 269, min_lock=2)
+
+
+def case_silent(name, n_hyp):
+    rng = rng_for(name)
+    sf_len, count, row, quiet = 1024, 9, 61, 2
+    lead = quiet * sf_len + 300
+    g = 1
+    tx = transmit(frames(count + 1, sf_len, row, rng), lead, stream_length(count, sf_len, lead + 269),
+                  centre(g, n_hyp), rng, snr_db=3.0)
+
+    # Zero input scores 0 everywhere, so every hop of the chain meets a tie and the lowest id must win.
+    tx.words[: quiet * sf_len] = 0
+    events = configure(sf_len, row, n_verify=3, lock_thresh=8192)
+    return dict(tx=tx, events=events, sf_len=sf_len, hyp=g, pstar=(lead + 269) % sf_len, min_lock=2)
+
+
 CASES = {
     "workload": case_workload,
     "between": case_between,
@@ -214,6 +271,10 @@ CASES = {
     "wrongrow": case_wrongrow,
     "row1": case_row1,
     "drift": case_drift,
+    "wrap": case_wrap,
+    "nohyp": case_nohyp,
+    "strong": case_strong,
+    "silent": case_silent,
 }
 
 
@@ -294,13 +355,14 @@ def check_case(name, case, result, n_hyp):
     locked = lock_records(records)
     sf_len = case["sf_len"]
 
-    if name in ("workload", "between", "row1", "drift") or name.startswith("part_"):
+    if name in ("workload", "between", "row1", "drift", "strong", "silent") or name.startswith("part_"):
         findings.expect(len(locked) >= case["min_lock"], f"only {len(locked)} LOCK superframes")
         findings.expect(all(r["pass"] for r in locked), "a LOCK superframe missed")
         findings.expect(all(r["pos"] == case["pstar"] % sf_len for r in locked), "p* moved or is wrong")
         findings.expect(decoded >= len(locked) - 1, f"only {decoded} formats decoded in {len(locked)} LOCK")
-    if name == "workload":
+    if name in ("workload", "strong", "silent"):
         findings.expect(all(r["hyp"] == case["hyp"] for r in locked), "hyp is not the carrier's")
+    if name == "workload":
         findings.expect(len({r["fmt"] for r in locked if r["fmt_valid"]}) > 1, "format bits never change")
     if name == "between":
         findings.expect(all(r["hyp"] in case["hyp"] for r in locked), "hyp is neither neighbour")
@@ -341,6 +403,37 @@ def check_case(name, case, result, n_hyp):
         findings.expect(len(new) >= 2, "no reacquisition after the row change")
         findings.expect(all(n % sf_len == case["new_pstar"] for n in new), "reacquired at the wrong position")
         findings.expect(any(r["state"] == SEARCH for r in records[len(old):]), "LOCK not left after the change")
+    if name == "wrap":
+        positions = [r["pos"] for r in locked]
+        first = next((k for k, r in enumerate(records) if r["state"] == LOCK), None)
+        findings.expect(first is not None and records[first]["pos"] == case["pstar"] < 32
+                        and not records[first]["fmt_valid"], "first LOCK p* is not below 32 or was decoded")
+        findings.expect(positions[:1] == [1] and 0 in positions and sf_len - 1 in positions,
+                        f"p* did not step from 1 across the boundary: {sorted(set(positions))}")
+        findings.expect(positions and positions[-1] == 0, "p* did not step right across the boundary")
+        findings.expect(all(r["state"] == LOCK for r in records[first:]), "LOCK was left")
+        findings.expect(any(r["fmt_valid"] and r["pos"] == sf_len - 1 for r in locked),
+                        "no format field decoded across the boundary")
+    if name == "strong":
+        verify = [r for r in records if r["state"] == VERIFY]
+        findings.expect(len(verify) == 15 and verify[-1]["score"] >= 1 << 17, "VERIFY sums stay below 2^17")
+        findings.expect(all(r["hyp"] == case["hyp"] and r["pos"] == case["pstar"] for r in verify),
+                        "a VERIFY superframe found another peak")
+    if name == "silent":
+        first = records[0] if records else None
+        findings.expect(first is not None and first["state"] == SEARCH and first["score"] == 0 and first["hyp"] == 0
+                        and first["pos"] > 0, "the silent SEARCH does not report a present score of 0 at id 0")
+        findings.expect(len(records) > 1 and records[1]["state"] == SELECT and records[1]["score"] == 0,
+                        "SELECT kept a window of zero scores")
+    if name == "nohyp":
+        early = records[:2]
+        findings.expect([r["state"] for r in early] == [SEARCH, SELECT], "no SEARCH and SELECT first")
+        findings.expect(all(r["hyp"] == 0 and r["pos"] == 0 and r["score"] == 0 for r in early),
+                        "a record before HYP_EN carries a score or a window")
+        findings.expect(len(records) > 2 and records[2]["state"] == SEARCH, "SELECT with no window did not search")
+        findings.expect(len(result.cand) > 0 and not any(result.cand), "a candidate entry is not zero")
+        findings.expect(locked and all(r["pass"] and r["pos"] == case["pstar"] for r in locked),
+                        "no lock after HYP_EN was written")
 
     states = "".join("SEVL"[r["state"]] for r in records)
     text = summary_lock(records)

@@ -19,6 +19,7 @@ module sfs_tb;
   localparam real APB_PERIOD_NS = 20.0;
   localparam real APB_PHASE_NS = 7.3;
   localparam real APB_DRIVE_NS = 1.0;      // master output delay after the clk_apb edge
+  localparam real SYM_DRIVE_NS = 1.0;      // m_axis_tready delay after the clk_sym edge
   localparam real RESET_MIN_NS = 80.0;
 
   localparam logic [11:0] A_ID           = 12'h000;
@@ -870,10 +871,21 @@ module sfs_tb;
     bit left_lock;
     bit moved;
     int relock;
+    int first_lock;
+    int last_pos;
+    bit wrap_seen [0:2];
+    int verify_count;
+    logic [23:0] verify_score;
     logic [63:0] r;
     logic [63:0] p;
 
     locks = 0;
+    verify_count = 0;
+    verify_score = 0;
+    first_lock = -1;
+    last_pos = -1;
+    for (int i = 0; i < 3; i++)
+      wrap_seen[i] = 0;
     passes = 0;
     run = 0;
     best_run = 0;
@@ -890,6 +902,13 @@ module sfs_tb;
       r = obs_rec[i];
       if (r[63:62] == ST_LOCK) begin
         locks++;
+        if (first_lock < 0)
+          first_lock = i;
+        last_pos = int'(r[51:32]);
+        if (last_pos == 0 || last_pos == 1)
+          wrap_seen[last_pos] = 1;
+        if (last_pos == sf_len - 1)
+          wrap_seen[2] = 1;
         if (r[61]) begin
           passes++;
           if (!hyp_seen[r[55:52]])
@@ -958,6 +977,39 @@ module sfs_tb;
         if (best_run < 8)
           fail($sformatf("row1: p* held for only %0d passing superframes", best_run));
       end
+      "wrap": begin
+        // p* 1 in the first LOCK superframe, then left to 0 and SF_LEN - 1, and right across to 0
+        if (!(first_lock >= 0 && obs_rec[first_lock][51:32] == 20'd1 && !obs_rec[first_lock][60]))
+          fail("wrap: the first LOCK record is not at p* 1 without a decode");
+        if (!(wrap_seen[0] && wrap_seen[1] && wrap_seen[2]) || left_lock || last_pos != 0)
+          fail($sformatf("wrap: p* at 0 %0d, 1 %0d, SF_LEN - 1 %0d, last %0d, lock left %0d", wrap_seen[0],
+                         wrap_seen[1], wrap_seen[2], last_pos, left_lock));
+      end
+      "strong": begin
+        for (int i = 0; i < rec_seen && i < num_rec; i++)
+          if (obs_rec[i][63:62] == ST_VERIFY) begin
+            verify_count++;
+            verify_score = obs_rec[i][23:0];
+          end
+        if (verify_count != 15 || verify_score < 24'h02_0000 || passes < 1)
+          fail($sformatf("strong: %0d VERIFY superframes, last sum %0d, %0d passing LOCK superframes",
+                         verify_count, verify_score, passes));
+      end
+      "silent": begin
+        // zero input ties every hop at a score of 0, which the lowest id must win
+        if (rec_seen < 2 || obs_rec[0][63:62] != ST_SEARCH || obs_rec[0][55:52] != 0 || obs_rec[0][23:0] != 0 ||
+            obs_rec[0][51:32] == 0 || obs_rec[1][63:62] != ST_SELECT || obs_rec[1][23:0] != 0)
+          fail("silent: the first SEARCH does not give a score of 0 at id 0, or SELECT kept a window");
+        if (passes < 1)
+          fail("silent: never locked");
+      end
+      "nohyp": begin
+        if (rec_seen < 3 || obs_rec[0][63:62] != ST_SEARCH || obs_rec[0][55:32] != 0 || obs_rec[0][23:0] != 0 ||
+            obs_rec[1][63:62] != ST_SELECT || obs_rec[1][23:0] != 0 || obs_rec[2][63:62] != ST_SEARCH)
+          fail("nohyp: no empty SEARCH and SELECT before the hypotheses were enabled");
+        if (passes < 1)
+          fail("nohyp: never locked after HYP_EN was written");
+      end
       default: ;
     endcase
   endtask
@@ -1016,6 +1068,7 @@ module sfs_tb;
     run_case("part_se", RATE_GAPS, 0);
     run_case("part_sw", RATE_2OF3, 0);
     run_case("part_nw", RATE_FULL, 0);
+    run_case("silent", RATE_FULL, 0);
   endtask
 
   // TEST: RESETS IN TRAFFIC
@@ -1388,7 +1441,8 @@ module sfs_tb;
     int held;
     int prior;
     @(posedge clk_sym);
-    m_axis_tready <= 1'b0;
+    #(SYM_DRIVE_NS);
+    m_axis_tready = 1'b0;
     count = 0;
     while (count < 2 && taken < num_sym) begin
       repeat (400)
@@ -1407,7 +1461,8 @@ module sfs_tb;
     prior = rec_total;
     next_skip = int'(count);
     @(posedge clk_sym);
-    m_axis_tready <= 1'b1;
+    #(SYM_DRIVE_NS);
+    m_axis_tready = 1'b1;
     while (rec_total == prior)
       @(posedge clk_sym);
     $display("apb: record %0d held, %0d dropped behind it", held, count);
@@ -1518,7 +1573,8 @@ module sfs_tb;
 
     // hold one record and drop the next
     @(posedge clk_sym);
-    m_axis_tready <= 1'b0;
+    #(SYM_DRIVE_NS);
+    m_axis_tready = 1'b0;
     stream_until(2048);
     stream_until(3072);
     repeat (latency + 20)
@@ -1560,7 +1616,8 @@ module sfs_tb;
     // release the held record, which is the second one after CTRL.ENABLE
     count = rec_total;
     @(posedge clk_sym);
-    m_axis_tready <= 1'b1;
+    #(SYM_DRIVE_NS);
+    m_axis_tready = 1'b1;
     while (rec_total == count)
       @(posedge clk_sym);
     if (last_record[31:24] != 1)
@@ -1643,10 +1700,19 @@ module sfs_tb;
       end
       "paced":      run_case("workload", RATE_2OF3, 0);
       "gaps":       run_case("workload", RATE_GAPS, 1);
-      "between":    run_case("between", RATE_GAPS, 0);
+      "between": begin
+        run_case("between", RATE_GAPS, 0);
+        run_case("strong", RATE_FULL, 0);
+      end
       "partitions": test_partitions();
-      "slip":       run_case("slip", RATE_FULL, 0);
-      "rowchange":  run_case("rowchange", RATE_2OF3, 1);
+      "slip": begin
+        run_case("slip", RATE_FULL, 0);
+        run_case("wrap", RATE_FULL, 0);
+      end
+      "rowchange": begin
+        run_case("rowchange", RATE_2OF3, 1);
+        run_case("nohyp", RATE_FULL, 0);
+      end
       "wrongrow": begin
         run_case("wrongrow", RATE_FULL, 0);
         run_case("row1", RATE_GAPS, 0);
