@@ -19,6 +19,8 @@ synth_counts = tclsh tools/synth_counts.tcl $(KIT_REF)/sg13g2_stdcell/lib/sg13g2
 # LAYOUT AND TIMING SESSIONS
 # $(PNR) SCRIPT runs one stage script.
 PNR_THREADS ?= 8
+# Hooks that use the router's own commands, sourced by the stage scripts where they exist.
+FLOW_HOOKS := tools/hooks
 PNR = $(LAYPNR) -exit -no_init -threads $(PNR_THREADS)
 
 # $(call sdc_check,LEVEL,MODE,CONTEXT,NETLISTS,LOG) reads the netlists with the level's SDC and fails on a
