@@ -1,0 +1,140 @@
+# STAGE REPORT, TOP
+# metrics.rpt holds one figure a line as NAME VALUE, timing.rpt the worst paths of both corners. The clock
+# budget of each corner is written by clock_top.tcl in a session of its own.
+proc top_stage_report {stage {extra {}}} {
+  set folder [stage_dir $stage]
+  set metrics [open $folder/metrics.rpt w]
+
+  # Timing
+  foreach corner {slow fast} {
+    puts $metrics [format "setup_wns_%s_ns %.3f" $corner [worst_slack -max -corner $corner]]
+    puts $metrics [format "setup_tns_%s_ns %.3f" $corner [total_negative_slack -max -corner $corner]]
+    puts $metrics [format "hold_wns_%s_ns %.3f" $corner [worst_slack -min -corner $corner]]
+    puts $metrics [format "hold_tns_%s_ns %.3f" $corner [total_negative_slack -min -corner $corner]]
+  }
+
+  # Area
+  set cell_area 0.0
+  set hold_area 0.0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match sg13g2_fill_* [$master getName]]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  puts $metrics "cells $cells"
+  puts $metrics [format "cell_area_um2 %.0f" $cell_area]
+  puts $metrics [format "hold_buffer_area_um2 %.0f" $hold_area]
+  puts $metrics [format "hold_buffer_share_pct %.2f" [expr {100 * $hold_area / $cell_area}]]
+
+  # Clock of the top's own registers at the slow corner
+  set times {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [$pin instance] is_macro]} continue
+    if {"clk_sym" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    lappend times [clock_arrival $pin slow]
+  }
+  puts $metrics [format "top_insertion_min_slow_ns %.3f" [tcl::mathfunc::min {*}$times]]
+  puts $metrics [format "top_insertion_max_slow_ns %.3f" [tcl::mathfunc::max {*}$times]]
+  puts $metrics [format "top_skew_slow_ns %.3f" [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  foreach tap [get_pins -of_objects [get_cells -filter "ref_name == sfs_corr"] -filter "name == clk_sym"] {
+    puts $metrics [format "tap_%s_slow_ns %.3f" [get_full_name [$tap instance]] [clock_arrival $tap slow]]
+  }
+  foreach {name value} $extra {
+    puts $metrics "$name $value"
+  }
+  close $metrics
+
+  set report $folder/timing.rpt
+  report_worst_slack -max -digits 3 > $report
+  report_tns -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 >> $report
+  report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area
+}
+
+# PARTITION TREE
+# The partition's view gives its own tree from clk_sym to its registers as the least and greatest clock tree
+# path, each a table over the slew at clk_sym. Returns both at the given slew, interpolated.
+proc partition_tree {corner slew} {
+  set view [open [partition_view lib $corner]]
+  set lines [split [read $view] \n]
+  close $view
+  set result {}
+  foreach kind {min max} {
+    set at [lsearch -regexp $lines "timing_type : ${kind}_clock_tree_path;"]
+    if {$at < 0} {
+      error "the partition's $corner view has no ${kind}_clock_tree_path on clk_sym"
+    }
+    set table [lsearch -regexp -start $at -inline $lines {values\(}]
+    set template [lsearch -regexp -start $at -inline $lines {cell_rise\(}]
+    regexp {cell_rise\(([^)]*)\)} $template -> name
+    set index_at [lsearch -regexp -start [lsearch -regexp $lines "lu_table_template\\($name\\)"] $lines {index_1\(}]
+    regexp {"([^"]*)"} [lindex $lines $index_at] -> index
+    regexp {"([^"]*)"} $table -> values
+    set index [split $index ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      set low [lindex $index [expr {$i - 1}]]
+      set high [lindex $index $i]
+      if {$slew <= $high} {
+        set share [expr {($slew - $low) / ($high - $low)}]
+        set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        break
+      }
+    }
+    lappend result $value
+  }
+  return $result
+}
+
+# PORTS FROM THE CLOCK PIN
+# The front end and the carrier loop see the clk_sym pin, so the symbol stream's and the strobe's setup is
+# also repaired with their port delays counted from the pin. Hold stays counted from the mean arrival: from
+# the pin every input would need about 1.5 ns of delay cells at the slow corner, so the inputs' hold checks
+# are set aside for this repair alone. The repair only adds and enlarges cells, because from the pin the
+# paths from the test inputs look about 2 ns shorter than they are.
+set symbol_ports {s_axis_tvalid s_axis_tdata* s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tready sof_strobe}
+
+proc read_constraints_from_pin {mode} {
+  set ::clock_tree_built 0
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
+  set_false_path -hold -from [all_inputs]
+}
+
+proc read_constraints_from_mean {mode} {
+  unset_path_exceptions -hold -from [all_inputs]
+  read_built_constraints $mode
+}
+
+proc symbol_port_slack {} {
+  set slacks {}
+  foreach port [get_ports $::symbol_ports] {
+    set slack [get_property $port slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      lappend slacks $slack
+    }
+  }
+  if {![llength $slacks]} {
+    error "no symbol port is timed"
+  }
+  tcl::mathfunc::min {*}$slacks
+}
+
+proc repair_ports_from_pin {mode} {
+  read_constraints_from_pin $mode
+  puts [format "symbol ports from the pin: worst setup slack %.3f ns" [symbol_port_slack]]
+  repair_timing -setup -skip_size_down -skip_buffer_removal
+  puts [format "symbol ports from the pin: worst setup slack %.3f ns after repair" [symbol_port_slack]]
+  read_constraints_from_mean $mode
+}

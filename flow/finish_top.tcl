@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/backend.tcl
+source $flow_dir/settings_top.tcl
+source $flow_dir/backend_top.tcl
+
+# The ECO is judged in the functional mode as signed off, with the test inputs held. The shift paths were
+# repaired with them free at the tree and the global route.
+load_backend route
+read_built_constraints func
+set_routing_layers -signal $top_signal_layers -clock $htree_layers
+flow_hook finish_start
+
+set folder [stage_dir finish]
+file delete $folder/eco_drc.rpt
+
+# The routed wires are timed from the route stage's extraction. Extraction drops the router's patches, so
+# it runs again here only once the database is written.
+read_spef $build_dir/sfs_top/route/sfs_top.spef
+
+# ECO
+# The last misses are repaired on the routed design: only the nets whose pins changed are routed again.
+set setup_miss [expr {[worst_slack -max -corner slow] < 0.0}]
+set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0.0}]
+puts "before the ECO: setup [worst_slack -max -corner slow], hold [worst_slack -min -corner slow] (slow), [worst_slack -min -corner fast] (fast) ns"
+read_constraints_from_pin func
+set port_miss [expr {[symbol_port_slack] < 0.0}]
+puts "before the ECO: symbol ports from the pin [symbol_port_slack] ns"
+read_constraints_from_mean func
+set eco_rounds 0
+if {$setup_miss || $hold_miss || $port_miss} {
+  global_route -start_incremental
+  if {$setup_miss} {
+    repair_timing -setup -skip_pin_swap
+  }
+  if {$port_miss} {
+    repair_ports_from_pin func
+  }
+  if {$hold_miss} {
+    repair_timing -hold -hold_margin 0.05
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $folder/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal2
+  incr eco_rounds
+}
+
+# FILL
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+filler_placement $filler_cells
+global_connect
+check_placement
+flow_hook finish_end
+
+set violations 0
+if {[file exists $folder/eco_drc.rpt]} {
+  set file [open $folder/eco_drc.rpt]
+  set violations [llength [regexp -all -inline {violation type} [read $file]]]
+  close $file
+}
+save_stage finish
+set final [stage_dir final]
+write_db $final/sfs_top.odb
+write_def $final/sfs_top.def
+
+# HAND-OFF VIEWS
+set views [stage_dir views]
+write_verilog $views/sfs_top.v
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/sfs_top.spef
+read_spef $views/sfs_top.spef
+top_stage_report finish [list eco_rounds $eco_rounds drc_violations $violations]

@@ -1,0 +1,75 @@
+import os
+import re
+
+import pya
+
+build = os.path.abspath(os.environ["BUILD_DIR"])
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+final = os.path.join(build, "sfs_top", "final")
+partition_gds = os.environ["CORR_GDS"]
+
+# VIEWS
+# KLayout raises rather than exits on a fault, because an exit from its Python ends the run with code 0.
+memories = [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+]
+lef_files = [
+    os.path.join(platform, "lef", "sg13g2_tech.lef"),
+    os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
+    *[os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in memories],
+    os.path.join(build, "sfs_corr", "abstract", "sfs_corr.lef"),
+]
+gds_files = [
+    os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds"),
+    *[os.path.join(kit, "sg13g2_sram", "gds", name + ".gds") for name in memories],
+    partition_gds,
+]
+for path in lef_files + gds_files:
+    if not os.path.exists(path):
+        raise RuntimeError(f"missing view: {path}")
+
+# READ
+# The LEF files are named in full, since the technology file looks for them beside the DEF and drops the
+# vias of any it misses with only a warning. Each macro of the DEF takes its layout from the GDS files.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "sg13g2.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.map_file = os.path.join(platform, "sg13g2.map")
+config.lef_files = lef_files
+config.read_lef_with_def = False
+libraries = []
+for path in gds_files:
+    library = pya.Layout()
+    library.read(path)
+    libraries.append(library)
+config.macro_layouts = libraries
+options.lefdef_config = config
+
+layout = pya.Layout()
+layout.read(os.path.join(final, "sfs_top.def"), options)
+top = layout.cell("sfs_top")
+if top is None:
+    raise RuntimeError("the DEF holds no sfs_top")
+
+# CHECKS
+# Each placed cell has a layout. The memories' GDS brings a few empty cells of its own, which come in
+# once for each memory that holds them, so their copies are renamed with a suffix.
+kit_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_\w+(\$\d+)?$")
+empty = sorted(
+    layout.cell(index).name for index in top.called_cells()
+    if layout.cell(index).is_empty() and not kit_empty.match(layout.cell(index).name)
+)
+if empty:
+    raise RuntimeError(f"{len(empty)} cells without a layout: {' '.join(empty[:20])}")
+if layout.cell("sfs_corr") is None or layout.cell("sfs_corr").is_empty():
+    raise RuntimeError("the partition has no layout")
+pin_shapes = sum(top.shapes(layout.layer(info)).size() for info in layout.layer_infos() if info.datatype == 2)
+if pin_shapes == 0:
+    raise RuntimeError("the stream has no pin shapes on datatype 2")
+
+layout.write(os.path.join(final, "sfs_top.gds"))
+print(f"wrote sfs_top.gds: {len(top.called_cells())} cells, {pin_shapes} pin shapes")
