@@ -106,8 +106,8 @@ build/sfs_top/equivalence/pass: $(TOP_NETLIST) tools/eq_prepare.tcl
 
 # SIGN-OFF CHECKS
 bench:
-	$(SIGNOFF) run signoff/sfs_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/sfs_top.bench
-	$(SIGNOFF) run signoff/sfs_corr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/sfs_corr.bench
+	$(SIGNOFF) run signoff/sfs_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sfs_top.bench
+	$(SIGNOFF) run signoff/sfs_corr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sfs_corr.bench
 
 early: $(CORR_DEF) $(TOP_DEF)
 	for context in $(CONTEXTS); do \
