@@ -259,6 +259,51 @@ def case_silent(name, n_hyp):
     return dict(tx=tx, events=events, sf_len=sf_len, hyp=g, pstar=(lead + 269) % sf_len, min_lock=2)
 
 
+def case_sw_off(name, n_hyp):
+    rng = rng_for(name)
+    per_part = n_hyp // 4
+    sf_len, count, row, lead = 1024, 6, 214, 412
+    g = per_part
+
+    # Every hypothesis of SW is disabled, so its hop has no score of its own and must pass SE's on to NW.
+    hyp_en = ((1 << n_hyp) - 1) & ~(((1 << per_part) - 1) << (2 * per_part))
+    tx = transmit(frames(count + 1, sf_len, row, rng), lead, stream_length(count, sf_len, lead + 269),
+                  centre(g, n_hyp), rng, snr_db=3.0)
+    events = configure(sf_len, row, n_verify=1, lock_thresh=4096, hyp_en=hyp_en)
+    return dict(tx=tx, events=events, sf_len=sf_len, hyp=g, pstar=lead + 269, min_lock=2, off_part=2)
+
+
+def case_clipped(name, n_hyp):
+    rng = rng_for(name)
+    per_part = n_hyp // 4
+    sf_len, count, row, lead = 1024, 6, 170, 365
+    g = per_part - 1
+    step = 32768
+    freq_base = (n_hyp // 2 - g) * step
+
+    # The carrier is at 0 on NE's last hypothesis and SHIFT 4 clips every symbol, so every sample of the
+    # field is +-7. Both sums then reach 896, which rounds to 112, the largest C8 that four-bit samples give.
+    tx = transmit(frames(count + 1, sf_len, row, rng), lead, stream_length(count, sf_len, lead + 269),
+                  centre(g, n_hyp, freq_base, step), rng, snr_db=20.0)
+    events = configure(sf_len, row, n_verify=2, freq_base=freq_base, freq_step=step, scale=4)
+    return dict(tx=tx, events=events, sf_len=sf_len, hyp=g, pstar=lead + 269, min_lock=2)
+
+
+def case_onhyp(name, n_hyp):
+    rng = rng_for(name)
+    sf_len, count, row, lead = 1024, 10, 45, 280
+    g = 0
+    step = 32768
+
+    # F(0) is 0x220, so the low phase bits change on every symbol and only their carries move the table
+    # address. With the carrier exactly on hypothesis 0, an error in those bits changes its scores.
+    freq_base = (n_hyp // 2 - g) * step + 0x220
+    tx = transmit(frames(count + 1, sf_len, row, rng), lead, stream_length(count, sf_len, lead + 269),
+                  centre(g, n_hyp, freq_base, step), rng, snr_db=3.0)
+    events = configure(sf_len, row, n_verify=2, lock_thresh=8192, freq_base=freq_base, freq_step=step)
+    return dict(tx=tx, events=events, sf_len=sf_len, hyp=g, pstar=lead + 269, min_lock=6)
+
+
 CASES = {
     "workload": case_workload,
     "between": case_between,
@@ -275,6 +320,9 @@ CASES = {
     "nohyp": case_nohyp,
     "strong": case_strong,
     "silent": case_silent,
+    "sw_off": case_sw_off,
+    "clipped": case_clipped,
+    "onhyp": case_onhyp,
 }
 
 
@@ -355,12 +403,13 @@ def check_case(name, case, result, n_hyp):
     locked = lock_records(records)
     sf_len = case["sf_len"]
 
-    if name in ("workload", "between", "row1", "drift", "strong", "silent") or name.startswith("part_"):
+    if name in ("workload", "between", "row1", "drift", "strong", "silent", "sw_off", "clipped", "onhyp") \
+            or name.startswith("part_"):
         findings.expect(len(locked) >= case["min_lock"], f"only {len(locked)} LOCK superframes")
         findings.expect(all(r["pass"] for r in locked), "a LOCK superframe missed")
         findings.expect(all(r["pos"] == case["pstar"] % sf_len for r in locked), "p* moved or is wrong")
         findings.expect(decoded >= len(locked) - 1, f"only {decoded} formats decoded in {len(locked)} LOCK")
-    if name in ("workload", "strong", "silent"):
+    if name in ("workload", "strong", "silent", "sw_off", "clipped", "onhyp"):
         findings.expect(all(r["hyp"] == case["hyp"] for r in locked), "hyp is not the carrier's")
     if name == "workload":
         findings.expect(len({r["fmt"] for r in locked if r["fmt_valid"]}) > 1, "format bits never change")
@@ -370,6 +419,15 @@ def check_case(name, case, result, n_hyp):
         per_part = n_hyp // 4
         findings.expect(all(r["hyp"] == case["hyp"] for r in locked), "hyp is not the carrier's")
         findings.expect(all(r["hyp"] // per_part == case["part"] for r in locked), "winner in another partition")
+    if name == "sw_off":
+        per_part = n_hyp // 4
+        findings.expect(all(r["hyp"] // per_part != case["off_part"] for r in records if r["state"] != SELECT),
+                        "a record names a disabled hypothesis")
+    if name == "clipped":
+        full = 2 * 112 * 112
+        scored = [r for r in records if r["state"] in (SEARCH, LOCK)]
+        findings.expect(scored and all(r["score"] == full and r["hyp"] == case["hyp"] for r in scored),
+                        f"a SEARCH or LOCK score is not {full} on the carrier's hypothesis")
     if name == "row1":
         findings.expect(len({r["pos"] for r in locked}) == 1, "p* moved")
     if name == "drift":

@@ -12,6 +12,7 @@ module sfs_tb;
   localparam int MAX_STB = 512;
   localparam int HDR_WORDS = 113;
   localparam int LATENCY_LIMIT = 24;
+  localparam int FULL_METRIC = 2 * 112 * 112;  // both sums of saturated samples, 896 rounded to 112
   localparam int MAX_ERRORS = 20;
   localparam int APB_TIMEOUT = 600;        // clk_apb cycles
   localparam int DRAIN_MAX = 6000;         // clk_sym cycles
@@ -1010,6 +1011,37 @@ module sfs_tb;
         if (passes < 1)
           fail("nohyp: never locked after HYP_EN was written");
       end
+      "sw_off": begin
+        // SW has no enabled hypothesis, so its hop only passes SE's scores on
+        if (passes < 1)
+          fail("sw_off: never locked");
+        for (int i = 0; i < rec_seen && i < num_rec; i++) begin
+          r = obs_rec[i];
+          if (r[63:62] != ST_SELECT && int'(r[55:52]) / HYP_PER_PART == 2)
+            fail($sformatf("sw_off: record %0d names hypothesis %0d of SW", i, r[55:52]));
+          if (r[63:62] == ST_LOCK && int'(r[55:52]) != HYP_PER_PART)
+            fail($sformatf("sw_off: LOCK record %0d names hypothesis %0d", i, r[55:52]));
+        end
+      end
+      "clipped": begin
+        if (rec_seen < 1 || obs_rec[0][63:62] != ST_SEARCH || int'(obs_rec[0][23:0]) != FULL_METRIC ||
+            int'(obs_rec[0][55:52]) != HYP_PER_PART - 1)
+          fail($sformatf("clipped: the first SEARCH record does not give %0d on hypothesis %0d", FULL_METRIC,
+                         HYP_PER_PART - 1));
+        for (int i = 0; i < rec_seen && i < num_rec; i++)
+          if (obs_rec[i][63:62] == ST_LOCK && (!obs_rec[i][61] || int'(obs_rec[i][23:0]) != FULL_METRIC))
+            fail($sformatf("clipped: LOCK record %0d has score %0d, pass %0d", i, obs_rec[i][23:0],
+                           obs_rec[i][61]));
+        if (passes < 1)
+          fail("clipped: never locked");
+      end
+      "onhyp": begin
+        if (passes < 6)
+          fail($sformatf("onhyp: %0d passing LOCK superframes", passes));
+        for (int i = 0; i < rec_seen && i < num_rec; i++)
+          if (obs_rec[i][63:62] == ST_LOCK && obs_rec[i][55:52] != 0)
+            fail($sformatf("onhyp: LOCK record %0d names hypothesis %0d", i, obs_rec[i][55:52]));
+      end
       default: ;
     endcase
   endtask
@@ -1068,6 +1100,7 @@ module sfs_tb;
     run_case("part_se", RATE_GAPS, 0);
     run_case("part_sw", RATE_2OF3, 0);
     run_case("part_nw", RATE_FULL, 0);
+    run_case("sw_off", RATE_2OF3, 0);
     run_case("silent", RATE_FULL, 0);
   endtask
 
@@ -1703,6 +1736,7 @@ module sfs_tb;
       "between": begin
         run_case("between", RATE_GAPS, 0);
         run_case("strong", RATE_FULL, 0);
+        run_case("clipped", RATE_FULL, 0);
       end
       "partitions": test_partitions();
       "slip": begin
@@ -1717,7 +1751,12 @@ module sfs_tb;
         run_case("wrongrow", RATE_FULL, 0);
         run_case("row1", RATE_GAPS, 0);
       end
-      "drift":       run_case("drift", RATE_FULL, 0);
+      "drift": begin
+        run_case("drift", RATE_FULL, 0);
+
+        // With gaps, so the phase of hypothesis 0 must also hold through idle cycles
+        run_case("onhyp", RATE_GAPS, 0);
+      end
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
       "apb":         test_apb();
