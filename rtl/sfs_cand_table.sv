@@ -113,6 +113,8 @@ module sfs_cand_table
   );
 
   // READ DATA REGISTER NEXT TO THE MACRO
+  // DOUT is taken on every cycle, with no load enable, so that no mux sits in the read path. The word is used only in
+  // the cycle that scan_valid or apb_valid marks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_scan <= 1'b0;
@@ -125,9 +127,7 @@ module sfs_cand_table
       macro_apb  <= read_apb;
       scan_valid <= macro_scan;
       apb_valid  <= macro_apb;
-      if (macro_scan || macro_apb) begin
-        rd_data <= ram_rdata;
-      end
+      rd_data    <= ram_rdata;
     end
   end
 
