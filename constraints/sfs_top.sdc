@@ -18,6 +18,11 @@ if {!$scan_free} {
   # Each mode holds the test inputs at its own value, so that func times the functional paths and shift the chains.
   set_case_analysis $test_mode [get_ports {scan_en scan_mode}]
 }
+if {$test_mode && !$scan_free} {
+  # The tester holds both resets released while it shifts. With the synchronizers bypassed, the symbol reset would
+  # otherwise reach the APB side's ready flag as data from an unclocked port.
+  set_case_analysis 1 [get_ports {rst_sym_n apb_presetn}]
+}
 
 # DRIVERS AND LOADS
 if {![sdc_setting NO_DRIVERS 0]} {
