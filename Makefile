@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include flow/top_backend.mk
 include tests/sim.mk
 include scripts/checks.mk
 .DEFAULT_GOAL := all

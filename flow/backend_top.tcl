@@ -101,7 +101,7 @@ proc partition_tree {corner slew} {
 # The front end and the carrier loop see the clk_sym pin, so the symbol stream's and the strobe's setup is
 # also repaired with their port delays counted from the pin. Hold stays counted from the mean arrival: from
 # the pin every input would need about 1.5 ns of delay cells at the slow corner, so the inputs' hold checks
-# are set aside for this repair alone. The repair only adds and enlarges cells, because from the pin the
+# are set aside for this repair alone. The symbol inputs' hold from the pin has a repair of its own below. The repair only adds and enlarges cells, because from the pin the
 # paths from the test inputs look about 2 ns shorter than they are.
 set symbol_ports {s_axis_tvalid s_axis_tdata* s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tready sof_strobe}
 
@@ -137,4 +137,115 @@ proc repair_ports_from_pin {mode} {
   repair_timing -setup -skip_size_down -skip_buffer_removal
   puts [format "symbol ports from the pin: worst setup slack %.3f ns after repair" [symbol_port_slack]]
   read_constraints_from_mean $mode
+}
+
+# INPUT HOLD FROM THE CLOCK PIN
+# The front end launches the symbol stream from the pin's edge with no minimum delay, while the input
+# registers take it about 2 ns later. These inputs get delay cells from a hold repair in a constraint set of
+# its own. In it the minimum input delays count from the pin, and the maximum ones keep the launch at each
+# clock's mean arrival, as signed off, because the setup repair that runs inside the hold repair would
+# otherwise spend the 2 ns on every input path (scan_mode's resets lost 1.5 ns that way). Every other input
+# keeps no hold check in this set, and the SDC that sign-off reads still counts from the mean arrival.
+# m_axis_tready is left out: its short paths lack about 0.7 ns at the fast corner, and the delay that mends
+# them costs its paths into drop_count and m_axis_tdata about 0.4 ns more setup than they have at the slow one.
+set pin_hold_ports {s_axis_tvalid s_axis_tdata*}
+set pin_hold_margin 0.05
+
+proc other_inputs {} {
+  set held [lmap port [get_ports $::pin_hold_ports] {get_full_name $port}]
+  set others {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $held} {
+      lappend others $port
+    }
+  }
+  return $others
+}
+
+# A figure from the timer's full report of the worst path from a port at one corner.
+proc path_figure {side port corner pattern} {
+  with_output_to_variable text {
+    report_checks -path_delay $side -from $port -corner $corner -digits 4
+  }
+  if {![regexp -line $pattern $text -> value]} {
+    error "no $side path from [get_full_name [lindex $port 0]] at the $corner corner"
+  }
+  return $value
+}
+
+# The SDC's set_input_delay, with each -max delay moved by its clock's launch offset. The delay is the one
+# argument that is a number.
+proc set_input_delay_late {args} {
+  set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+  if {"-max" in $args && [dict exists $::launch_offsets $clock]} {
+    foreach index [lsearch -all -regexp $args {^-?[0-9.]+$}] {
+      if {[lindex $args [expr {$index - 1}]] in {-clock -reference_pin}} continue
+      lset args $index [expr {[lindex $args $index] + [dict get $::launch_offsets $clock]}]
+      break
+    }
+  }
+  uplevel 1 [list set_input_delay_as_given {*}$args]
+}
+
+# Called with the mean-referenced constraints loaded, which give the launch of each clock's inputs.
+proc read_input_hold_from_pin {mode} {
+  set launch_pattern {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock network delay}
+  set ::launch_offsets [dict create \
+    clk_sym [path_figure max [get_ports s_axis_tvalid] slow $launch_pattern] \
+    clk_apb [path_figure max [get_ports apb_psel] slow $launch_pattern]]
+  set ::clock_tree_built 0
+  rename set_input_delay set_input_delay_as_given
+  rename set_input_delay_late set_input_delay
+  try {
+    read_constraints $mode
+  } finally {
+    rename set_input_delay set_input_delay_late
+    rename set_input_delay_as_given set_input_delay
+  }
+  set_propagated_clock [all_clocks]
+  set_false_path -hold -from [other_inputs]
+}
+
+proc read_input_hold_from_mean {mode} {
+  unset_path_exceptions -hold -from [other_inputs]
+  read_built_constraints $mode
+}
+
+# Worst slack of the paths from the held inputs at one corner.
+proc input_slack {side corner} {
+  path_figure $side [get_ports $::pin_hold_ports] $corner {([-0-9.]+)\s+slack \((?:MET|VIOLATED)\)}
+}
+
+proc hold_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr count [regexp {^hold\d+$} [$inst getName]]
+  }
+  return $count
+}
+
+# Returns the number of delay cells added, and leaves the mean-referenced constraints loaded.
+proc repair_inputs_from_pin {mode} {
+  read_input_hold_from_pin $mode
+  set before [hold_cell_count]
+  puts [format "symbol inputs from the pin: hold %.3f (slow), %.3f (fast) ns" \
+    [input_slack min slow] [input_slack min fast]]
+  repair_timing -hold -hold_margin $::pin_hold_margin
+  set added [expr {[hold_cell_count] - $before}]
+  puts [format "symbol inputs from the pin: hold %.3f (slow), %.3f (fast) ns after %d cells" \
+    [input_slack min slow] [input_slack min fast] $added]
+  read_input_hold_from_mean $mode
+  puts [format "symbol inputs from the mean arrival: setup %.3f (slow), hold %.3f (fast) ns" \
+    [input_slack max slow] [input_slack min fast]]
+  return $added
+}
+
+# Figures of the held inputs for the stage reports: hold from the pin, setup from the mean arrival.
+proc input_figures {mode} {
+  set setup [input_slack max slow]
+  read_input_hold_from_pin $mode
+  set figures [list input_hold_pin_slow_ns [format %.3f [input_slack min slow]] \
+    input_hold_pin_fast_ns [format %.3f [input_slack min fast]] input_setup_slow_ns [format %.3f $setup]]
+  read_input_hold_from_mean $mode
+  return $figures
 }

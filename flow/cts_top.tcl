@@ -157,6 +157,18 @@ repair_design
 repair_timing -setup
 repair_ports_from_pin func
 repair_timing -hold -hold_margin 0.1
+
+# The delay on s_axis_tvalid's short paths lengthens its enable tree to the input registers. A setup repair
+# wins that back by sizing, and a second pass restores the delay that its resizing took. The setup repair
+# runs with the test inputs held, as signed off, because with them free the worst path runs from scan_mode
+# into the partitions' rst_n, which no sizing mends, and the repair gives up on every other path.
+set input_cells [repair_inputs_from_pin func]
+set SCAN_FREE 0
+read_built_constraints func
+repair_timing -setup -skip_buffer_removal
+set SCAN_FREE 1
+read_built_constraints func
+incr input_cells [repair_inputs_from_pin func]
 detailed_placement
 check_placement
 global_connect
@@ -164,4 +176,4 @@ flow_hook cts_end
 
 save_stage cts
 estimate_parasitics -placement
-top_stage_report cts [list delay_stages $added]
+top_stage_report cts [concat [list delay_stages $added input_delay_cells $input_cells] [input_figures func]]

@@ -26,8 +26,14 @@ read_constraints_from_pin func
 set port_miss [expr {[symbol_port_slack] < 0.0}]
 puts "before the ECO: symbol ports from the pin [symbol_port_slack] ns"
 read_constraints_from_mean func
+read_input_hold_from_pin func
+set input_hold [expr {min([input_slack min slow], [input_slack min fast])}]
+set input_miss [expr {$input_hold < 0.0}]
+puts "before the ECO: symbol inputs' hold from the pin $input_hold ns"
+read_input_hold_from_mean func
 set eco_rounds 0
-if {$setup_miss || $hold_miss || $port_miss} {
+set input_cells 0
+if {$setup_miss || $hold_miss || $port_miss || $input_miss} {
   global_route -start_incremental
   if {$setup_miss} {
     repair_timing -setup -skip_pin_swap
@@ -37,6 +43,9 @@ if {$setup_miss || $hold_miss || $port_miss} {
   }
   if {$hold_miss} {
     repair_timing -hold -hold_margin 0.05
+  }
+  if {$input_miss} {
+    set input_cells [repair_inputs_from_pin func]
   }
   detailed_placement
   global_route -end_incremental
@@ -68,4 +77,5 @@ write_verilog $views/sfs_top.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/sfs_top.spef
 read_spef $views/sfs_top.spef
-top_stage_report finish [list eco_rounds $eco_rounds drc_violations $violations]
+top_stage_report finish [concat [list eco_rounds $eco_rounds drc_violations $violations input_delay_cells $input_cells] \
+  [input_figures func]]

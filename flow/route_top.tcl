@@ -78,6 +78,7 @@ global_route -start_incremental
 repair_timing -setup
 repair_ports_from_pin func
 repair_timing -hold -hold_margin 0.1
+set input_cells [repair_inputs_from_pin func]
 detailed_placement
 global_route -end_incremental
 flow_hook route_global
@@ -95,4 +96,5 @@ save_stage route
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $folder/sfs_top.spef
 read_spef $folder/sfs_top.spef
-top_stage_report route [list overflow_markers $overflow antenna_cells $count drc_violations $violations]
+top_stage_report route [concat [list overflow_markers $overflow antenna_cells $count drc_violations $violations \
+  input_delay_cells $input_cells] [input_figures func]]
