@@ -4,6 +4,7 @@
 BUILD ?= build
 PNR ?= openroad -no_init -exit
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 THREADS ?= 8
 CONTEXT ?= ne
 
@@ -32,11 +33,48 @@ $(CORR)/pdn/sfs_corr.odb $(CORR)/pdn/sfs_corr.def &: $(CORR)/scan/sfs_corr.odb f
 $(CORR)/place/sfs_corr.odb $(CORR)/place/sfs_corr.def &: $(CORR)/pdn/sfs_corr.odb flow/place.tcl flow/dft.tcl $(FLOW_COMMON) $(PLACE_CORR_SDC)
 	$(call stage,sfs_corr,place,place)
 
-$(CORR)/abstract/sfs_corr.lef: $(CORR)/place/sfs_corr.odb flow/abstract.tcl $(FLOW_COMMON)
-	$(call stage,sfs_corr,abstract,lef,VIEW=lef)
+# PARTITION BACK END
+# The top reads the views of ABSTRACT_SOURCE: final once the partition is routed, cts to start early.
+ABSTRACT_SOURCE ?= final
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
+CORR_FINAL := $(CORR)/final
+CORR_SPEF := $(foreach corner,slow typ fast,$(CORR_FINAL)/sfs_corr_$(corner).spef)
+ABSTRACT_INPUTS := $(CORR)/$(ABSTRACT_SOURCE)/sfs_corr.odb $(if $(filter final,$(ABSTRACT_SOURCE)),$(CORR_SPEF))
 
-$(CORR)/abstract/sfs_corr_%.lib: $(CORR)/place/sfs_corr.odb flow/abstract.tcl $(FLOW_COMMON) $(PLACE_CORR_SDC)
-	$(call stage,sfs_corr,abstract,$*,VIEW=$*)
+$(CORR)/cts/sfs_corr.odb $(CORR)/cts/sfs_corr.def &: $(CORR)/place/sfs_corr.odb flow/cts.tcl $(BACKEND_COMMON) $(PLACE_CORR_SDC)
+	$(call stage,sfs_corr,cts,cts)
+
+$(CORR)/route/sfs_corr.odb $(CORR)/route/sfs_corr.def &: $(CORR)/cts/sfs_corr.odb flow/route.tcl $(BACKEND_COMMON) $(PLACE_CORR_SDC)
+	$(call stage,sfs_corr,route,route)
+
+$(CORR)/eco/sfs_corr.odb $(CORR)/eco/sfs_corr.def &: $(CORR)/route/sfs_corr.odb flow/eco.tcl $(BACKEND_COMMON) $(PLACE_CORR_SDC)
+	$(call stage,sfs_corr,eco,eco)
+
+# The finish stage fills and checks the partition and writes the hand-off files into final/.
+$(CORR)/finish/sfs_corr.odb $(CORR_FINAL)/sfs_corr.odb $(CORR_FINAL)/sfs_corr.def $(CORR_FINAL)/sfs_corr.v \
+  $(CORR_FINAL)/sfs_corr.sdc $(CORR_SPEF) &: $(CORR)/eco/sfs_corr.odb flow/finish.tcl $(BACKEND_COMMON) $(PLACE_CORR_SDC)
+	mkdir -p $(CORR)/finish && $(call pnr,sfs_corr,finish,$(CORR)/finish/finish.log)
+
+$(CORR_FINAL)/sfs_corr.gds: $(CORR_FINAL)/sfs_corr.def flow/merge_gds.py
+	LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(KLAYOUT) -zz -r flow/merge_gds.py > $(CORR_FINAL)/gds.log 2>&1 \
+	  || { tail -n 20 $(CORR_FINAL)/gds.log; exit 1; }
+
+$(CORR)/abstract/sfs_corr.lef: $(ABSTRACT_INPUTS) flow/abstract.tcl $(BACKEND_COMMON)
+	$(call stage,sfs_corr,abstract,lef,VIEW=lef ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+
+$(CORR)/abstract/sfs_corr_%.lib: $(ABSTRACT_INPUTS) flow/abstract.tcl $(BACKEND_COMMON) $(PLACE_CORR_SDC)
+	$(call stage,sfs_corr,abstract,$*,VIEW=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+
+# Hand-off views of the routed partition, with the abstract that the top reads.
+CORR_VIEW_FILES := sfs_corr.gds sfs_corr.def sfs_corr.v sfs_corr.sdc $(notdir $(CORR_SPEF))
+$(CORR)/views/stamp: $(CORR_VIEWS) $(addprefix $(CORR_FINAL)/,$(CORR_VIEW_FILES))
+	mkdir -p $(@D)
+	cp $(CORR_VIEWS) $(addprefix $(CORR_FINAL)/,$(CORR_VIEW_FILES)) $(@D)/
+	touch $@
+
+.PHONY: corr-backend corr-views
+corr-backend: $(CORR_FINAL)/sfs_corr.gds
+corr-views: $(CORR)/views/stamp
 
 # TOP
 $(TOP)/floorplan/sfs_top.odb $(TOP)/floorplan/sfs_top.def &: $(TOP)/synth/sfs_top.v $(CORR_VIEWS) flow/floorplan_top.tcl flow/sfs_top.pins $(FLOW_COMMON)

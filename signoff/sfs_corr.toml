@@ -8,7 +8,8 @@ context = "ne"
 
 [files]
 synth = "build/sfs_corr/synth/sfs_corr.v"
-def = "build/sfs_corr/place/sfs_corr.def"
+def = "build/sfs_corr/final/sfs_corr.def"
+gds = "build/sfs_corr/final/sfs_corr.gds"
 
 # The partition's own port budgets, derived in the constraints' notes from the pipeline and the hop lengths.
 [[timing.port]]

@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/backend.tcl
+
+load_backend eco
+set SCAN_FREE 1
+read_built_constraints func
+set_routing_layers -signal $signal_layers
+set folder [stage_dir finish]
+flow_hook finish_start
+
+# FILL
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+
+# FINAL CHECKS
+check_placement -verbose
+set antennas [check_antennas -report_file $folder/antenna.rpt]
+drt::check_drc -output_file $folder/drc.rpt
+set violations [drc_count $folder/drc.rpt]
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $folder/grid_$net.rpt
+}
+if {$antennas > 0 || $violations > 0} {
+  error "the finished partition has $violations routing and $antennas antenna violations"
+}
+flow_hook finish_end
+save_stage finish
+
+# HAND-OFF FILES
+# The kit's extraction rules have one corner, so the three files carry the same nominal parasitics under the
+# names that the flat timing and the views read.
+set final [stage_dir final]
+write_db $final/$level.odb
+write_def $final/$level.def
+write_verilog -remove_cells $fill_cells $final/$level.v
+write_sdc $final/$level.sdc
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow typ fast} {
+  write_spef $final/${level}_$corner.spef
+}
+
+read_spef $final/${level}_slow.spef
+stage_report finish [list drc_violations $violations antenna_violations $antennas]
