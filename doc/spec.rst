@@ -302,6 +302,29 @@ An earlier cut that sized the partitions for 1.3:1 at the plan's 260 um spine le
 
 The partitions route on Metal1 to Metal5 and have their supply straps on TopMetal1. Their grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and the TopMetal1 straps. The top adds TopMetal2 straps over the whole die. ``clk_sym`` runs on TopMetal2 along the spine to the H-tree root at the die centre, and on TopMetal1 for the stubs to the four taps, in tracks that the top's grid leaves free.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit "Candidate table: take the read data into its register every cycle" on. The last changes before it were the ones that the first layouts, the bench and the reviews asked for: the APB ready flag delayed on release, and the read data of both top memories taken straight into their registers. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+The outline that 63% partition utilization gives, at two hypotheses per partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Partition
+     - 1,434.24 x 786.24 um (1.128 mm2), 62.6% utilization with scan flops before the placer's repairs
+   * - Channel between the partitions
+     - 40 um
+   * - Spine
+     - 665.28 um tall, across the die
+   * - Die
+     - 2,908.32 x 2,237.76 um, 6.508 mm2, 1.300:1
+
+At the end of the partition's back end, with the clock tree, timing repair and hold cells, the partition's cells fill 71.2% of its area outside the memories.
+
 Budgets
 -------
 
