@@ -21,6 +21,7 @@ TOP_NETLIST := $(TOP_SYNTH)/sfs_top.v
 CORR_DEF := build/sfs_corr/place/sfs_corr.def
 TOP_DEF := build/sfs_top/place/sfs_top.def
 
+.PHONY: equivalence-final equivalence-final-corr equivalence-final-top routed signoff-routed
 .PHONY: all synth synth-corr synth-top synth-sweep equivalence equivalence-corr equivalence-top bench early check-floorplan ci
 
 all: synth place
@@ -104,6 +105,34 @@ build/sfs_corr/equivalence/pass: $(CORR_NETLIST) tools/eq_prepare.tcl
 
 build/sfs_top/equivalence/pass: $(TOP_NETLIST) tools/eq_prepare.tcl
 	$(call prove,sfs_top)
+
+# EQUIVALENCE OF THE ROUTED NETLISTS
+# The last netlist of each level's flow, with its stitched chains, is compared in functional mode.
+equivalence-final: equivalence-final-corr equivalence-final-top
+equivalence-final-corr: build/sfs_corr/equivalence-final/pass
+equivalence-final-top: build/sfs_top/equivalence-final/pass
+
+define prove_final
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call eq_prepare,$(1),build/$(1)/synth,$<,$(@D),1)
+	$(call equivalence,$(@D))
+	touch $@
+endef
+
+build/sfs_corr/equivalence-final/pass: build/sfs_corr/final/sfs_corr.v tools/eq_prepare.tcl
+	$(call prove_final,sfs_corr)
+
+build/sfs_top/equivalence-final/pass: build/sfs_top/views/sfs_top.v tools/eq_prepare.tcl
+	$(call prove_final,sfs_top)
+
+# ROUTED LEVELS
+# Both levels through detailed routing, then the sign-off command's layout and timing groups on each.
+routed: corr-backend corr-views top-backend
+
+signoff-routed: routed
+	$(SIGNOFF) run signoff/sfs_corr.toml -D context=ne -j $(SIGNOFF_JOBS) \
+	  --only slack,electrical,clocks,placement,macros,grid,routing,antenna --out build/signoff/sfs_corr-ne.routed
+	$(MAKE) signoff-top-backend
 
 # SIGN-OFF CHECKS
 bench:
