@@ -116,7 +116,7 @@ report-area: $(CORR)/place/sfs_corr.def $(TOP)/place/sfs_top.def
 	LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit scripts/report_area.tcl
 	LEVEL=sfs_top BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit scripts/report_area.tcl
 
-images: doc/images/sfs_corr_place.png doc/images/sfs_top_place.png
+images: doc/images/sfs_corr_place.png doc/images/sfs_top_place.png doc/images/sfs_corr_final.png doc/images/sfs_top_final.png
 
 # $(call picture,LEVEL,WIDTH): the top's cells are drawn only at about 3 um a pixel.
 picture = LEVEL=$(1) BUILD_DIR=$(BUILD) IMAGE=$(abspath $@) IMAGE_WIDTH=$(2) QT_QPA_PLATFORM=offscreen \
@@ -127,3 +127,9 @@ doc/images/sfs_corr_place.png: $(CORR)/place/sfs_corr.def flow/images.tcl
 
 doc/images/sfs_top_place.png: $(TOP)/place/sfs_top.def $(CORR)/abstract/sfs_corr.lef flow/images.tcl
 	$(call picture,sfs_top,960)
+
+doc/images/sfs_corr_final.png: $(CORR)/final/sfs_corr.def flow/images.tcl
+	STAGE=final $(call picture,sfs_corr,720)
+
+doc/images/sfs_top_final.png: $(TOP)/final/sfs_top.def $(CORR)/abstract/sfs_corr.lef flow/images.tcl
+	STAGE=final $(call picture,sfs_top,960)

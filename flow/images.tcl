@@ -1,12 +1,21 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_physical
-read_def $build_dir/$level/place/$level.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_def $build_dir/$level/$stage/$level.def
 
 # The cells' own shapes and the supply straps would hide the placement at this size.
 proc draw_layout {} {
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Nets/*" visible false
+  if {$::stage eq "final"} {
+    # Routed: the signal wires on Metal2 to Metal5 show the routing, the supply straps stay hidden.
+    foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
