@@ -101,8 +101,9 @@ proc partition_tree {corner slew} {
 # The front end and the carrier loop see the clk_sym pin, so the symbol stream's and the strobe's setup is
 # also repaired with their port delays counted from the pin. Hold stays counted from the mean arrival: from
 # the pin every input would need about 1.5 ns of delay cells at the slow corner, so the inputs' hold checks
-# are set aside for this repair alone. The symbol inputs' hold from the pin has a repair of its own below. The repair only adds and enlarges cells, because from the pin the
-# paths from the test inputs look about 2 ns shorter than they are.
+# are set aside for this repair alone. The inputs' hold from the pin has a repair of its own below. The repair
+# only adds and enlarges cells, because from the pin the paths from the test inputs look about 2 ns shorter than
+# they are.
 set symbol_ports {s_axis_tvalid s_axis_tdata* s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tready sof_strobe}
 
 proc read_constraints_from_pin {mode} {
@@ -146,9 +147,10 @@ proc repair_ports_from_pin {mode} {
 # clock's mean arrival, as signed off, because the setup repair that runs inside the hold repair would
 # otherwise spend the 2 ns on every input path (scan_mode's resets lost 1.5 ns that way). Every other input
 # keeps no hold check in this set, and the SDC that sign-off reads still counts from the mean arrival.
-# m_axis_tready is left out: its short paths lack about 0.7 ns at the fast corner, and the delay that mends
-# them costs its paths into drop_count and m_axis_tdata about 0.4 ns more setup than they have at the slow one.
-set pin_hold_ports {s_axis_tvalid s_axis_tdata*}
+# m_axis_tready fans out to 82 registers whose hold from the pin lacks 0.2 to 1.4 ns at the slow corner, while
+# its paths into drop_count and m_axis_tdata have only 0.7 to 1.2 ns of setup. A delay on its stem would break
+# those, so the repair pads each branch by its own need, as far as setup allows.
+set pin_hold_ports {s_axis_tvalid s_axis_tdata* m_axis_tready}
 set pin_hold_margin 0.05
 
 proc other_inputs {} {
@@ -216,28 +218,40 @@ proc input_slack {side corner} {
   path_figure $side [get_ports $::pin_hold_ports] $corner {([-0-9.]+)\s+slack \((?:MET|VIOLATED)\)}
 }
 
-proc hold_cell_count {} {
-  set count 0
+proc hold_cells {} {
+  set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    incr count [regexp {^hold\d+$} [$inst getName]]
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
   }
-  return $count
+  return $names
 }
 
-# Returns the number of delay cells added, and leaves the mean-referenced constraints loaded.
+# Returns the number of delay cells added, and leaves the mean-referenced constraints loaded. The cells are
+# held, because the later setup repairs see only the hold check from the mean arrival, which they do not need,
+# and would take them out again.
 proc repair_inputs_from_pin {mode} {
   read_input_hold_from_pin $mode
-  set before [hold_cell_count]
-  puts [format "symbol inputs from the pin: hold %.3f (slow), %.3f (fast) ns" \
+  set before [hold_cells]
+  puts [format "inputs from the pin: hold %.3f (slow), %.3f (fast) ns" \
     [input_slack min slow] [input_slack min fast]]
-  repair_timing -hold -hold_margin $::pin_hold_margin
-  set added [expr {[hold_cell_count] - $before}]
-  puts [format "symbol inputs from the pin: hold %.3f (slow), %.3f (fast) ns after %d cells" \
-    [input_slack min slow] [input_slack min fast] $added]
+  repair_timing -hold -hold_margin $::pin_hold_margin -setup_margin $::setup_margin
+  set added {}
+  foreach name [hold_cells] {
+    if {$name ni $before} {
+      lappend added $name
+    }
+  }
+  if {[llength $added]} {
+    set_dont_touch [get_cells $added]
+  }
+  puts [format "inputs from the pin: hold %.3f (slow), %.3f (fast) ns after %d cells" \
+    [input_slack min slow] [input_slack min fast] [llength $added]]
   read_input_hold_from_mean $mode
-  puts [format "symbol inputs from the mean arrival: setup %.3f (slow), hold %.3f (fast) ns" \
+  puts [format "inputs from the mean arrival: setup %.3f (slow), hold %.3f (fast) ns" \
     [input_slack max slow] [input_slack min fast]]
-  return $added
+  return [llength $added]
 }
 
 # Figures of the held inputs for the stage reports: hold from the pin, setup from the mean arrival.
@@ -248,4 +262,48 @@ proc input_figures {mode} {
     input_hold_pin_fast_ns [format %.3f [input_slack min fast]] input_setup_slow_ns [format %.3f $setup]]
   read_input_hold_from_mean $mode
   return $figures
+}
+
+# PORT BUFFERS
+# Every port must meet a buffer of its own. A setup repair may split a port's net and hang logic on it beside
+# the buffer (rst_sym_n lost its buffer that way), so the port nets are held once they are buffered.
+proc signal_ports {} {
+  set ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[get_full_name $port] ni $::clock_ports} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+# Ports whose net has a load (an input) or a driver (an output) that is not a buffer, delay cell or diode.
+proc bare_ports {} {
+  set found {}
+  foreach port [signal_ports] {
+    set net [[ord::get_db_block] findNet [get_full_name $port]]
+    if {$net eq "NULL"} continue
+    set input [expr {[get_property $port direction] eq "input"}]
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^sg13g2_(buf|dlygate|antenna)} [$master getName]]} continue
+      lappend found [get_full_name $port]
+      break
+    }
+  }
+  return $found
+}
+
+proc hold_port_buffers {} {
+  foreach name [bare_ports] {
+    set net [get_nets -of_objects [get_ports $name]]
+    set buffer [string map {[ _ ] {}} $name]_port
+    unset_dont_touch $net
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name $buffer -net_name $buffer
+    puts "port buffer added on $name"
+  }
+  foreach port [signal_ports] {
+    set_dont_touch [get_nets -of_objects $port]
+  }
 }

@@ -153,6 +153,7 @@ foreach inst [memory_instances] {
 read_built_constraints func
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+hold_port_buffers
 repair_design
 repair_timing -setup
 repair_ports_from_pin func

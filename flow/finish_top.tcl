@@ -18,10 +18,12 @@ file delete $folder/eco_drc.rpt
 read_spef $build_dir/sfs_top/route/sfs_top.spef
 
 # ECO
-# The last misses are repaired on the routed design: only the nets whose pins changed are routed again.
-set setup_miss [expr {[worst_slack -max -corner slow] < 0.0}]
+# The last misses are repaired on the routed design: only the nets whose pins changed are routed again. Setup
+# counts as missed inside the margin that sign-off's own extraction may take.
+set setup_slack [worst_slack -max -corner slow]
+set setup_miss [expr {$setup_slack < $setup_margin}]
 set hold_miss [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0.0}]
-puts "before the ECO: setup [worst_slack -max -corner slow], hold [worst_slack -min -corner slow] (slow), [worst_slack -min -corner fast] (fast) ns"
+puts "before the ECO: setup $setup_slack, hold [worst_slack -min -corner slow] (slow), [worst_slack -min -corner fast] (fast) ns"
 read_constraints_from_pin func
 set port_miss [expr {[symbol_port_slack] < 0.0}]
 puts "before the ECO: symbol ports from the pin [symbol_port_slack] ns"
@@ -29,28 +31,42 @@ read_constraints_from_mean func
 read_input_hold_from_pin func
 set input_hold [expr {min([input_slack min slow], [input_slack min fast])}]
 set input_miss [expr {$input_hold < 0.0}]
-puts "before the ECO: symbol inputs' hold from the pin $input_hold ns"
+puts "before the ECO: inputs' hold from the pin $input_hold ns"
 read_input_hold_from_mean func
+set bare [bare_ports]
+puts "before the ECO: ports without a buffer: [expr {[llength $bare] ? $bare : "none"}]"
 set eco_rounds 0
 set input_cells 0
-if {$setup_miss || $hold_miss || $port_miss || $input_miss} {
+if {$setup_miss || $hold_miss || $port_miss || $input_miss || [llength $bare]} {
   global_route -start_incremental
+  hold_port_buffers
+  if {$input_miss} {
+    set input_cells [repair_inputs_from_pin func]
+  }
   if {$setup_miss} {
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+    # Sizing for setup also speeds up the inputs' short paths, so their hold from the pin is judged again.
+    read_input_hold_from_pin func
+    set input_hold [expr {min([input_slack min slow], [input_slack min fast])}]
+    read_input_hold_from_mean func
+    if {$input_hold < 0.0} {
+      incr input_cells [repair_inputs_from_pin func]
+    }
   }
   if {$port_miss} {
     repair_ports_from_pin func
   }
   if {$hold_miss} {
-    repair_timing -hold -hold_margin 0.05
-  }
-  if {$input_miss} {
-    set input_cells [repair_inputs_from_pin func]
+    repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin
   }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $folder/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal2
   incr eco_rounds
+}
+set bare [bare_ports]
+if {[llength $bare]} {
+  error "ports without a buffer after the ECO: $bare"
 }
 
 # FILL

@@ -75,7 +75,7 @@ file rename -force $folder/timing.rpt $folder/global_timing.rpt
 
 # REPAIR ON THE GLOBAL ROUTES
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_ports_from_pin func
 repair_timing -hold -hold_margin 0.1
 set input_cells [repair_inputs_from_pin func]

@@ -12,3 +12,8 @@ set top_layer_adjustments {
 }
 set antenna_cell sg13g2_antennanp
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# REPAIR, TOP
+# The repairs after the tree keep this much setup in hand, because sign-off extracts the filled layout on its
+# own. One build met setup by 0.011 ns in the flow and missed it by 0.054 ns at sign-off on the same path.
+set setup_margin 0.1
