@@ -86,4 +86,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Timed from the ``clk_sym`` pin with the front end's minimum delay of 0 ns, the input registers, clocked about 2 ns after the pin at the slow corner, miss hold by 1.45 ns (0.68 ns at the fast corner) on 34 inputs. Sign-off's mean-arrival reference hides it. Found by our own flat timing script while checking R13.
      - serious
      - Delay on the input paths sized by the hold check from the pin at both corners.
-     - Flat timing script, ports timed from the pin (not yet met).
+     - Flat timing script, ports timed from the pin: met at both corners after the hold repair of the inputs (+0.151 ns slow, +0.008 ns fast on the last build), with thin margins on ``m_axis_tready``.
