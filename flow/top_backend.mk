@@ -51,15 +51,9 @@ gds-top: $(TOP)/final/sfs_top.gds
 top-backend: htree-top cts-top route-top finish-top gds-top
 
 # SIGN-OFF OF THE ROUTED TOP
-# The committed configuration reads the placed DEF; a copy in the build folder points at the final layout and
-# gives the partition the GDS that was merged in, so that LVS finds the partition's own clean run of that file.
-TOP_SIGNOFF_CONFIG := $(BUILD)/sfs_top/signoff/sfs_top.toml
-$(TOP_SIGNOFF_CONFIG): signoff/sfs_top.toml flow/top_backend.mk
-	mkdir -p $(@D)
-	sed -e '/^\[files\]/,/^$$/{/^gds = /d}' -e 's|^def = .*|def = "$(TOP)/final/sfs_top.def"\ngds = "$(TOP)/final/sfs_top.gds"|' \
-	  -e 's|^lef = ".*/sfs_corr\.lef"$$|&\ngds = "$(CORR_GDS)"|' $< > $@
-	grep -q '^gds = "$(TOP)/final/sfs_top.gds"' $@
-	grep -q '^gds = "$(CORR_GDS)"' $@
+# The configuration reads the final layout and gives the partition the GDS that was merged in, so that LVS finds
+# the partition's own clean run of that file.
+TOP_SIGNOFF_CONFIG := signoff/sfs_top.toml
 
 signoff-top-backend: $(TOP_SIGNOFF_CONFIG) $(TOP)/final/sfs_top.def
 	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --only slack,electrical,clocks,placement,macros,grid,routing,antenna \

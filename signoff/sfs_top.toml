@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/sfs_top/synth/sfs_top.v"
-def = "build/sfs_top/place/sfs_top.def"
+def = "build/sfs_top/final/sfs_top.def"
+gds = "build/sfs_top/final/sfs_top.gds"
 
 # Port entries for the modes and ports that the locked limits leave open. The budgets of a stream's handshake
 # signal follow its stream; the scan ports are timed against both clocks in shift.
@@ -68,6 +69,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x
 [[macro]]
 name = "sfs_corr"
 lef = "build/sfs_corr/abstract/sfs_corr.lef"
+gds = "build/sfs_corr/final/sfs_corr.gds"
 lib = { slow = "build/sfs_corr/abstract/sfs_corr_slow.lib", typical = "build/sfs_corr/abstract/sfs_corr_typ.lib", fast = "build/sfs_corr/abstract/sfs_corr_fast.lib" }
 
 [[inserted]]
