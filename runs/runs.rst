@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and the SDC's uncertainty, hold at the slow corner with ideal clocks unless the stage has a tree. Area is the placed design area with macros. Overflow is the placer's final density overflow before global routing. The commit is the one whose files made the run.
+One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and the SDC's uncertainty, hold at the slow corner with ideal clocks unless the stage has a tree. Area is the placed design area with macros. Overflow is the placer's final density overflow for placement rows, and global routing's for routed rows. The commit is the one whose files made the run.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +56,46 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 0.099
      - n/a
      - 5,099,125 (partitions included)
+   * - corr-final
+     - 14a45d7
+     - sfs_corr
+     - routed, ECO, fill (sign-off extraction)
+     - +0.112
+     - 0
+     - +0.124 (fast)
+     - 0 real
+     - 0
+     - 575,003 cells
+   * - top-1
+     - 554225d
+     - sfs_top
+     - routed, fill (sign-off extraction)
+     - +0.292
+     - 0
+     - +0.077 (fast)
+     - 2 edges over the adjusted capacity
+     - 0
+     - 472,697 cells
+   * - top-2
+     - 9c3d520
+     - sfs_top
+     - routed, fill (sign-off extraction)
+     - -0.054
+     - -0.054
+     - +0.059 (fast)
+     - 4 edges
+     - 0
+     - 483,209 cells
+   * - top-3
+     - 1876f6b
+     - sfs_top
+     - routed, fill (sign-off extraction)
+     - +0.082
+     - 0
+     - +0.045 (fast)
+     - 9 single-track markers
+     - 0
+     - 480,097 cells
 
 Records
 -------
@@ -63,3 +103,5 @@ Records
 - Hegemone-SFS first synthesis (``first-synthesis.rst``): cell counts at three, two and one hypotheses, and the choice of two.
 - First placement (``first-placement.rst``): the partition's memory row and the spine height.
 - First bench run (``first-bench.rst``): ten of twelve runs pass; the first access after a symbol-domain reset.
+- Partition back end (``partition-backend.rst``): the tree across the memory rows, NW.b1, and the sign-off subset with DRC and LVS.
+- Top back end (``top-backend.rst``): the H-tree, hold against the pin (R15), and three builds.
