@@ -2,44 +2,49 @@
 
 Hegemone-SFS is the start-of-superframe acquisition subsystem of a wideband DVB-S2X demodulator, in IHP SG13G2 at 150 MHz. It takes one timing-recovered symbol per cycle, tests every symbol position under eight frequency hypotheses, locks to the superframe's start field, pulses `sof_strobe` to the carrier loop and sends one 64-bit record per superframe with the lock state, position, hypothesis, score and the four format bits. It is built as four copies of one hardened correlator partition (`sfs_corr`, two hypotheses each) around a top (`sfs_top`), with 26 SRAM macros.
 
-![Placed top](doc/images/sfs_top_place.png)
+![Routed top](doc/images/sfs_top_final.png)
 
-The picture is the placed top of commit 25eb803 (run place-1): the four partitions around the spine, the candidate table near the centre and the header buffer at the east end.
+The picture is the routed top of commit 1876f6b (run top-3): the four partitions around the spine, the H-tree's trunk along the spine, the candidate table near the centre and the header buffer at the east end. Pictures of the placed levels and of the routed partition are in `doc/images/`.
 
-The design is **not signed off**. It is placed at full size at both levels; clock trees, routing, GDS and the full sign-off runs are open.
+The design is **not signed off**. Both levels are routed at full size with no router DRC violation and have a GDS. The sign-off command's layout and timing groups pass at both levels, and DRC and LVS pass on the partition, but no whole sign-off run has given SIGNOFF PASS yet (see Status). RTL is frozen (see the specification's section on RTL freeze).
 
 ## Targets and results
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
 | Cells | about 136,000 | 135,267 logic cells, 140,630 with buffers and ties (`HYP_PER_PART` = 2) | 092a8b8, synth-1 |
-| Outline | at most 7 mm2, 1.3:1 | 2,908.32 x 2,237.76 um, 6.51 mm2, 1.300:1 | 25eb803, place-1 |
-| Partition utilization | 63% at RTL freeze | 62.6% at the floorplan, 65.2% placed | 25eb803, place-1 |
-| Setup, slow corner, placed | WNS no worse than -0.33 ns | partition +0.469 ns in every context, top +0.112 ns (ideal clocks) | 25eb803, place-1 |
-| Setup and hold, flat, extracted, both modes | met | not yet run | |
-| H-tree taps | within 150 ps | not yet built | |
-| Insertion delay | at most 5.1 ns (2.4 ns at the output registers) | not yet built | |
-| Skew | 0.6 ns in a partition, 0.8 ns across | not yet built | |
-| Hold buffers | under 2% of cell area | not yet built | |
-| Static IR drop | 3% (2.0% partition, 1.0% top) | not yet run | |
-| Throughput | at least 1.0 symbol per cycle | 1.0 (bench `workload`) | see the first bench record |
-| Strobe latency | at most 24 cycles | 19 cycles (bench) | see the first bench record |
+| Outline | at most 7 mm2, 1.3:1 | 2,908.32 x 2,237.76 um, 6.508 mm2, 1.300:1 | 25eb803, place-1 |
+| Partition utilization | 63% at RTL freeze | 62.6% with scan flops before repair; 71.2% after tree, repair and hold cells | 25eb803, place-1; 14a45d7, corr-final |
+| Setup, slow corner, sign-off extraction | met | partition +0.112 ns (all four contexts), top +0.082 ns | 14a45d7, corr-final; 1876f6b, top-3 |
+| Hold, fast corner, sign-off extraction | met | partition +0.124 ns, top +0.045 ns | same |
+| Flat timing, both modes, slow and fast | met | func setup +0.019 ns, fast hold +0.051 ns, shift met; from the `clk_sym` pin setup +0.302 ns, hold +0.151 / +0.008 ns | 1876f6b, top-3 |
+| H-tree taps | within 150 ps | 3 to 4 ps at slow, typ and fast | 1876f6b, top-3 |
+| Insertion delay | at most 5.1 ns (2.4 ns at the output registers) | 2.146 ns at most; output registers 2.003 to 2.032 ns | 1876f6b, top-3 |
+| Skew | 0.6 ns in a partition, 0.8 ns across | 0.208 ns, 0.229 ns | 1876f6b, top-3 |
+| SRAM clocks (R9) | 0 to 0.3 ns ahead of their registers | partition 0.102 to 0.197 ns, top 0.100 to 0.136 ns | 14a45d7; 1876f6b |
+| Hold buffers | under 2% of cell area | partition 1.32%, top 1.91% | 14a45d7; 1876f6b |
+| Static IR drop | 2.0% partition, 1.0% top | not yet run | |
+| Throughput | at least 1.0 symbol per cycle | 1.0 (bench `workload`) | bench at every landing |
+| Strobe latency | at most 24 cycles | 19 cycles | bench at every landing |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | bench at every landing |
+| Mutants | 26 of 30, and 14 of 20 in control | top 29/30 and 19/20, partition 28/30 and 19/20 | bench at every landing |
 
 The run table and the records of the runs that decided something are in [runs/](runs/runs.rst).
 
 ## Status
 
 Closed:
-- Specification, interface and review table (R1 to R14) in [doc/](doc/).
-- Bit-exact reference model and its eleven generated cases; every start-field row's sidelobes checked (worst 3.8% of the peak).
-- Full RTL of both levels, proved equal to their synthesized netlists.
-- Self-checking top-level testbench, twelve runs, all passing, with the figures above.
-- Constraints by mode and level, the flow to placement at both levels, the floorplan check and the early sign-off of both levels.
-- Scan shift simulation through all twenty chains of the placed netlists (19,927 flops, no wrong bit) and the four-state reset simulation (no control output unknown after any reset) on the RTL and the synthesized netlists.
+- Specification, interface and review table (R1 to R15) in [doc/](doc/), with the RTL freeze and its outline.
+- Bit-exact reference model and its eighteen generated cases; every start-field row's sidelobes checked (worst 3.8% of the peak).
+- Full RTL of both levels, proved equal to the synthesized netlists and, for the partition, to its routed netlist with stitched chains.
+- Self-checking top-level testbench, twelve runs, all passing, with coverage and mutants above their bars at both levels.
+- Both levels through the clock trees, routing, fill and GDS. The partition passes the sign-off command's slack, electrical and clocks groups in all four contexts, and its placement, macros, grid, routing, antenna, DRC and LVS checks in context ne. The top passes slack, electrical, clocks, placement, macros, grid, routing, antenna and LVS.
+- Own checks: scan shift through all twenty chains, four-state reset simulation, insertion delay, skew, SRAM clock rule, H-tree taps, utilization, hold-cell share and flat timing.
 
-Open (see `tb/pending` and the run records):
-- Clock trees, the H-tree, routing, GDS, hand-off views, the full sign-off runs, flat timing and the own scripts for insertion delay, skew, taps and hold buffers.
-- Coverage and mutants, and gate simulation under the sign-off command.
+Open:
+- A whole sign-off run of each level (power, IR drop, gate simulation, crossings, structure and the rest), and the top's DRC, whose deck with its extra rules gave no verdict within an hour.
+- Thin margins at the top: flat setup +0.019 ns from `m_axis_tready`, hold from the pin +0.008 ns at the fast corner, hold cells at 1.91% of a 2% limit.
+- The placer spreads each partition hypothesis over both sides of a memory row; a region per slice would remove the crossings that the tree and the ECO now work around.
 
 ## Building and testing
 
@@ -47,7 +52,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     bash .ci/run
 
-It runs, in order: `make bench` (the sign-off command's lock, design and bench checks at both levels), `make synth` (both levels with their constraint checks), `make place` (floorplan, scan, grid, placement and the partition's abstract at both levels), `make check-floorplan`, `make early` (the sign-off command's early run on each level's placed DEF, the partition in all four contexts), `make equivalence` (each synthesized netlist against the RTL) and `make sim` (a scan shift simulation through all twenty chains of the placed netlists, and a four-state reset simulation of the RTL and the synthesized netlists in which no control output may be unknown). It ends with a line `N passed, N failed`.
+It runs, in order: `make bench` (the sign-off command's lock, design, bench, coverage and mutant checks at both levels), `make synth` (both levels with their constraint checks), `make place` (floorplan, scan, grid, placement and the partition's abstract at both levels), `make check-floorplan`, `make early` (the sign-off command's early run on each level's placed DEF, the partition in all four contexts), `make equivalence` (each synthesized netlist against the RTL) `make sim` (a scan shift simulation through all twenty chains of the placed netlists, and a four-state reset simulation of the RTL and the synthesized netlists in which no control output may be unknown), `make routed` (both levels through the clock trees, routing, fill and GDS), `make signoff-routed` (the sign-off command's slack, electrical, clocks, placement, macros, grid, routing and antenna groups on both routed levels), `make equivalence-final` (each level's routed netlist against the RTL) and `make checks` (the own clock, utilization, hold-cell and flat timing checks). It ends with a line `N passed, N failed`.
 
 `python3 model/gen_cases.py` regenerates the bench's cases in `tests/cases/` from the reference model.
 
