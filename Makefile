@@ -21,7 +21,7 @@ TOP_NETLIST := $(TOP_SYNTH)/sfs_top.v
 CORR_DEF := build/sfs_corr/place/sfs_corr.def
 TOP_DEF := build/sfs_top/place/sfs_top.def
 
-.PHONY: equivalence-final equivalence-final-corr equivalence-final-top routed signoff-routed
+.PHONY: handoff signoff equivalence-final equivalence-final-corr equivalence-final-top routed signoff-routed
 .PHONY: all synth synth-corr synth-top synth-sweep equivalence equivalence-corr equivalence-top bench early check-floorplan ci
 
 all: synth place
@@ -133,6 +133,27 @@ signoff-routed: routed
 	$(SIGNOFF) run signoff/sfs_corr.toml -D context=ne -j $(SIGNOFF_JOBS) \
 	  --only slack,electrical,clocks,placement,macros,grid,routing,antenna --out build/signoff/sfs_corr-ne.routed
 	$(MAKE) signoff-top-backend
+
+# HAND-OFF VIEWS
+# Both levels' GDS, netlists, parasitics and constraints, and the partition's abstract and timing views, in one folder.
+HANDOFF := build/handoff
+handoff: routed
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sfs_corr $(HANDOFF)/sfs_top
+	cp build/sfs_corr/views/sfs_corr.gds build/sfs_corr/views/sfs_corr.lef build/sfs_corr/views/sfs_corr.v \
+	  build/sfs_corr/views/sfs_corr_*.lib build/sfs_corr/views/sfs_corr_*.spef build/sfs_corr/views/sfs_corr.sdc \
+	  $(HANDOFF)/sfs_corr/
+	cp build/sfs_top/final/sfs_top.gds build/sfs_top/views/sfs_top.v build/sfs_top/views/sfs_top.spef \
+	  constraints/sfs_top*.sdc constraints/sfs_settings.sdc $(HANDOFF)/sfs_top/
+
+# WHOLE SIGN-OFF
+# Every level from a clean build to its GDS, one whole sign-off run at a time (the partition in each placed
+# context), then the own checks and simulations.
+signoff: routed
+	for context in $(CONTEXTS); do \
+	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j 8 --out build/signoff/sfs_corr-$$context || exit 1; \
+	done
+	$(SIGNOFF) run signoff/sfs_top.toml -j 8 --out build/signoff/sfs_top
+	$(MAKE) checks sim equivalence-final
 
 # SIGN-OFF CHECKS
 bench:
