@@ -71,3 +71,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition takes its reset from the top's synchronizer and has none to bypass; the port is declared so that its abstract matches the plan's port list"
