@@ -1718,7 +1718,15 @@ module sfs_tb;
     #(1.0);
     rst_sym_n = 1'b0;
     apb_presetn = 1'b0;
-    #(2.0);
+    // From a random start a synchronized reset may already read low, so its registers clear only on the first
+    // clock edges. The outputs are judged from the second edge of each clock in the first reset on.
+    fork
+      repeat (2)
+        @(posedge clk_sym);
+      repeat (2)
+        @(posedge clk_apb);
+    join
+    #(0.5);
     armed = 1;
     #(RESET_MIN_NS);
     rst_sym_n = 1'b1;
