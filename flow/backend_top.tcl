@@ -300,7 +300,7 @@ proc hold_port_buffers {} {
     set net [get_nets -of_objects [get_ports $name]]
     set buffer [string map {[ _ ] {}} $name]_port
     unset_dont_touch $net
-    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name $buffer -net_name $buffer
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name $buffer -net_name ${buffer}_net
     puts "port buffer added on $name"
   }
   foreach port [signal_ports] {

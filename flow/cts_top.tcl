@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # The top's registers and memories hang on the fifth branch of the H-tree, the APB registers on their own
 # clock at the west end. Both trees are built below those nets, which leaves the H-tree as placed.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -clk_nets {htree_top clk_apb} -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets {htree_top_net clk_apb} -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
   -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -max_skew 0.15 -apply_ndr root_only
 flow_hook cts_tree
@@ -77,7 +77,7 @@ proc add_delay {load} {
   unset_dont_touch [get_cells $load]
   unset_dont_touch $net
   set inst [insert_buffer -buffer_cell $::delay_cell -load_pins [list $load/A] \
-    -buffer_name ${load}_delay -net_name ${load}_delay]
+    -buffer_name ${load}_delay -net_name ${load}_delay_net]
   set_dont_touch [list $inst [get_cells $load]]
   [[[[ord::get_db_block] findInst [get_full_name $inst]] findITerm X] getNet] setSigType CLOCK
   set_dont_touch [get_nets -of_objects [get_pins [list $load/A [get_full_name $inst]/A]]]
@@ -133,12 +133,12 @@ foreach inst [memory_instances] {
     if {$lead_min < 0.0} {
       set driver [[$clock_iterm getNet] getFirstOutput]
       set upper [[[$driver getInst] findITerm A] getNet]
-      if {[$upper getName] in {htree_top htree_root}} break
+      if {[$upper getName] in {htree_top_net htree_root_net}} break
       $clock_iterm disconnect
       $clock_iterm connect $upper
     } elseif {$lead_max > 0.3} {
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [plain_name $inst]/A_CLK] \
-        -buffer_name memory_clock -net_name memory_clock
+        -buffer_name memory_clock -net_name memory_clock_net
       detailed_placement
     } else {
       break

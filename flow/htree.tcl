@@ -81,13 +81,14 @@ set tap_cell sg13g2_buf_8
 set htree_instances {}
 set htree_nets {}
 
+# Nets take a suffix, since a netlist reader refuses a net and a cell of one name.
 proc add_buffer {name cell loads x y} {
   set inst [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}_net]
   set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
   $db_inst rename $name
   set net [[$db_inst findITerm X] getNet]
-  $net rename $name
+  $net rename ${name}_net
   $net setSigType CLOCK
   lappend ::htree_instances $db_inst
   lappend ::htree_nets $net
@@ -133,7 +134,7 @@ foreach inst $htree_instances {
   $inst setPlacementStatus FIRM
 }
 foreach net $htree_nets {
-  if {[$net getName] ne "htree_top"} {
+  if {[$net getName] ne "htree_top_net"} {
     set_dont_touch [get_nets [$net getName]]
   }
 }
