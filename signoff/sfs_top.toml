@@ -77,3 +77,44 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after the floorplan"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_sym_n"]
+to = ["u_sym_reset.stage1", "u_sym_reset.stage2"]
+modes = ["func"]
+reason = "the symbol reset pin reaches only its own synchronizer, which asserts at once and releases on the second clk_sym edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "the APB reset pin reaches only its own synchronizer, which asserts at once and releases on the second clk_apb edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_sym_reset.stage2"]
+modes = ["func"]
+reason = "the symbol domain's synchronized reset clears the APB side's ready synchronizer at once, so the APB side sees the symbol reset without delay, and releases through two clk_apb stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_if.req", "u_regs.ack"]
+reason = "request and acknowledge of the four-phase APB handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_if.req_addr", "u_apb_if.req_wdata", "u_apb_if.req_write"]
+reason = "address, data and direction are held stable while the request is up, and are taken only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "read data and error are held stable while the acknowledge is up, and are taken only on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the byte address bits are ignored; the slave starts its request in the setup phase and ends the access with apb_pready, so it needs no apb_penable"
