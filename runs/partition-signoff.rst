@@ -40,4 +40,4 @@ Two earlier whole runs failed and led to fixes:
 - ``structure`` found ``scan_mode`` an unread input. The partition takes its reset from the top's synchronizer and has nothing to bypass, so the port is listed as allowed with that reason.
 - ``gatesim`` failed every run from random starts (seeds 2 and 3) on ``sof_strobe`` and then ``apb_pready`` at the first clock edge of the first reset. A synchronized reset that already reads low from a random start clears its registers only on that edge, so the bench now judges the outputs from the second edge of each clock in the first reset.
 
-The other three contexts (se, sw, nw) passed the slack, electrical and clocks groups on the same layout (setup +0.112 ns, hold +0.124 ns). Their whole runs were not made; the other checks do not depend on the context.
+Whole runs in the other three contexts (se, sw, nw) on the same layout also gave SIGNOFF PASS with 28 checks passed, and their figures are in ``runs/signoff.csv``.

@@ -69,3 +69,8 @@ The sign-off command's slack, electrical, clocks, placement, macros, grid, routi
 Margins are thin in three places: flat setup of +0.019 ns from ``m_axis_tready`` into ``m_axis_tdata[49]``, fast hold from the pin of +0.008 ns on ``s_axis_tvalid``, and a hold-cell share of 1.91% against the 2% limit. The window on ``m_axis_tready`` is set by the logic behind it. Registering ``m_axis_tready`` with a one-record skid register would need padding on one register instead of 82, for about 65 flops, and would change the interface's drop rule.
 
 The kit's DRC deck with its extra rules had not finished on the top after an hour and gave no verdict. IR drop and power were not run on the top.
+
+Whole sign-off run
+------------------
+
+The top's whole run without DRC (``--only`` every other check, ``--record``) first could not read the final netlist, because a net and a cell of the H-tree shared one name; the nets of inserted buffers now take a suffix. On the rebuilt layout (commit "Top back end: nets of inserted clock and port buffers take a suffix") 27 checks passed, among them slack, electrical, clocks, LVS, IR drop, power, gate simulation, mutants and levels. It failed structure (``apb_paddr[1:0]`` and ``apb_penable`` unread) and crossings (84 unlisted). Both pass since their entries were written in the configuration with reasons. DRC was not run to its end.

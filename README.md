@@ -6,7 +6,7 @@ Hegemone-SFS is the start-of-superframe acquisition subsystem of a wideband DVB-
 
 The picture is the routed top of commit 1876f6b (run top-3): the four partitions around the spine, the H-tree's trunk along the spine, the candidate table near the centre and the header buffer at the east end. Pictures of the placed levels and of the routed partition are in `doc/images/`.
 
-The design is **not signed off**. Both levels are routed at full size with no router DRC violation and have a GDS. The sign-off command's layout and timing groups pass at both levels, and DRC and LVS pass on the partition, but no whole sign-off run has given SIGNOFF PASS yet (see Status). RTL is frozen (see the specification's section on RTL freeze).
+The design is **not signed off** as a whole. The partition gives SIGNOFF PASS in all four placed contexts (ne, se, sw, nw). The top passes every check of the sign-off command except DRC, which was not run to the end: the kit's deck with its extra rules gave no verdict within an hour on this die. RTL is frozen (see the specification's section on RTL freeze).
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ The design is **not signed off**. Both levels are routed at full size with no ro
 | Skew | 0.6 ns in a partition, 0.8 ns across | 0.208 ns, 0.229 ns | 1876f6b, top-3 |
 | SRAM clocks (R9) | 0 to 0.3 ns ahead of their registers | partition 0.102 to 0.197 ns, top 0.100 to 0.136 ns | 14a45d7; 1876f6b |
 | Hold buffers | under 2% of cell area | partition 1.32%, top 1.91% | 14a45d7; 1876f6b |
-| Static IR drop | 2.0% partition, 1.0% top | not yet run | |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.23% (sign-off, ideal sources on its TopMetal1 pins); top passes its 1.0% | partition-signoff record; top sign-off run |
 | Throughput | at least 1.0 symbol per cycle | 1.0 (bench `workload`) | bench at every landing |
 | Strobe latency | at most 24 cycles | 19 cycles | bench at every landing |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | bench at every landing |
@@ -38,11 +38,11 @@ Closed:
 - Bit-exact reference model and its eighteen generated cases; every start-field row's sidelobes checked (worst 3.8% of the peak).
 - Full RTL of both levels, proved equal to the synthesized netlists and, for the partition, to its routed netlist with stitched chains.
 - Self-checking top-level testbench, twelve runs, all passing, with coverage and mutants above their bars at both levels.
-- Both levels through the clock trees, routing, fill and GDS. The partition passes the sign-off command's slack, electrical and clocks groups in all four contexts, and its placement, macros, grid, routing, antenna, DRC and LVS checks in context ne. The top passes slack, electrical, clocks, placement, macros, grid, routing, antenna and LVS.
+- Both levels through the clock trees, routing, fill and GDS. The partition's whole sign-off run gives SIGNOFF PASS in every context (runs/partition-signoff.rst, figures in runs/signoff.csv).
 - Own checks: scan shift through all twenty chains, four-state reset simulation, insertion delay, skew, SRAM clock rule, H-tree taps, utilization, hold-cell share and flat timing.
 
 Open:
-- A whole sign-off run of each level (power, IR drop, gate simulation, crossings, structure and the rest), and the top's DRC, whose deck with its extra rules gave no verdict within an hour.
+- The top's DRC under the sign-off command (the deck with its extra rules did not finish within an hour). Every other check of the top's whole run passes: structure and crossings after their entries were added, slack, electrical, clocks, LVS, IR drop, power, gate simulation, coverage, mutants and levels.
 - Thin margins at the top: flat setup +0.019 ns from `m_axis_tready`, hold from the pin +0.008 ns at the fast corner, hold cells at 1.91% of a 2% limit.
 - The placer spreads each partition hypothesis over both sides of a memory row; a region per slice would remove the crossings that the tree and the ECO now work around.
 
