@@ -148,12 +148,15 @@ handoff: routed
 # WHOLE SIGN-OFF
 # Every level from a clean build to its GDS, one whole sign-off run at a time (the partition in each placed
 # context), then the own checks and simulations.
+# A failure does not stop the later runs, and the target fails at the end if any run failed.
 signoff: routed
+	status=0; \
 	for context in $(CONTEXTS); do \
-	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j 8 --out build/signoff/sfs_corr-$$context || exit 1; \
-	done
-	$(SIGNOFF) run signoff/sfs_top.toml -j 8 --out build/signoff/sfs_top
-	$(MAKE) checks sim equivalence-final
+	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j 8 --out build/signoff/sfs_corr-$$context || status=1; \
+	done; \
+	$(SIGNOFF) run signoff/sfs_top.toml -j 8 --out build/signoff/sfs_top || status=1; \
+	$(MAKE) -k checks sim equivalence-final || status=1; \
+	exit $$status
 
 # SIGN-OFF CHECKS
 bench:

@@ -13,9 +13,9 @@ CELL_MODELS = $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
 sim: scan-shift reset-check
 
 # SCAN SHIFT
-# The placed databases for now. SCAN_STAGE=final takes the routed ones.
-SCAN_STAGE ?= place
-SCAN_DIR := $(SIM_DIR)/scan
+# The routed databases. SCAN_STAGE=place takes the placed ones, whose chains are stitched already.
+SCAN_STAGE ?= final
+SCAN_DIR := $(SIM_DIR)/scan-$(SCAN_STAGE)
 SCAN_NETLISTS := $(SCAN_DIR)/sfs_corr.v $(SCAN_DIR)/sfs_top.v
 
 scan-shift: $(SCAN_DIR)/pass
