@@ -155,7 +155,7 @@ signoff: routed
 	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j 8 --out build/signoff/sfs_corr-$$context || status=1; \
 	done; \
 	$(SIGNOFF) run signoff/sfs_top.toml -j 8 --out build/signoff/sfs_top || status=1; \
-	$(MAKE) -k checks sim equivalence-final || status=1; \
+	$(MAKE) -k checks check-antennas sim equivalence-final || status=1; \
 	exit $$status
 
 # SIGN-OFF CHECKS

@@ -9,7 +9,7 @@ CHECK_THREADS := 4
 CHECK_CORNERS := slow typ fast
 ESTIMATE ?= 0
 
-CHECK_TARGETS := checks check-views check-area check-hold-buffers check-insertion check-skew check-taps flat-timing
+CHECK_TARGETS := checks check-antennas check-views check-area check-hold-buffers check-insertion check-skew check-taps flat-timing
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS): PNR_THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS): THREADS := $(CHECK_THREADS)
@@ -90,3 +90,10 @@ flat_run = $(call run_check,flat_timing,$(CHECK_DIR)/flat_$(1).log,$(FLAT_FILES)
 
 flat-timing: $(FLAT_DEPS)
 	status=0; $(foreach run,$(FLAT_RUNS),{ $(call flat_run,$(run)); } || status=1;) exit $$status
+
+# ANTENNAS ACROSS THE PARTITION EDGES
+# The partition's abstract has no antenna figures, so the router cannot see a top wire's charge on a partition's
+# gates. The kit's deck, made strict, reads the assembled layout flat. It takes a quarter of an hour on one core,
+# so only make signoff runs it.
+check-antennas:
+	scripts/check_antennas_gds.sh $(BUILD)/sfs_top/final/sfs_top.gds sfs_top $(CHECK_DIR)/antennas
