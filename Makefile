@@ -1,3 +1,4 @@
+include flow/stamps.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/top_backend.mk
@@ -10,9 +11,9 @@ SIGNOFF_JOBS := 4
 CONTEXTS := ne se sw nw
 
 RTL := $(wildcard rtl/*.sv)
-CORR_SDC := $(addprefix constraints/,sfs_settings.sdc sfs_corr.sdc sfs_corr_func.sdc sfs_corr_shift.sdc sfs_corr_context.sdc)
-TOP_SDC := $(addprefix constraints/,sfs_settings.sdc sfs_top.sdc sfs_top_func.sdc sfs_top_shift.sdc)
-SYNTH_DEPS := tools/synth.tcl tools/tools.mk
+CORR_SDC := $(call src,$(addprefix constraints/,sfs_settings.sdc sfs_corr.sdc sfs_corr_func.sdc sfs_corr_shift.sdc sfs_corr_context.sdc))
+TOP_SDC := $(call src,$(addprefix constraints/,sfs_settings.sdc sfs_top.sdc sfs_top_func.sdc sfs_top_shift.sdc))
+SYNTH_DEPS := $(call src,tools/synth.tcl tools/tools.mk)
 
 CORR_SYNTH := build/sfs_corr/synth
 TOP_SYNTH := build/sfs_top/synth
@@ -34,15 +35,15 @@ synth: synth-corr synth-top $(TOP_SYNTH)/counts.txt
 synth-corr: $(CORR_NETLIST) $(CORR_SYNTH)/sdc.ok
 synth-top: $(TOP_NETLIST) $(TOP_SYNTH)/sdc.ok
 
-$(CORR_NETLIST): designs/sfs_corr.json $(RTL) $(CORR_SDC) $(SYNTH_DEPS)
+$(CORR_NETLIST): $(call src,designs/sfs_corr.json) $(call src,$(RTL)) $(CORR_SDC) $(SYNTH_DEPS)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,sfs_corr,$(@D),rtl/sfs_pkg.sv,$(SYNTH_CONTEXT))
 
-$(TOP_NETLIST): design.json $(RTL) $(TOP_SDC) $(SYNTH_DEPS)
+$(TOP_NETLIST): $(call src,design.json) $(call src,$(RTL)) $(TOP_SDC) $(SYNTH_DEPS)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,sfs_top,$(@D),rtl/sfs_pkg.sv,-)
 
-$(TOP_SYNTH)/counts.txt: $(CORR_NETLIST) $(TOP_NETLIST) tools/synth_counts.tcl
+$(TOP_SYNTH)/counts.txt: $(CORR_NETLIST) $(TOP_NETLIST) $(call src,tools/synth_counts.tcl)
 	$(call synth_counts,$@,synth $(CORR_SYNTH) $(TOP_SYNTH))
 
 # CONSTRAINT CHECKS
@@ -53,11 +54,11 @@ define corr_sdc_check
 
 endef
 
-$(CORR_SYNTH)/sdc.ok: $(CORR_NETLIST) $(CORR_SDC) tools/sdc_check.tcl
+$(CORR_SYNTH)/sdc.ok: $(CORR_NETLIST) $(CORR_SDC) $(call src,tools/sdc_check.tcl)
 	$(foreach mode,func shift,$(foreach context,$(CONTEXTS),$(call corr_sdc_check,$(mode),$(context))))
 	touch $@
 
-$(TOP_SYNTH)/sdc.ok: $(CORR_NETLIST) $(TOP_NETLIST) $(TOP_SDC) tools/sdc_check.tcl
+$(TOP_SYNTH)/sdc.ok: $(CORR_NETLIST) $(TOP_NETLIST) $(TOP_SDC) $(call src,tools/sdc_check.tcl)
 	$(call sdc_check,sfs_top,func,-,$(CORR_NETLIST) $(TOP_NETLIST),$(TOP_SYNTH)/sdc_func.log)
 	$(call sdc_check,sfs_top,shift,-,$(CORR_NETLIST) $(TOP_NETLIST),$(TOP_SYNTH)/sdc_shift.log)
 	touch $@
@@ -74,15 +75,15 @@ build/f1/hyp%/sfs_pkg.sv: rtl/sfs_pkg.sv
 	sed 's/\(localparam int HYP_PER_PART *= *\)[0-9]*;/\1$*;/' $< > $@
 	grep -q 'localparam int HYP_PER_PART *= *$*;' $@
 
-build/f1/hyp%/sfs_corr/sfs_corr.v: build/f1/hyp%/sfs_pkg.sv designs/sfs_corr.json $(RTL) $(CORR_SDC) $(SYNTH_DEPS)
+build/f1/hyp%/sfs_corr/sfs_corr.v: build/f1/hyp%/sfs_pkg.sv $(call src,designs/sfs_corr.json) $(call src,$(RTL)) $(CORR_SDC) $(SYNTH_DEPS)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,sfs_corr,$(@D),$<,$(SYNTH_CONTEXT))
 
-build/f1/hyp%/sfs_top/sfs_top.v: build/f1/hyp%/sfs_pkg.sv design.json $(RTL) $(TOP_SDC) $(SYNTH_DEPS)
+build/f1/hyp%/sfs_top/sfs_top.v: build/f1/hyp%/sfs_pkg.sv $(call src,design.json) $(call src,$(RTL)) $(TOP_SDC) $(SYNTH_DEPS)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,sfs_top,$(@D),$<,-)
 
-build/f1/counts.txt: $(foreach n,$(SWEEP),build/f1/hyp$(n)/sfs_corr/sfs_corr.v build/f1/hyp$(n)/sfs_top/sfs_top.v) tools/synth_counts.tcl
+build/f1/counts.txt: $(foreach n,$(SWEEP),build/f1/hyp$(n)/sfs_corr/sfs_corr.v build/f1/hyp$(n)/sfs_top/sfs_top.v) $(call src,tools/synth_counts.tcl)
 	$(call synth_counts,$@,$(foreach n,$(SWEEP),hyp$(n) build/f1/hyp$(n)/sfs_corr build/f1/hyp$(n)/sfs_top))
 
 # EQUIVALENCE
@@ -100,10 +101,10 @@ define prove
 	touch $@
 endef
 
-build/sfs_corr/equivalence/pass: $(CORR_NETLIST) tools/eq_prepare.tcl
+build/sfs_corr/equivalence/pass: $(CORR_NETLIST) $(call src,tools/eq_prepare.tcl)
 	$(call prove,sfs_corr)
 
-build/sfs_top/equivalence/pass: $(TOP_NETLIST) tools/eq_prepare.tcl
+build/sfs_top/equivalence/pass: $(TOP_NETLIST) $(call src,tools/eq_prepare.tcl)
 	$(call prove,sfs_top)
 
 # EQUIVALENCE OF THE ROUTED NETLISTS
@@ -119,10 +120,10 @@ define prove_final
 	touch $@
 endef
 
-build/sfs_corr/equivalence-final/pass: build/sfs_corr/final/sfs_corr.v tools/eq_prepare.tcl
+build/sfs_corr/equivalence-final/pass: build/sfs_corr/final/sfs_corr.v $(call src,tools/eq_prepare.tcl)
 	$(call prove_final,sfs_corr)
 
-build/sfs_top/equivalence-final/pass: build/sfs_top/views/sfs_top.v tools/eq_prepare.tcl
+build/sfs_top/equivalence-final/pass: build/sfs_top/views/sfs_top.v $(call src,tools/eq_prepare.tcl)
 	$(call prove_final,sfs_top)
 
 # ROUTED LEVELS

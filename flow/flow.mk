@@ -10,9 +10,9 @@ CONTEXT ?= ne
 
 CORR := $(BUILD)/sfs_corr
 TOP := $(BUILD)/sfs_top
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
-PLACE_CORR_SDC := $(addprefix constraints/,sfs_settings.sdc sfs_corr.sdc sfs_corr_func.sdc sfs_corr_shift.sdc sfs_corr_context.sdc)
-PLACE_TOP_SDC := $(addprefix constraints/,sfs_settings.sdc sfs_top.sdc sfs_top_func.sdc sfs_top_shift.sdc)
+FLOW_COMMON := $(call src,flow/common.tcl flow/settings.tcl)
+PLACE_CORR_SDC := $(call src,$(addprefix constraints/,sfs_settings.sdc sfs_corr.sdc sfs_corr_func.sdc sfs_corr_shift.sdc sfs_corr_context.sdc))
+PLACE_TOP_SDC := $(call src,$(addprefix constraints/,sfs_settings.sdc sfs_top.sdc sfs_top_func.sdc sfs_top_shift.sdc))
 CORR_VIEWS := $(CORR)/abstract/sfs_corr.lef $(foreach corner,slow typ fast,$(CORR)/abstract/sfs_corr_$(corner).lib)
 
 # $(call pnr,LEVEL,SCRIPT,LOG,ENVIRONMENT) and $(call stage,LEVEL,SCRIPT,LOG NAME,ENVIRONMENT)
@@ -21,48 +21,48 @@ pnr = LEVEL=$(1) BUILD_DIR=$(BUILD) THREADS=$(THREADS) CONTEXT=$(CONTEXT) $(4) \
 stage = mkdir -p $(dir $@) && $(call pnr,$(1),$(2),$(dir $@)$(3).log,$(4))
 
 # PARTITION
-$(CORR)/floorplan/sfs_corr.odb $(CORR)/floorplan/sfs_corr.def &: $(CORR)/synth/sfs_corr.v flow/floorplan_corr.tcl $(FLOW_COMMON)
+$(CORR)/floorplan/sfs_corr.odb $(CORR)/floorplan/sfs_corr.def &: $(CORR)/synth/sfs_corr.v $(call src,flow/floorplan_corr.tcl) $(FLOW_COMMON)
 	$(call stage,sfs_corr,floorplan_corr,floorplan)
 
-$(CORR)/scan/sfs_corr.odb $(CORR)/scan/sfs_corr.def &: $(CORR)/floorplan/sfs_corr.odb flow/scan.tcl flow/dft.tcl $(FLOW_COMMON)
+$(CORR)/scan/sfs_corr.odb $(CORR)/scan/sfs_corr.def &: $(CORR)/floorplan/sfs_corr.odb $(call src,flow/scan.tcl) $(call src,flow/dft.tcl) $(FLOW_COMMON)
 	$(call stage,sfs_corr,scan,scan)
 
-$(CORR)/pdn/sfs_corr.odb $(CORR)/pdn/sfs_corr.def &: $(CORR)/scan/sfs_corr.odb flow/pdn.tcl $(FLOW_COMMON)
+$(CORR)/pdn/sfs_corr.odb $(CORR)/pdn/sfs_corr.def &: $(CORR)/scan/sfs_corr.odb $(call src,flow/pdn.tcl) $(FLOW_COMMON)
 	$(call stage,sfs_corr,pdn,pdn)
 
-$(CORR)/place/sfs_corr.odb $(CORR)/place/sfs_corr.def &: $(CORR)/pdn/sfs_corr.odb flow/place.tcl flow/dft.tcl $(FLOW_COMMON) $(PLACE_CORR_SDC)
+$(CORR)/place/sfs_corr.odb $(CORR)/place/sfs_corr.def &: $(CORR)/pdn/sfs_corr.odb $(call src,flow/place.tcl) $(call src,flow/dft.tcl) $(FLOW_COMMON) $(PLACE_CORR_SDC)
 	$(call stage,sfs_corr,place,place)
 
 # PARTITION BACK END
 # The top reads the views of ABSTRACT_SOURCE: final once the partition is routed, cts to start early.
 ABSTRACT_SOURCE ?= final
-BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
+BACKEND_COMMON := $(FLOW_COMMON) $(call src,flow/backend.tcl)
 CORR_FINAL := $(CORR)/final
 CORR_SPEF := $(foreach corner,slow typ fast,$(CORR_FINAL)/sfs_corr_$(corner).spef)
 ABSTRACT_INPUTS := $(CORR)/$(ABSTRACT_SOURCE)/sfs_corr.odb $(if $(filter final,$(ABSTRACT_SOURCE)),$(CORR_SPEF))
 
-$(CORR)/cts/sfs_corr.odb $(CORR)/cts/sfs_corr.def &: $(CORR)/place/sfs_corr.odb flow/cts.tcl $(BACKEND_COMMON) $(PLACE_CORR_SDC)
+$(CORR)/cts/sfs_corr.odb $(CORR)/cts/sfs_corr.def &: $(CORR)/place/sfs_corr.odb $(call src,flow/cts.tcl) $(BACKEND_COMMON) $(PLACE_CORR_SDC)
 	$(call stage,sfs_corr,cts,cts)
 
-$(CORR)/route/sfs_corr.odb $(CORR)/route/sfs_corr.def &: $(CORR)/cts/sfs_corr.odb flow/route.tcl $(BACKEND_COMMON) $(PLACE_CORR_SDC)
+$(CORR)/route/sfs_corr.odb $(CORR)/route/sfs_corr.def &: $(CORR)/cts/sfs_corr.odb $(call src,flow/route.tcl) $(BACKEND_COMMON) $(PLACE_CORR_SDC)
 	$(call stage,sfs_corr,route,route)
 
-$(CORR)/eco/sfs_corr.odb $(CORR)/eco/sfs_corr.def &: $(CORR)/route/sfs_corr.odb flow/eco.tcl $(BACKEND_COMMON) $(PLACE_CORR_SDC)
+$(CORR)/eco/sfs_corr.odb $(CORR)/eco/sfs_corr.def &: $(CORR)/route/sfs_corr.odb $(call src,flow/eco.tcl) $(BACKEND_COMMON) $(PLACE_CORR_SDC)
 	$(call stage,sfs_corr,eco,eco)
 
 # The finish stage fills and checks the partition and writes the hand-off files into final/.
 $(CORR)/finish/sfs_corr.odb $(CORR_FINAL)/sfs_corr.odb $(CORR_FINAL)/sfs_corr.def $(CORR_FINAL)/sfs_corr.v \
-  $(CORR_FINAL)/sfs_corr.sdc $(CORR_SPEF) &: $(CORR)/eco/sfs_corr.odb flow/finish.tcl $(BACKEND_COMMON) $(PLACE_CORR_SDC)
+  $(CORR_FINAL)/sfs_corr.sdc $(CORR_SPEF) &: $(CORR)/eco/sfs_corr.odb $(call src,flow/finish.tcl) $(BACKEND_COMMON) $(PLACE_CORR_SDC)
 	mkdir -p $(CORR)/finish && $(call pnr,sfs_corr,finish,$(CORR)/finish/finish.log)
 
-$(CORR_FINAL)/sfs_corr.gds: $(CORR_FINAL)/sfs_corr.def flow/merge_gds.py
+$(CORR_FINAL)/sfs_corr.gds: $(CORR_FINAL)/sfs_corr.def $(call src,flow/merge_gds.py)
 	LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(KLAYOUT) -zz -r flow/merge_gds.py > $(CORR_FINAL)/gds.log 2>&1 \
 	  || { tail -n 20 $(CORR_FINAL)/gds.log; exit 1; }
 
-$(CORR)/abstract/sfs_corr.lef: $(ABSTRACT_INPUTS) flow/abstract.tcl $(BACKEND_COMMON)
+$(CORR)/abstract/sfs_corr.lef: $(ABSTRACT_INPUTS) $(call src,flow/abstract.tcl) $(BACKEND_COMMON)
 	$(call stage,sfs_corr,abstract,lef,VIEW=lef ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
 
-$(CORR)/abstract/sfs_corr_%.lib: $(ABSTRACT_INPUTS) flow/abstract.tcl $(BACKEND_COMMON) $(PLACE_CORR_SDC)
+$(CORR)/abstract/sfs_corr_%.lib: $(ABSTRACT_INPUTS) $(call src,flow/abstract.tcl) $(BACKEND_COMMON) $(PLACE_CORR_SDC)
 	$(call stage,sfs_corr,abstract,$*,VIEW=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
 
 # Hand-off views of the routed partition, with the abstract that the top reads.
@@ -77,16 +77,16 @@ corr-backend: $(CORR_FINAL)/sfs_corr.gds
 corr-views: $(CORR)/views/stamp
 
 # TOP
-$(TOP)/floorplan/sfs_top.odb $(TOP)/floorplan/sfs_top.def &: $(TOP)/synth/sfs_top.v $(CORR_VIEWS) flow/floorplan_top.tcl flow/sfs_top.pins $(FLOW_COMMON)
+$(TOP)/floorplan/sfs_top.odb $(TOP)/floorplan/sfs_top.def &: $(TOP)/synth/sfs_top.v $(CORR_VIEWS) $(call src,flow/floorplan_top.tcl) $(call src,flow/sfs_top.pins) $(FLOW_COMMON)
 	$(call stage,sfs_top,floorplan_top,floorplan)
 
-$(TOP)/scan/sfs_top.odb $(TOP)/scan/sfs_top.def &: $(TOP)/floorplan/sfs_top.odb flow/scan.tcl flow/dft.tcl $(FLOW_COMMON)
+$(TOP)/scan/sfs_top.odb $(TOP)/scan/sfs_top.def &: $(TOP)/floorplan/sfs_top.odb $(call src,flow/scan.tcl) $(call src,flow/dft.tcl) $(FLOW_COMMON)
 	$(call stage,sfs_top,scan,scan)
 
-$(TOP)/pdn/sfs_top.odb $(TOP)/pdn/sfs_top.def &: $(TOP)/scan/sfs_top.odb flow/pdn.tcl $(FLOW_COMMON)
+$(TOP)/pdn/sfs_top.odb $(TOP)/pdn/sfs_top.def &: $(TOP)/scan/sfs_top.odb $(call src,flow/pdn.tcl) $(FLOW_COMMON)
 	$(call stage,sfs_top,pdn,pdn)
 
-$(TOP)/place/sfs_top.odb $(TOP)/place/sfs_top.def &: $(TOP)/pdn/sfs_top.odb flow/place.tcl flow/dft.tcl $(FLOW_COMMON) $(PLACE_TOP_SDC)
+$(TOP)/place/sfs_top.odb $(TOP)/place/sfs_top.def &: $(TOP)/pdn/sfs_top.odb $(call src,flow/place.tcl) $(call src,flow/dft.tcl) $(FLOW_COMMON) $(PLACE_TOP_SDC)
 	$(call stage,sfs_top,place,place)
 
 # TIMING AT PLACEMENT
@@ -96,13 +96,13 @@ place: $(CORR)/place/sfs_corr.odb $(TOP)/place/sfs_top.odb
 abstract: $(CORR_VIEWS)
 place-timing: corr-timing top-timing
 
-corr-timing: $(CORR)/place/sfs_corr.odb flow/timing.tcl $(PLACE_CORR_SDC)
+corr-timing: $(CORR)/place/sfs_corr.odb $(call src,flow/timing.tcl) $(PLACE_CORR_SDC)
 	for context in ne se sw nw; do \
 	  $(call pnr,sfs_corr,timing,$(CORR)/place/timing_func_$$context.log,MODE=func CONTEXT=$$context) || exit 1; \
 	done
 	$(call pnr,sfs_corr,timing,$(CORR)/place/timing_shift_ne.log,MODE=shift CONTEXT=ne)
 
-top-timing: $(TOP)/place/sfs_top.odb flow/timing.tcl $(PLACE_TOP_SDC) $(CORR_VIEWS)
+top-timing: $(TOP)/place/sfs_top.odb $(call src,flow/timing.tcl) $(PLACE_TOP_SDC) $(CORR_VIEWS)
 	$(call pnr,sfs_top,timing,$(TOP)/place/timing_func.log,MODE=func)
 	$(call pnr,sfs_top,timing,$(TOP)/place/timing_shift.log,MODE=shift)
 
@@ -122,14 +122,14 @@ images: doc/images/sfs_corr_place.png doc/images/sfs_top_place.png doc/images/sf
 picture = LEVEL=$(1) BUILD_DIR=$(BUILD) IMAGE=$(abspath $@) IMAGE_WIDTH=$(2) QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) -no_init -exit flow/images.tcl
 
-doc/images/sfs_corr_place.png: $(CORR)/place/sfs_corr.def flow/images.tcl
+doc/images/sfs_corr_place.png: $(CORR)/place/sfs_corr.def $(call src,flow/images.tcl)
 	$(call picture,sfs_corr,480)
 
-doc/images/sfs_top_place.png: $(TOP)/place/sfs_top.def $(CORR)/abstract/sfs_corr.lef flow/images.tcl
+doc/images/sfs_top_place.png: $(TOP)/place/sfs_top.def $(CORR)/abstract/sfs_corr.lef $(call src,flow/images.tcl)
 	$(call picture,sfs_top,960)
 
-doc/images/sfs_corr_final.png: $(CORR)/final/sfs_corr.def flow/images.tcl
+doc/images/sfs_corr_final.png: $(CORR)/final/sfs_corr.def $(call src,flow/images.tcl)
 	STAGE=final $(call picture,sfs_corr,720)
 
-doc/images/sfs_top_final.png: $(TOP)/final/sfs_top.def $(CORR)/abstract/sfs_corr.lef flow/images.tcl
+doc/images/sfs_top_final.png: $(TOP)/final/sfs_top.def $(CORR)/abstract/sfs_corr.lef $(call src,flow/images.tcl)
 	STAGE=final $(call picture,sfs_top,960)

@@ -1,7 +1,7 @@
 # TOP BACK END
 # H-tree, the top's own trees, routing, ECO and fill, then the GDS with the partition's merged in.
 TOP_THREADS ?= 6
-TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl flow/settings_top.tcl flow/backend_top.tcl
+TOP_BACKEND_COMMON := $(FLOW_COMMON) $(call src,flow/backend.tcl flow/settings_top.tcl flow/backend_top.tcl)
 CORR_GDS ?= $(CORR)/final/sfs_corr.gds
 CORNERS := slow typ fast
 
@@ -11,27 +11,27 @@ TOP_BACKEND_OUTPUTS := $(foreach stage,htree cts route finish,$(TOP)/$(stage)/sf
 $(TOP_BACKEND_OUTPUTS): THREADS = $(TOP_THREADS)
 $(TOP_BACKEND_OUTPUTS): PNR_THREADS = $(TOP_THREADS)
 
-$(TOP)/htree/sfs_top.odb $(TOP)/htree/sfs_top.def &: $(TOP)/place/sfs_top.odb $(CORR_VIEWS) flow/htree.tcl $(TOP_BACKEND_COMMON)
+$(TOP)/htree/sfs_top.odb $(TOP)/htree/sfs_top.def &: $(TOP)/place/sfs_top.odb $(CORR_VIEWS) $(call src,flow/htree.tcl) $(TOP_BACKEND_COMMON)
 	$(call stage,sfs_top,htree,htree)
 
-$(TOP)/cts/sfs_top.odb $(TOP)/cts/sfs_top.def &: $(TOP)/htree/sfs_top.odb flow/cts_top.tcl $(TOP_BACKEND_COMMON) $(PLACE_TOP_SDC)
+$(TOP)/cts/sfs_top.odb $(TOP)/cts/sfs_top.def &: $(TOP)/htree/sfs_top.odb $(call src,flow/cts_top.tcl) $(TOP_BACKEND_COMMON) $(PLACE_TOP_SDC)
 	$(call stage,sfs_top,cts_top,cts)
 
-$(TOP)/route/sfs_top.odb $(TOP)/route/sfs_top.def $(TOP)/route/sfs_top.spef &: $(TOP)/cts/sfs_top.odb flow/route_top.tcl $(TOP_BACKEND_COMMON)
+$(TOP)/route/sfs_top.odb $(TOP)/route/sfs_top.def $(TOP)/route/sfs_top.spef &: $(TOP)/cts/sfs_top.odb $(call src,flow/route_top.tcl) $(TOP_BACKEND_COMMON)
 	$(call stage,sfs_top,route_top,route)
 
 $(TOP)/finish/sfs_top.odb $(TOP)/final/sfs_top.def $(TOP)/final/sfs_top.odb $(TOP)/views/sfs_top.v $(TOP)/views/sfs_top.spef &: \
-    $(TOP)/route/sfs_top.odb flow/finish_top.tcl $(TOP_BACKEND_COMMON)
+    $(TOP)/route/sfs_top.odb $(call src,flow/finish_top.tcl) $(TOP_BACKEND_COMMON)
 	mkdir -p $(TOP)/finish && $(call pnr,sfs_top,finish_top,$(TOP)/finish/finish.log)
 
-$(TOP)/final/sfs_top.gds: $(TOP)/final/sfs_top.def $(CORR_GDS) $(CORR)/abstract/sfs_corr.lef flow/gds_top.py
+$(TOP)/final/sfs_top.gds: $(TOP)/final/sfs_top.def $(CORR_GDS) $(CORR)/abstract/sfs_corr.lef $(call src,flow/gds_top.py)
 	BUILD_DIR=$(BUILD) CORR_GDS=$(CORR_GDS) $(KLAYOUT) -zz -r flow/gds_top.py > $(@D)/gds.log 2>&1 \
 	  || { tail -n 20 $(@D)/gds.log; exit 1; }
 
 # CLOCK REPORTS
 # One session a corner; routed stages are timed on their extraction.
 define clock_report_rule
-$(TOP)/$(1)/clock_$(2).rpt: $(TOP)/$(1)/sfs_top.odb flow/clock_top.tcl $(TOP_BACKEND_COMMON)
+$(TOP)/$(1)/clock_$(2).rpt: $(TOP)/$(1)/sfs_top.odb $(call src,flow/clock_top.tcl) $(TOP_BACKEND_COMMON)
 	$$(call pnr,sfs_top,clock_top,$(TOP)/$(1)/clock_$(2).log,STAGE=$(1) CORNER=$(2) $(3))
 
 endef

@@ -20,19 +20,19 @@ SCAN_NETLISTS := $(SCAN_DIR)/sfs_corr.v $(SCAN_DIR)/sfs_top.v
 
 scan-shift: $(SCAN_DIR)/pass
 
-$(SCAN_DIR)/sfs_corr.v: build/sfs_corr/$(SCAN_STAGE)/sfs_corr.odb tests/scan/netlist.tcl
+$(SCAN_DIR)/sfs_corr.v: build/sfs_corr/$(SCAN_STAGE)/sfs_corr.odb $(call src,tests/scan/netlist.tcl)
 	mkdir -p $(@D)
 	$(call write_netlist,$<,$@,$(@D)/sfs_corr_netlist.log)
 
-$(SCAN_DIR)/sfs_top.v: build/sfs_top/$(SCAN_STAGE)/sfs_top.odb tests/scan/netlist.tcl
+$(SCAN_DIR)/sfs_top.v: build/sfs_top/$(SCAN_STAGE)/sfs_top.odb $(call src,tests/scan/netlist.tcl)
 	mkdir -p $(@D)
 	$(call write_netlist,$<,$@,$(@D)/sfs_top_netlist.log)
 
-$(SCAN_DIR)/chains.svh $(SCAN_DIR)/chains.rpt &: $(SCAN_NETLISTS) tests/scan/chains.tcl
+$(SCAN_DIR)/chains.svh $(SCAN_DIR)/chains.rpt &: $(SCAN_NETLISTS) $(call src,tests/scan/chains.tcl)
 	rm -f $(SCAN_DIR)/chains.svh $(SCAN_DIR)/chains.rpt
 	tclsh tests/scan/chains.tcl $(SCAN_NETLISTS) $(SCAN_DIR)/chains.svh $(SCAN_DIR)/chains.rpt
 
-$(SCAN_DIR)/pass: $(SCAN_DIR)/chains.svh $(SCAN_NETLISTS) tests/scan/scan_tb.sv
+$(SCAN_DIR)/pass: $(SCAN_DIR)/chains.svh $(SCAN_NETLISTS) $(call src,tests/scan/scan_tb.sv)
 	rm -f $@
 	$(call simulate,sfs_scan_tb,tests/scan/scan_tb.sv $(SCAN_NETLISTS) $(CELL_MODELS),$(SCAN_DIR),$(SCAN_DIR)/scan.log)
 	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan.log
@@ -57,10 +57,10 @@ define reset_run
 	touch $(RESET_DIR)/$(1).pass
 endef
 
-$(RESET_DIR)/rtl.pass: $(RESET_RTL) tests/reset/reset_tb.sv
+$(RESET_DIR)/rtl.pass: $(call src,$(RESET_RTL)) $(call src,tests/reset/reset_tb.sv)
 	$(call reset_run,rtl,$(RESET_RTL))
 
-$(RESET_DIR)/netlist.pass: $(RESET_NETLISTS) tests/reset/reset_tb.sv
+$(RESET_DIR)/netlist.pass: $(RESET_NETLISTS) $(call src,tests/reset/reset_tb.sv)
 	$(call reset_run,netlist,$(RESET_NETLISTS))
 
 # BAD INPUTS
