@@ -73,4 +73,4 @@ The kit's DRC deck with its extra rules had not finished on the top after an hou
 Whole sign-off run
 ------------------
 
-The top's whole run without DRC (``--only`` every other check, ``--record``) first could not read the final netlist, because a net and a cell of the H-tree shared one name; the nets of inserted buffers now take a suffix. On the rebuilt layout (commit "Top back end: nets of inserted clock and port buffers take a suffix") 27 checks passed, among them slack, electrical, clocks, LVS, IR drop, power, gate simulation, mutants and levels. It failed structure (``apb_paddr[1:0]`` and ``apb_penable`` unread) and crossings (84 unlisted). Both pass since their entries were written in the configuration with reasons. DRC was not run to its end.
+The top's whole run without DRC (``--only`` every other check, ``--record``) first could not read the final netlist, because a net and a cell of the H-tree shared one name; the nets of inserted buffers now take a suffix. On the rebuilt layout (commit "Top back end: nets of inserted clock and port buffers take a suffix") 27 checks passed, among them slack, electrical, clocks, LVS, IR drop, power, gate simulation, mutants and levels. It failed structure (``apb_paddr[1:0]`` and ``apb_penable`` unread) and crossings (84 unlisted). Both pass since their entries were written in the configuration with reasons. DRC was not run to its end. It ran to its end, clean, in the whole sign-off from a clean checkout (run whole-1).

@@ -1,0 +1,102 @@
+Whole sign-off from a clean checkout
+====================================
+
+Run whole-1 was ``make signoff`` on a fresh clone of commit 6ba6333 with an empty home folder, on 15 cores. It synthesized both levels, built them to GDS, ran the sign-off command in full (eight cores each) on the partition in each of its four placed contexts and on the top, one run after another, and then ran our own checks, the scan shift simulation of the routed netlists, both four-state reset simulations and the equivalence proofs of the routed netlists. It took 82.5 minutes and gave SIGNOFF PASS at every level. Every own check passed.
+
+The final DEF files of both levels are identical, apart from the date line, to those built at f515cf1 and to the build that the earlier records describe, because the flow repeats exactly at its fixed thread counts. The GDS files differ only in their time stamps.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - DRC (s)
+     - Whole run (min)
+   * - ``sfs_corr-ne``
+     - SIGNOFF PASS, 28 checks
+     - +0.112
+     - +0.124
+     - 838
+     - 14.0
+   * - ``sfs_corr-se``
+     - SIGNOFF PASS, 28 checks
+     - +0.112
+     - +0.124
+     - 796
+     - 13.3
+   * - ``sfs_corr-sw``
+     - SIGNOFF PASS, 28 checks
+     - +0.112
+     - +0.124
+     - 876
+     - 14.6
+   * - ``sfs_corr-nw``
+     - SIGNOFF PASS, 28 checks
+     - +0.112
+     - +0.124
+     - 787
+     - 13.1
+   * - ``sfs_top``
+     - SIGNOFF PASS, 30 checks
+     - +0.060
+     - +0.045
+     - 1,465
+     - 24.4
+
+Lines from the top's report::
+
+    setup/func/slow_1p08V_125C   0.060298 ns, m_axis_tready to u_record_out.drop_count[14]$_DFFE_PP0P_/D
+    hold/func/fast_1p32V_m40C    0.045123 ns, u_hdr_capture.ram_addr[1]$_DFFE_PP0P_/Q to u_hdr_capture.u_ram.u_macro/A_ADDR[1]
+    drop/VDD                     0.2135 % (at most 1), 2.56 mV at u_corr_se (2171.72, 393.12)
+    deck                         ran 862 KLayout rules
+    note: black boxes, not checked inside: sfs_corr (passed in build/signoff/sfs_corr-ne/report.json)
+    note: density was not checked
+
+The top's DRC had not been run to its end before. With the extra rules it took 24 minutes here (21 minutes in a run of the DRC alone on the same layout). The partitions are black boxes in it, judged by their own passing runs. One extra-rule marker (Metal3 minimum area) lies on a partition pin inside the black box, on the partition's edge wires without its vias, and the command does not count it. The partition's own run checks the whole polygon there, which measures 0.1449 um2 with its via pads.
+
+The top's setup slack is +0.060 ns. The +0.082 ns that the top back-end record gives for top-3 (1876f6b) was read before commit cba8f9c gave the nets of the inserted clock and port buffers a suffix, which changed the top's tree and repairs. The sign-off figures recorded since then (e7eec74) are those of whole-1.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - H-tree taps, slow / typ / fast
+     - within 3 / 2 / 1 ps
+   * - Insertion delay, slow
+     - 1.906 to 2.146 ns; output registers 2.003 to 2.032 ns
+   * - Skew, slow
+     - 0.208 ns in each partition, 0.229 ns across; registers lead their memories by 0.095 to 0.197 ns
+   * - Hold cells
+     - 1.32% (partition), 1.91% (top)
+   * - Flat timing, func, slow / fast (mean reference)
+     - setup +0.019 ns, hold +0.163 / +0.051 ns
+   * - Flat timing, shift, slow / fast
+     - setup +1.023 ns, hold +0.163 / +0.051 ns
+   * - Ports from the ``clk_sym`` pin, slow / fast
+     - setup +0.302 / +1.952 ns, hold +0.151 / +0.008 ns
+   * - Scan shift, routed netlists
+     - 20 chains, 19,928 flops, 6,732 bits checked, none wrong
+   * - Four-state reset, RTL and synthesized netlists
+     - pass
+   * - Equivalence, routed netlists against the RTL
+     - pass at both levels
+
+Antennas across the partition edges
+-----------------------------------
+
+Neither the router nor the sign-off command sees a top wire's charge on a partition's gates, since the partition's abstract has no antenna figures. The kit's antenna deck, made strict so that a diode does not clear a net, was run on the assembled GDS of this layout. It gave no marker in 14 minutes on one core. On a bad input (an inverter with 100 um2 of Metal2 on its input) it gave twelve markers and failed. The check was added to ``make signoff`` after this run (commit e1e1022), so whole-1 did not run it.
+
+Not run
+-------
+
+- The density rules, which the command leaves out of a block's DRC.
+- A release run (``--release``).
