@@ -136,15 +136,22 @@ signoff-routed: routed
 	$(MAKE) signoff-top-backend
 
 # HAND-OFF VIEWS
-# Both levels' GDS, netlists, parasitics and constraints, and the partition's abstract and timing views, in one folder.
+# Both levels' GDS, netlists, parasitics and constraints with their budgets, the partition's abstract and timing
+# views, the H-tree script with its tap-arrival reports, and the flat timing reports of the own checks, which run
+# first so that they read the layouts handed off.
 HANDOFF := build/handoff
-handoff: routed
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sfs_corr $(HANDOFF)/sfs_top
+handoff: routed checks
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sfs_corr/constraints $(HANDOFF)/sfs_top/constraints $(HANDOFF)/clock $(HANDOFF)/flat_timing
 	cp build/sfs_corr/views/sfs_corr.gds build/sfs_corr/views/sfs_corr.lef build/sfs_corr/views/sfs_corr.v \
 	  build/sfs_corr/views/sfs_corr_*.lib build/sfs_corr/views/sfs_corr_*.spef build/sfs_corr/views/sfs_corr.sdc \
 	  $(HANDOFF)/sfs_corr/
-	cp build/sfs_top/final/sfs_top.gds build/sfs_top/views/sfs_top.v build/sfs_top/views/sfs_top.spef \
-	  constraints/sfs_top*.sdc constraints/sfs_settings.sdc $(HANDOFF)/sfs_top/
+	cp constraints/sfs_corr*.sdc constraints/sfs_settings.sdc $(HANDOFF)/sfs_corr/constraints/
+	cp build/sfs_top/final/sfs_top.gds build/sfs_top/views/sfs_top.v build/sfs_top/views/sfs_top.spef $(HANDOFF)/sfs_top/
+	cp constraints/sfs_top*.sdc constraints/sfs_settings.sdc $(HANDOFF)/sfs_top/constraints/
+	cp flow/htree.tcl $(foreach corner,$(CORNERS),build/sfs_top/finish/clock_$(corner).rpt build/checks/taps_$(corner).log) \
+	  $(HANDOFF)/clock/
+	cp build/checks/flat_*.rpt build/checks/flat_*.log $(HANDOFF)/flat_timing/
 
 # WHOLE SIGN-OFF
 # Every level from a clean build to its GDS, one whole sign-off run at a time (the partition in each placed
