@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Usage: check_antennas_gds.sh GDS TOP_CELL OUT_DIR
 set -uo pipefail
-gds=$1
+gds=$(realpath -m "$1")
 top_cell=$2
-out=$3
+out=$(realpath -m "$3")
 
 fail() {
   echo "FAIL: antennas in $gds: $*"
@@ -30,6 +30,7 @@ sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
 [ "$(grep -c 'area(d) > 0.16 ? 0 : area(#{var})' "$deck")" -eq 1 ] || fail "the ratios were not changed in the deck"
 
 # RUN
+# KLayout takes a relative report path from the layout's folder, so every path here is absolute.
 report=$out/antenna.lyrdb
 rm -f "$report"
 timeout 7200 klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top_cell" -rd report="$report" \
