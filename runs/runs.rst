@@ -116,6 +116,26 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 9 single-track markers
      - 0 (router and kit deck)
      - 480,097 cells
+   * - whole-2
+     - 8753801
+     - sfs_corr
+     - whole sign-off from a clean checkout, every context
+     - +0.112
+     - 0
+     - +0.124 (fast)
+     - 0 real
+     - 0 (router and kit deck)
+     - 575,003 cells
+   * - whole-2
+     - 8753801
+     - sfs_top
+     - whole sign-off from a clean checkout
+     - +0.060
+     - 0
+     - +0.045 (fast)
+     - 9 single-track markers
+     - 0 (router and kit deck)
+     - 480,097 cells
 
 Records
 -------
@@ -126,4 +146,4 @@ Records
 - Partition back end (``partition-backend.rst``): the tree across the memory rows, NW.b1, and the sign-off subset with DRC and LVS.
 - Partition sign-off (``partition-signoff.rst``): the partition's whole sign-off runs in its four contexts.
 - Top back end (``top-backend.rst``): the H-tree, hold against the pin (R15), and three builds.
-- Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout, SIGNOFF PASS at every level, the top's DRC, and the antenna check across the partition edges.
+- Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout twice (whole-1, whole-2), SIGNOFF PASS at every level, the top's DRC, the antenna check across the partition edges, and release runs.

@@ -93,10 +93,20 @@ Own checks
 Antennas across the partition edges
 -----------------------------------
 
-Neither the router nor the sign-off command sees a top wire's charge on a partition's gates, since the partition's abstract has no antenna figures. The kit's antenna deck, made strict so that a diode does not clear a net, was run on the assembled GDS of this layout. It gave no marker in 14 minutes on one core. On a bad input (an inverter with 100 um2 of Metal2 on its input) it gave twelve markers and failed. The check was added to ``make signoff`` after this run (commit e1e1022), so whole-1 did not run it.
+Neither the router nor the sign-off command sees a top wire's charge on a partition's gates, since the partition's abstract has no antenna figures. The kit's antenna deck, made strict so that a diode does not clear a net, was run on the assembled GDS of this layout. It gave no marker in 14 minutes on one core. On a bad input (an inverter with 100 um2 of Metal2 on its input) it gave twelve markers and failed. The check was added to ``make signoff`` after this run (commit e1e1022), so whole-1 did not run it. Run whole-2 did (see below).
+
+Second run, whole-2
+-------------------
+
+Run whole-2 repeated ``make signoff`` and then ``make handoff`` on a fresh clone of commit 8753801, which adds the antenna check, checksums for the stages' inputs and the fuller hand-off. It took 101 minutes. The sign-off command gave SIGNOFF PASS at every level with the same figures as whole-1 (partition DRC 780 to 979 s, top 1,469 s), and the own checks, the scan shift of the routed netlists, the reset simulations and the routed equivalence passed again. The new antenna check failed at its end with ``no report``, because KLayout had taken the relative report path from the layout's folder. It failed as a check that cannot run must. With absolute paths (commit b4bb3ac) it was run again on whole-2's layout and passed with no marker in 13.7 minutes. ``make handoff`` collected 41 files.
+
+Release runs
+------------
+
+On whole-1's build, ``signoff run --release`` gave SIGNOFF PASS for the top (30 checks, 30 minutes) and for the partition in context ne (28 checks). A release leaves the extra rules out of DRC at this size, so these add no check to the whole runs above.
 
 Not run
 -------
 
 - The density rules, which the command leaves out of a block's DRC.
-- A release run (``--release``).
+- Release runs of the partition in contexts se, sw and nw.

@@ -6,7 +6,7 @@ Hegemone-SFS is the start-of-superframe acquisition subsystem of a wideband DVB-
 
 The picture is the routed top of commit 6ba6333 (run whole-1): the four partitions around the spine, the H-tree's trunk along the spine, the candidate table near the centre and the header buffer at the east end. Pictures of the placed levels and of the routed partition are in `doc/images/`.
 
-The design is **signed off**: `make signoff` on a clean checkout of commit 6ba6333 (run whole-1) gave SIGNOFF PASS for the partition in all four placed contexts (ne, se, sw, nw) and for the top, and every own check passed. Nothing is on the pending list. RTL is frozen (see the specification's section on RTL freeze).
+The design is **signed off**: `make signoff` on a clean checkout of commit 6ba6333 (run whole-1) gave SIGNOFF PASS for the partition in all four placed contexts (ne, se, sw, nw) and for the top, and every own check passed. A second run on commit 8753801 (whole-2) gave the same verdicts and figures, and the antenna check of the assembled GDS that it added passed once its report path was fixed. Nothing is on the pending list. RTL is frozen (see the specification's section on RTL freeze).
 
 ## Targets and results
 
@@ -45,8 +45,7 @@ Closed:
 Open:
 - Thin margins at the top: flat setup +0.019 ns from `m_axis_tready`, hold from the pin +0.008 ns at the fast corner, hold cells at 1.91% of a 2% limit.
 - The placer spreads each partition hypothesis over both sides of a memory row; a region per slice would remove the crossings that the tree and the ECO now work around.
-- The antenna check of the assembled GDS was added after run whole-1. It was run on the same layout by hand (no marker), but not yet by `make signoff`.
-- No release run (`--release`) has been made, and the density rules have not been checked.
+- The density rules have not been checked. Release runs (`--release`) were made only for the top and for the partition in context ne (both SIGNOFF PASS).
 
 ## Building and testing
 
