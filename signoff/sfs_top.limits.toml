@@ -55,3 +55,7 @@ min = 1.0
 [[goal]]
 figure = "bench_strobe_latency_cycles"
 max = 24
+
+[[goal]]
+figure = "die_area_um2"
+max = 6508200
