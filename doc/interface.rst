@@ -156,7 +156,7 @@ Records
      - ``score``
      - SEARCH and VERIFY: best score; LOCK: score at p*; SELECT: W, the number of windows kept. Saturates at 2^24 - 1.
 
-A SEARCH or VERIFY superframe with no score at all gives ``hyp``, ``pos`` and ``score`` of 0. A record stays on ``m_axis_tdata`` with ``m_axis_tvalid`` high until it is taken. A new record is accepted when ``m_axis_tvalid`` is low or ``m_axis_tready`` is high in the cycle it is produced; otherwise it is dropped (see ``STATUS.REC_DROP``). Records are never reordered. A LOCK record is produced when its decode ends and waits for it in a four-deep queue, with any later records behind it. A record that finds that queue full is dropped in the same way.
+A SEARCH or VERIFY superframe with no score at all gives ``hyp``, ``pos`` and ``score`` of 0. A record stays on ``m_axis_tdata`` with ``m_axis_tvalid`` high until it is taken. A new record is accepted when ``m_axis_tvalid`` is low or ``m_axis_tready`` is high in the cycle it is produced; otherwise it is dropped (see ``STATUS.REC_DROP``). A record is produced one cycle before it first appears on the port with ``m_axis_tvalid`` high, when the port is empty. A record accepted in the cycle in which the record before it is taken appears one cycle later, after one cycle with ``m_axis_tvalid`` low. After a record that meets a full port, the next record is produced two cycles later at the earliest. Records are never reordered. A LOCK record is produced when its decode ends and waits for it in a four-deep queue, with any later records behind it. A record that finds that queue full is dropped in the same way.
 
 Registers
 ---------
@@ -329,6 +329,8 @@ Where requests meet
      - The write is applied between two symbols; the state machine uses the new value from the next symbol.
    * - A record and a full output (``m_axis_tvalid`` high, ``m_axis_tready`` low)
      - The new record is dropped, ``STATUS.REC_DROP`` is set and ``DROP_COUNT`` counts it. The record on the port is kept.
+   * - A record produced in the cycle in which the record on the port is taken
+     - The new record is accepted. ``m_axis_tvalid`` is low for one cycle, then the new record is offered.
    * - ``STATUS`` W1C and a dropped record in the same cycle
      - The drop wins: ``REC_DROP`` stays set and ``DROP_COUNT`` becomes 1.
 

@@ -57,7 +57,11 @@ module sfs_record_out
   logic                 overflow;
   logic [2:0]           push_index;
   logic [BODY_W-1:0]    head_body;
-  logic                 accept;
+  logic [63:0]          head_record;
+
+  logic                 skid_valid;     // record produced against a full port
+  logic                 skid_taken;     // the full port was taken in that cycle
+  logic [63:0]          skid_record;
 
   // INPUT REGISTERS
   // Requests and decode results cross the spine to the west edge in one cycle.
@@ -82,7 +86,7 @@ module sfs_record_out
   // RECORD QUEUE
   // A LOCK record waits here for its decode, and later records wait behind it.
   // Decodes end in the order of their records, so a result belongs to the head.
-  assign pop        = (queue_count != '0) && (!queue_wait[0] || result_ready);
+  assign pop        = (queue_count != '0) && (!queue_wait[0] || result_ready) && !skid_valid;
   assign push_index = queue_count - {2'd0, pop};
   assign overflow   = req_q && (push_index == 3'(DEPTH));
 
@@ -130,13 +134,19 @@ module sfs_record_out
   end
 
   // OUTPUT REGISTER AND DROPS
-  // A request that finds the queue full is counted as dropped, like one that finds the port full.
-  assign accept = !m_axis_tvalid || m_axis_tready;
+  // A record produced against a full port waits one cycle in the skid register, and m_axis_tready of that
+  // cycle, registered, decides whether it follows or is dropped. So m_axis_tready reaches only m_axis_tvalid
+  // and skid_taken, and no data enable. A request that finds the queue full is counted as dropped too; requests
+  // come a superframe apart, so such an overflow never meets a drop from the skid register.
+  assign head_record = {head_body[55:24], seq_number, head_body[23:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q      <= 1'b0;
       seq_number    <= '0;
+      skid_valid    <= 1'b0;
+      skid_taken    <= 1'b0;
+      skid_record   <= '0;
       m_axis_tvalid <= 1'b0;
       m_axis_tdata  <= '0;
       rec_drop      <= 1'b0;
@@ -149,14 +159,23 @@ module sfs_record_out
         seq_number <= seq_number + 8'(pop) + 8'(overflow);
       end
 
-      if (pop && accept) begin
+      skid_valid <= pop && m_axis_tvalid;
+      skid_taken <= m_axis_tready;
+      if (pop && m_axis_tvalid) begin
+        skid_record <= head_record;
+      end
+
+      if (pop && !m_axis_tvalid) begin
         m_axis_tvalid <= 1'b1;
-        m_axis_tdata  <= {head_body[55:24], seq_number, head_body[23:0]};
+        m_axis_tdata  <= head_record;
+      end else if (skid_valid && skid_taken) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tdata  <= skid_record;
       end else if (m_axis_tready) begin
         m_axis_tvalid <= 1'b0;
       end
 
-      if ((pop && !accept) || overflow) begin
+      if ((skid_valid && !skid_taken) || overflow) begin
         rec_drop <= 1'b1;
         if (drop_clear) begin
           drop_count <= 16'd1;
