@@ -387,6 +387,13 @@ module sfs_tb;
   bit rec_ok [0:MAX_REC-1];
   bit held_valid = 0;
   logic [63:0] held_data = '0;
+  bit valid_prev = 0;
+  bit taken_prev = 0;
+  longint offer_cycle = 0;          // first cycle of the record now offered
+  int log_count = 0;
+  logic [63:0] log_data [0:MAX_REC-1];
+  longint log_offer [0:MAX_REC-1];
+  longint log_taken [0:MAX_REC-1];
   int first_fmt_record = -1;
   int first_fmt_strobes = 0;
 
@@ -416,10 +423,18 @@ module sfs_tb;
 
   always @(posedge clk_sym) begin : RECORD_MONITOR
     if (armed && rst_sym_n) begin
+      if (m_axis_tvalid && (!valid_prev || taken_prev))
+        offer_cycle = cycle;
       if (m_axis_tvalid && m_axis_tready) begin
         rec_total++;
         rec_take_cycle = cycle;
         last_record = m_axis_tdata;
+        if (log_count < MAX_REC) begin
+          log_data[log_count] = m_axis_tdata;
+          log_offer[log_count] = offer_cycle;
+          log_taken[log_count] = cycle;
+        end
+        log_count++;
         if (rec_mode == REC_MODEL)
           check_record(m_axis_tdata);
       end
@@ -430,6 +445,28 @@ module sfs_tb;
     end
     held_valid = armed && rst_sym_n && m_axis_tvalid && !m_axis_tready;
     held_data = m_axis_tdata;
+    valid_prev = armed && rst_sym_n && m_axis_tvalid;
+    taken_prev = valid_prev && m_axis_tready;
+  end
+
+  // RECORD SINK
+  // With ready_random set, m_axis_tready is drawn each cycle, and now and then held low for up to 40 cycles.
+  bit ready_random = 0;
+  int ready_low = 0;
+
+  always @(posedge clk_sym) begin : READY_DRIVER
+    if (ready_random) begin
+      #(SYM_DRIVE_NS);
+      if (ready_low > 0) begin
+        ready_low--;
+        m_axis_tready = 1'b0;
+      end else if (rand32() % 16 == 0) begin
+        ready_low = rand_range(1, 40);
+        m_axis_tready = 1'b0;
+      end else begin
+        m_axis_tready = rand32() % 2 == 0;
+      end
+    end
   end
 
   // STROBE MONITOR
@@ -1094,6 +1131,45 @@ module sfs_tb;
       fail($sformatf("workload: %0.4f symbols per cycle", per_cycle));
   endtask
 
+  // RECORD BOOKKEEPING
+  // Sequence numbers of the deliveries from log entry first on must rise, so that no record is repeated or
+  // reordered, and their gaps are the drops. Delivered and dropped records must add up to those produced.
+  task automatic check_bookkeeping(string what, int first, int produced);
+    logic [31:0] count;
+    logic [31:0] status;
+    int gaps;
+    int step;
+    int delivered;
+    longint held_cycles;
+    delivered = log_count - first;
+    if (log_count > MAX_REC) begin
+      fail($sformatf("%s: %0d deliveries overflow the record log", what, log_count));
+      return;
+    end
+    gaps = delivered > 0 ? int'(log_data[first][31:24]) : 0;
+    held_cycles = 0;
+    for (int i = first; i < log_count; i++)
+      held_cycles += log_taken[i] - log_offer[i];
+    for (int i = first + 1; i < log_count; i++) begin
+      step = int'(8'(log_data[i][31:24] - log_data[i-1][31:24]));
+      if (step == 0 || step > 128)
+        fail($sformatf("%s: delivery %0d has seq %0d after seq %0d", what, i - first, log_data[i][31:24],
+                       log_data[i-1][31:24]));
+      else
+        gaps += step - 1;
+    end
+    apb_read(A_DROP_COUNT, count, 1'b0);
+    apb_read(A_STATUS, status, 1'b0);
+    if (int'(count) != gaps)
+      fail($sformatf("%s: DROP_COUNT %0d, but the sequence numbers skip %0d records", what, count, gaps));
+    if (status[3] != (count != 0))
+      fail($sformatf("%s: STATUS.REC_DROP %0d with DROP_COUNT %0d", what, status[3], count));
+    if (delivered + int'(count) != produced)
+      fail($sformatf("%s: %0d records delivered and %0d dropped, %0d produced", what, delivered, count, produced));
+    $display("%s: %0d records produced, %0d delivered after %0d cycles on the port, %0d dropped", what, produced,
+             delivered, held_cycles, count);
+  endtask
+
   // TEST: PARTITIONS
   task automatic test_partitions();
     run_case("part_ne", RATE_FULL, 0);
@@ -1659,6 +1735,182 @@ module sfs_tb;
     apb_write(A_CTRL, 32'h0, 1'b0);
   endtask
 
+  // RECORD ACCEPTANCE
+  // A record is held with m_axis_tready low while the next one is produced, in cycle P, and m_axis_tready is
+  // then high for one cycle at an offset from P. With HYP_EN at 0 no window is kept, so SEARCH and SELECT
+  // superframes alternate, and each record's seq is the index of its superframe.
+  localparam int ACCEPT_SF = 1024;
+  int accept_superframe = 0;
+  int accept_drops = 0;
+
+  task automatic ready_pulse(longint at);
+    do begin
+      @(posedge clk_sym);
+      #(SYM_DRIVE_NS);
+    end while (cycle < at);
+    if (cycle != at)
+      fail($sformatf("accept: m_axis_tready pulse for cycle %0d came in cycle %0d", at, cycle));
+    m_axis_tready = 1'b1;
+    @(posedge clk_sym);
+    #(SYM_DRIVE_NS);
+    m_axis_tready = 1'b0;
+  endtask
+
+  // Runs the next superframe, pausing before its last symbol so that its record follows a known take.
+  task automatic accept_superframe_end(output longint last_take);
+    int boundary;
+    boundary = (accept_superframe + 1) * ACCEPT_SF;
+    stream_until(boundary - 1);
+    repeat (40)
+      @(posedge clk_sym);
+    stream_until(boundary);
+    last_take = take_cycle[boundary - 1];
+    accept_superframe++;
+  endtask
+
+  function automatic string from_production(longint delta);
+    return $sformatf("P%s%0d", delta < 0 ? "-" : "+", delta < 0 ? -delta : delta);
+  endfunction
+
+  function automatic string accept_record_problem(logic [63:0] record, int superframe);
+    if (record[31:24] != 8'(superframe))
+      return $sformatf("seq %0d for superframe %0d", record[31:24], superframe);
+    if (record[63:62] != ((superframe % 2 == 0) ? ST_SEARCH : ST_SELECT))
+      return $sformatf("state %0d for superframe %0d", record[63:62], superframe);
+    return "";
+  endfunction
+
+  task automatic accept_trial(int offset, int latency);
+    longint last_take;
+    longint production;
+    longint wait_start;
+    int held;
+    int held_superframe;
+    logic [63:0] held_record;
+    logic [31:0] count;
+    logic [31:0] status;
+    string where;
+    string problem;
+    where = {"accept: pulse at ", from_production(longint'(offset))};
+
+    // empty the port, then hold the SELECT record
+    @(posedge clk_sym);
+    #(SYM_DRIVE_NS);
+    if (m_axis_tvalid)
+      ready_pulse(cycle + 1);
+    accept_superframe_end(last_take);
+    held_superframe = accept_superframe - 1;
+    wait_start = cycle;
+    while (!m_axis_tvalid && cycle - wait_start < latency + 100)
+      @(posedge clk_sym);
+    if (!m_axis_tvalid) begin
+      fail($sformatf("%s: no record from superframe %0d to hold", where, held_superframe));
+      return;
+    end
+    held = log_count;
+    held_record = m_axis_tdata;
+    problem = accept_record_problem(held_record, held_superframe);
+    if (problem != "")
+      fail($sformatf("%s: held record has %s", where, problem));
+
+    // produce the SEARCH record and pulse around it
+    accept_superframe_end(last_take);
+    production = last_take + longint'(latency) - 1;
+    ready_pulse(production + longint'(offset));
+    repeat (latency + 20)
+      @(posedge clk_sym);
+
+    if (log_count != held + 1 || log_data[held] !== held_record) begin
+      fail($sformatf("%s: %0d deliveries after the held record was offered, expected exactly it", where,
+                     log_count - held));
+      return;
+    end
+    if (log_taken[held] != production + longint'(offset))
+      fail($sformatf("%s: held record taken in cycle %s", where, from_production(log_taken[held] - production)));
+
+    if (offset > 0) begin
+      accept_drops++;
+      if (m_axis_tvalid)
+        fail($sformatf("%s: record %s kept, but it was produced with the port full and m_axis_tready low", where,
+                       record_text(m_axis_tdata)));
+      else
+        $display("%s: record of superframe %0d taken, record of superframe %0d dropped", where, held_superframe,
+                 accept_superframe - 1);
+    end else if (!m_axis_tvalid) begin
+      fail($sformatf("%s: record of superframe %0d dropped, but the port was %s in cycle P", where,
+                     accept_superframe - 1, offset == 0 ? "taken" : "empty"));
+    end else begin
+      problem = accept_record_problem(m_axis_tdata, accept_superframe - 1);
+      if (problem != "")
+        fail($sformatf("%s: new record has %s", where, problem));
+      if (offset == 0 && offer_cycle != production + 2)
+        fail($sformatf("%s: new record offered from cycle %s, expected one cycle with m_axis_tvalid low and then P+2",
+                       where, from_production(offer_cycle - production)));
+      if (offset < 0 && offer_cycle != production + 1)
+        fail($sformatf("%s: new record offered from cycle %s on an empty port, expected P+1", where,
+                       from_production(offer_cycle - production)));
+      $display("%s: record of superframe %0d taken, record of superframe %0d offered from %s", where,
+               held_superframe, accept_superframe - 1, from_production(offer_cycle - production));
+    end
+
+    apb_read(A_DROP_COUNT, count, 1'b0);
+    apb_read(A_STATUS, status, 1'b0);
+    if (int'(count) != accept_drops || status[3] != (accept_drops > 0))
+      fail($sformatf("%s: DROP_COUNT %0d and STATUS.REC_DROP %0d, expected %0d drops", where, count, status[3],
+                     accept_drops));
+  endtask
+
+  task automatic accept_offsets();
+    longint last_take;
+    int first;
+    int latency;
+
+    reset_all();
+    rec_mode = REC_FREE;
+    stb_check = 0;
+    taken = 0;
+    stop_at = 0;
+    hold_at = MAX_SYM;
+    random_data = 1;
+    accept_superframe = 0;
+    accept_drops = 0;
+    apb_write(A_SF_LEN, 32'(ACCEPT_SF), 1'b0);
+    apb_write(A_HYP_EN, 32'h0, 1'b0);
+    apb_write(A_CTRL, 32'h1, 1'b0);
+    first = log_count;
+
+    // production cycle of a SEARCH record on an empty port
+    accept_superframe_end(last_take);
+    while (log_count == first && cycle - last_take < 200)
+      @(posedge clk_sym);
+    if (log_count == first) begin
+      fail("accept: no record from the first superframe");
+      return;
+    end
+    latency = int'(log_offer[first] - last_take);
+    if (accept_record_problem(log_data[first], 0) != "")
+      fail($sformatf("accept: first record %s", record_text(log_data[first])));
+    $display("accept: SEARCH record offered %0d cycles after the superframe's last symbol, so P is %0d cycles after it",
+             latency, latency - 1);
+
+    @(posedge clk_sym);
+    #(SYM_DRIVE_NS);
+    m_axis_tready = 1'b0;
+    for (int offset = -3; offset <= 3; offset++)
+      accept_trial(offset, latency);
+
+    // the last records leave on an open port
+    @(posedge clk_sym);
+    #(SYM_DRIVE_NS);
+    m_axis_tready = 1'b1;
+    accept_superframe_end(last_take);
+    repeat (latency + 20)
+      @(posedge clk_sym);
+    check_bookkeeping("accept", first, accept_superframe);
+    stop_stream();
+    apb_write(A_CTRL, 32'h0, 1'b0);
+  endtask
+
   task automatic test_apb();
     longint start_cycle;
     reset_all();
@@ -1686,6 +1938,7 @@ module sfs_tb;
     check_properties();
     case_summary(start_cycle);
     drop_wins();
+    accept_offsets();
   endtask
 
   // TEST SELECTION
@@ -1736,8 +1989,10 @@ module sfs_tb;
 
     case (test_name)
       "workload": begin
+        ready_random = 1;
         run_case("workload", RATE_FULL, 0);
         report_throughput();
+        check_bookkeeping("workload", 0, num_rec);
       end
       "paced":      run_case("workload", RATE_2OF3, 0);
       "gaps":       run_case("workload", RATE_GAPS, 1);
