@@ -135,23 +135,87 @@ signoff-routed: routed
 	  --only slack,electrical,clocks,placement,macros,grid,routing,antenna --out build/signoff/sfs_corr-ne.routed
 	$(MAKE) signoff-top-backend
 
+# HAND-OFF CONSTRAINTS
+# Sign-off's slack group on each level and placed context extracts the parasitics that the hand-off carries and
+# gives the figures that the stand-alone constraints must reproduce. A port budget's reference pin is the register
+# nearest the mean clock arrival at one corner, so every mode, context and corner gets its own file. The export runs
+# in OpenROAD, as sign-off's timing sessions do, so that the arrival helper picks the same pin.
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+corner_name = $(patsubst $(1):%,%,$(filter $(1):%,$(CORNER_NAMES)))
+slack_run = build/signoff/$(if $(1),sfs_corr-$(1),sfs_top)-slack
+
+build/signoff/sfs_top-slack/report.json: build/sfs_top/final/sfs_top.def build/sfs_top/final/sfs_top.gds \
+  $(CORR_VIEWS) $(call src,signoff/sfs_top.toml) $(TOP_SDC)
+	$(SIGNOFF) run signoff/sfs_top.toml --only slack -j $(SIGNOFF_JOBS) --out $(@D)
+
+build/signoff/sfs_corr-%-slack/report.json: build/sfs_corr/final/sfs_corr.def build/sfs_corr/final/sfs_corr.gds \
+  $(call src,signoff/sfs_corr.toml) $(CORR_SDC)
+	$(SIGNOFF) run signoff/sfs_corr.toml -D context=$* --only slack -j $(SIGNOFF_JOBS) --out $(@D)
+
+# Each file has a label LEVEL:MODE:CONTEXT:CORNER, with - for the top's context, and is named by its words.
+TOP_SDC_LABELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sfs_top:$(mode):-:$(corner)))
+CORR_SDC_LABELS := $(foreach mode,$(HANDOFF_MODES),$(foreach context,$(CONTEXTS),$(foreach corner,$(HANDOFF_CORNERS),\
+  sfs_corr:$(mode):$(context):$(corner))))
+SDC_LABELS := $(TOP_SDC_LABELS) $(CORR_SDC_LABELS)
+label_part = $(patsubst -,,$(word $(2),$(subst :, ,$(1))))
+label_name = $(subst :,_,$(subst :-:,:,$(1)))
+sdc_file = build/$(call label_part,$(1),1)/sdc/$(call label_name,$(1)).sdc
+level_netlist = $(if $(filter sfs_top,$(1)),build/sfs_top/views/sfs_top.v,build/sfs_corr/final/sfs_corr.v)
+level_sdc = $(if $(filter sfs_top,$(1)),$(TOP_SDC),$(CORR_SDC))
+
+# $(call export_sdc_rule,LABEL)
+define export_sdc_rule
+$(call sdc_file,$(1)): $(call level_netlist,$(call label_part,$(1),1)) $(call slack_run,$(call label_part,$(1),3))/report.json \
+  $(call level_sdc,$(call label_part,$(1),1)) $(call src,scripts/export_sdc.tcl)
+	mkdir -p $$(@D)
+	LEVEL=$(call label_part,$(1),1) BUILD_DIR=$(BUILD) THREADS=1 MODE=$(call label_part,$(1),2) \
+	  CONTEXT=$(call label_part,$(1),3) CORNER=$(call label_part,$(1),4) NETLIST=$(call level_netlist,$(call label_part,$(1),1)) \
+	  SPEF=$(call slack_run,$(call label_part,$(1),3))/parasitics/$(call corner_name,$(call label_part,$(1),4)).spef SDC_OUT=$$@ \
+	  $(OPENROAD) -no_init -exit scripts/export_sdc.tcl > $$(@:.sdc=.log) 2>&1 || { tail -n 20 $$(@:.sdc=.log); exit 1; }
+
+endef
+$(foreach label,$(SDC_LABELS),$(eval $(call export_sdc_rule,$(label))))
+
+HANDOFF_SDC := $(foreach label,$(SDC_LABELS),$(call sdc_file,$(label)))
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDC)
+
+# $(call handoff_sdc_check,LABEL) times one stand-alone file in a fresh session that reads only the hand-off, and
+# fails when a worst slack is missing or differs from sign-off's.
+HANDOFF_CHECKS := build/checks/handoff_sdc
+handoff_sdc_check = mkdir -p $(HANDOFF_CHECKS) && HANDOFF=$(HANDOFF) LEVEL=$(call label_part,$(1),1) \
+  MODE=$(call label_part,$(1),2) CONTEXT=$(call label_part,$(1),3) CORNER=$(call label_part,$(1),4) \
+  SIGNOFF_REPORT=$(call slack_run,$(call label_part,$(1),3))/report.json \
+  sta -no_splash -no_init -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECKS)/$(call label_name,$(1)).log 2>&1; \
+  code=$$?; grep -E '^(PASS|FAIL|     )' $(HANDOFF_CHECKS)/$(call label_name,$(1)).log; test $$code -eq 0
+
 # HAND-OFF VIEWS
 # Both levels' GDS, netlists, parasitics and constraints with their budgets, the partition's abstract and timing
 # views, the H-tree script with its tap-arrival reports, and the flat timing reports of the own checks, which run
-# first so that they read the layouts handed off.
+# first so that they read the layouts handed off. The parasitics are sign-off's extraction at each corner. Each
+# level carries the project's SDC, whose comments give the budgets and the reasons for the exceptions, and in sdc/
+# the stand-alone files, which are then timed against sign-off's figures.
 HANDOFF := build/handoff
-handoff: routed checks
+handoff: routed checks $(HANDOFF_SDC)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sfs_corr/constraints $(HANDOFF)/sfs_top/constraints $(HANDOFF)/clock $(HANDOFF)/flat_timing
+	mkdir -p $(HANDOFF)/sfs_corr/constraints $(HANDOFF)/sfs_corr/sdc $(HANDOFF)/sfs_top/constraints $(HANDOFF)/sfs_top/sdc \
+	  $(HANDOFF)/clock $(HANDOFF)/flat_timing
 	cp build/sfs_corr/views/sfs_corr.gds build/sfs_corr/views/sfs_corr.lef build/sfs_corr/views/sfs_corr.v \
-	  build/sfs_corr/views/sfs_corr_*.lib build/sfs_corr/views/sfs_corr_*.spef build/sfs_corr/views/sfs_corr.sdc \
-	  $(HANDOFF)/sfs_corr/
+	  build/sfs_corr/views/sfs_corr_*.lib $(HANDOFF)/sfs_corr/
 	cp constraints/sfs_corr*.sdc constraints/sfs_settings.sdc $(HANDOFF)/sfs_corr/constraints/
-	cp build/sfs_top/final/sfs_top.gds build/sfs_top/views/sfs_top.v build/sfs_top/views/sfs_top.spef $(HANDOFF)/sfs_top/
+	cp build/sfs_corr/sdc/*.sdc $(HANDOFF)/sfs_corr/sdc/
+	cp build/sfs_top/final/sfs_top.gds build/sfs_top/views/sfs_top.v $(HANDOFF)/sfs_top/
 	cp constraints/sfs_top*.sdc constraints/sfs_settings.sdc $(HANDOFF)/sfs_top/constraints/
+	cp build/sfs_top/sdc/*.sdc $(HANDOFF)/sfs_top/sdc/
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(call slack_run,$(SYNTH_CONTEXT))/parasitics/$(call corner_name,$(corner)).spef $(HANDOFF)/sfs_corr/sfs_corr_$(corner).spef && \
+	  cp $(call slack_run,)/parasitics/$(call corner_name,$(corner)).spef $(HANDOFF)/sfs_top/sfs_top_$(corner).spef &&) true
 	cp flow/htree.tcl $(foreach corner,$(CORNERS),build/sfs_top/finish/clock_$(corner).rpt build/checks/taps_$(corner).log) \
 	  $(HANDOFF)/clock/
 	cp build/checks/flat_*.rpt build/checks/flat_*.log $(HANDOFF)/flat_timing/
+	status=0; $(foreach label,$(SDC_LABELS),{ $(call handoff_sdc_check,$(label)); } || status=1;) exit $$status
 
 # WHOLE SIGN-OFF
 # Every level from a clean build to its GDS, one whole sign-off run at a time (the partition in each placed
