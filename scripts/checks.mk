@@ -22,7 +22,7 @@ run_check = mkdir -p $(dir $(2)) && LEVEL=sfs_top BUILD_DIR=$(BUILD) THREADS=$(C
   grep -E '^(PASS|FAIL|NOTE|     )' $(2); test $$code -eq 0 && grep -q '^PASS: ' $(2)
 
 # VIEWS FOR FLAT TIMING
-# By default the flat checks read the hand-off netlists and parasitics that the flow writes for each level.
+# By default the flat checks read the netlists and parasitics that the flow writes for each level.
 # FLAT_FROM=signoff reads those that whole sign-off runs of both levels extracted. FLAT_FROM=export writes them
 # here from the layouts of CHECK_STAGE, extracted with the kit's one set of rules, or with ESTIMATE=1 estimated
 # from a placement that has no wires yet. No layout is a prerequisite here, so that a check never starts a
