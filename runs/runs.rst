@@ -136,6 +136,16 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 9 single-track markers
      - 0 (router and kit deck)
      - 480,097 cells
+   * - handoff-1
+     - cb029e3
+     - both
+     - hand-off constraints, sign-off's slack group only (sign-off extraction)
+     - +0.112 / +0.060
+     - 0
+     - +0.124 / +0.045 (fast)
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -147,3 +157,4 @@ Records
 - Partition sign-off (``partition-signoff.rst``): the partition's whole sign-off runs in its four contexts.
 - Top back end (``top-backend.rst``): the H-tree, hold against the pin (R15), and three builds.
 - Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout twice (whole-1, whole-2), SIGNOFF PASS at every level, the top's DRC, the antenna check across the partition edges, and release runs.
+- Hand-off constraints (``handoff-constraints.rst``): stand-alone SDC for each mode, context and corner, checked in a fresh session against sign-off; sign-off's parasitics in the hand-off; the PDK's newer cell Liberty misses setup.
