@@ -1,6 +1,6 @@
 # Hegemone-SFS
 
-Hegemone-SFS is the start-of-superframe acquisition subsystem of a wideband DVB-S2X demodulator, in IHP SG13G2 at 150 MHz. It takes one timing-recovered symbol per cycle, tests every symbol position under eight frequency hypotheses, locks to the superframe's start field, pulses `sof_strobe` to the carrier loop and sends one 64-bit record per superframe with the lock state, position, hypothesis, score and the four format bits. It is built as four copies of one hardened correlator partition (`sfs_corr`, two hypotheses each) around a top (`sfs_top`), with 26 SRAM macros.
+Hegemone-SFS is the start-of-superframe acquisition subsystem of a wideband DVB-S2X demodulator, in IHP SG13G2 at 150 MHz. It takes one timing-recovered symbol per cycle, tests every symbol position under eight frequency hypotheses, locks to the superframe's start field, pulses `sof_strobe` to the carrier loop and sends one 64-bit record per superframe with the lock state, position, hypothesis, score and the four format bits. It is built as four copies of one hardened correlator partition (`sfs_corr`, two hypotheses each) around a top (`sfs_top`), with 18 SRAM macros, two for each of the eight hypotheses and two in the top. The requirements' estimate of 26 macros assumed three hypotheses per partition.
 
 ![Routed top](doc/images/sfs_top_final.png)
 
@@ -22,7 +22,7 @@ The design is **signed off**: `make signoff` on a clean checkout of commit 6ba63
 | H-tree taps | within 150 ps | 3, 2 and 1 ps at slow, typ and fast | 6ba6333, whole-1 |
 | Insertion delay | at most 5.1 ns (2.4 ns at the output registers) | 2.146 ns at most; output registers 2.003 to 2.032 ns | 6ba6333, whole-1 |
 | Skew | 0.6 ns in a partition, 0.8 ns across | 0.208 ns, 0.229 ns | 6ba6333, whole-1 |
-| SRAM clocks (R9) | 0 to 0.3 ns ahead of their registers | 0.095 to 0.197 ns at slow, 0.031 to 0.098 ns at fast, all 26 | 6ba6333, whole-1 |
+| SRAM clocks (R9) | 0 to 0.3 ns ahead of their registers | 0.095 to 0.197 ns at slow, 0.031 to 0.098 ns at fast, all 26 clock pins of the 18 macros | 6ba6333, whole-1 |
 | Hold buffers | under 2% of cell area | partition 1.32%, top 1.91% | 6ba6333, whole-1 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.23% (ideal sources on its TopMetal1 pins), top 0.21% (on its TopMetal2 pins) | 6ba6333, whole-1 |
 | Throughput | at least 1.0 symbol per cycle | 1.0 (bench `workload`) | bench at every landing |
