@@ -35,7 +35,7 @@ The run table and the records of the runs that decided something are in [runs/](
 ## Status
 
 Closed:
-- Specification, interface and review table (R1 to R15) in [doc/](doc/), with the RTL freeze and its outline.
+- Specification, interface, review table (R1 to R15) and integration notes in [doc/](doc/), with the RTL freeze and its outline.
 - Bit-exact reference model and its eighteen generated cases; every start-field row's sidelobes checked (worst 3.8% of the peak).
 - Full RTL of both levels, proved equal to the synthesized netlists and to the routed netlists with their stitched chains.
 - Self-checking top-level testbench, twelve runs, all passing, with coverage and mutants above their bars at both levels.
@@ -46,6 +46,9 @@ Open:
 - Thin margins at the top: flat setup +0.019 ns from `m_axis_tready`, hold from the pin +0.008 ns at the fast corner, hold cells at 1.91% of a 2% limit.
 - The placer spreads each partition hypothesis over both sides of a memory row; a region per slice would remove the crossings that the tree and the ECO now work around.
 - The density rules have not been checked. Release runs (`--release`) were made only for the top and for the partition in context ne (both SIGNOFF PASS).
+- The start field's scrambling sequence is the specification's own and has not been compared with that of the DVB-S2X edition the demodulator follows.
+- In the channel between the partitions the top's TopMetal1 strap and fill cells reach up to 0.63 um beyond the north and south edges of the outline.
+- The IR-drop figures take the top's TopMetal2 straps as ideal sources along their length. Fed only at both ends, they would add about 2.2% (an estimate in the integration notes).
 
 ## Building and testing
 
