@@ -79,6 +79,15 @@ foreach inst [memory_instances] {
 }
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# The channel's rows run to the north and south edges, where the rails and the vias on them would reach past
+# the outline, so the first and last row of the channel are taken out.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == [dbu $die_height]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # PINS
 # Every port is on the west edge across the spine, in the order of the pin list, on alternate layers.
 set pins [read_pin_order $flow_dir/sfs_top.pins]
