@@ -147,11 +147,10 @@ proc repair_ports_from_pin {mode} {
 # clock's mean arrival, as signed off, because the setup repair that runs inside the hold repair would
 # otherwise spend the 2 ns on every input path (scan_mode's resets lost 1.5 ns that way). Every other input
 # keeps no hold check in this set, and the SDC that sign-off reads still counts from the mean arrival.
-# m_axis_tready fans out to 82 registers whose hold from the pin lacks 0.2 to 1.4 ns at the slow corner, while
-# its paths into drop_count and m_axis_tdata have only 0.7 to 1.2 ns of setup. A delay on its stem would break
-# those, so the repair pads each branch by its own need, as far as setup allows.
+# The delay cells are about 2.4 times slower at the slow corner than at the fast one, so each 0.01 ns of hold
+# margin from the pin costs about 0.024 ns of the inputs' setup. The margin below splits that window.
 set pin_hold_ports {s_axis_tvalid s_axis_tdata* m_axis_tready}
-set pin_hold_margin 0.05
+set pin_hold_margin 0.13
 
 proc other_inputs {} {
   set held [lmap port [get_ports $::pin_hold_ports] {get_full_name $port}]
@@ -228,6 +227,40 @@ proc hold_cells {} {
   return $names
 }
 
+# The repair pads in whole delay cells and overshoots the margin by up to 0.15 ns at the fast corner, which
+# the inputs' setup pays 2.4 times over. Each new cell is therefore stepped down the delay ladder for as long
+# as every hold check through it keeps the margin at both corners.
+set delay_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+
+proc hold_through {name corner} {
+  with_output_to_variable text {
+    report_checks -path_delay min -through [get_pins $name/X] -corner $corner -digits 4
+  }
+  if {![regexp -line {([-0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack]} {
+    return -1e9
+  }
+  return $slack
+}
+
+proc trim_input_delay {names} {
+  set steps 0
+  foreach name $names {
+    set inst [get_cells $name]
+    set index [lsearch -exact $::delay_ladder [get_property $inst ref_name]]
+    if {$index < 0} continue
+    while {$index + 1 < [llength $::delay_ladder]} {
+      replace_cell $inst [lindex $::delay_ladder [expr {$index + 1}]]
+      if {min([hold_through $name slow], [hold_through $name fast]) < $::pin_hold_margin} {
+        replace_cell $inst [lindex $::delay_ladder $index]
+        break
+      }
+      incr index
+      incr steps
+    }
+  }
+  puts "inputs from the pin: $steps steps down the delay ladder"
+}
+
 # Returns the number of delay cells added, and leaves the mean-referenced constraints loaded. The cells are
 # held, because the later setup repairs see only the hold check from the mean arrival, which they do not need,
 # and would take them out again.
@@ -243,6 +276,7 @@ proc repair_inputs_from_pin {mode} {
       lappend added $name
     }
   }
+  trim_input_delay $added
   if {[llength $added]} {
     set_dont_touch [get_cells $added]
   }
