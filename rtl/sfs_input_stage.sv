@@ -62,6 +62,9 @@ module sfs_input_stage
   logic [LINE_DEPTH-1:0] line_marker_q;
 
   // READY AND INPUT REGISTER
+  // The data register takes every cycle and in_valid qualifies it, so each input port meets one register
+  // directly and s_axis_tvalid is no enable of 32 registers. Every later stage reads the symbol only with its
+  // valid bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
@@ -77,10 +80,8 @@ module sfs_input_stage
       in_q     <= '0;
     end else begin
       in_valid <= s_axis_tvalid & s_axis_tready;
-      if (s_axis_tvalid && s_axis_tready) begin
-        in_i <= s_axis_tdata[15:0];
-        in_q <= s_axis_tdata[31:16];
-      end
+      in_i     <= s_axis_tdata[15:0];
+      in_q     <= s_axis_tdata[31:16];
     end
   end
 
