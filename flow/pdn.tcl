@@ -23,8 +23,10 @@ if {$level eq "sfs_corr"} {
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The chip can meet the top's TopMetal2 straps only at the west and east edges, since no metal lies above them,
+# so their width is set by the drop along 2.9 mm fed from both ends.
 if {$level eq "sfs_top"} {
-  add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+  add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $strap_pitch -offset $strap_offset
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 }
 

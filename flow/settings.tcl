@@ -88,7 +88,8 @@ set partition_halo 2.0
 
 # POWER GRID
 set rail_width 0.44
-set strap_width 2.2                ;# TopMetal1 and TopMetal2
+set strap_width 2.2                ;# TopMetal1
+set top_strap_width 10.0           ;# TopMetal2, fed from its ends
 set strap_pitch 75.6
 set strap_offset 13.6
 set sram_strap_width 2.0           ;# Metal5 over the memories

@@ -1,4 +1,4 @@
-include = "signoff/sfs_top.limits.toml"
+include = ["signoff/sfs_top.limits.toml", "signoff/sfs_top.power.toml"]
 design = "design.json"
 patience = 4
 
