@@ -1,6 +1,6 @@
 # SCAN FLOP SWAP
 # A scan twin has more pins than its flop, so the master cannot be swapped in place: the instance is made
-# again under its own name and takes over the connections.
+# again under its own name and takes over the connections and the placement group.
 proc swap_scan_flops {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -17,8 +17,12 @@ proc swap_scan_flops {} {
       }
     }
     set inst_name [$inst getName]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $twin $inst_name]
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
+    }
     foreach {pin net} $connections {
       [$scan_flop findITerm $pin] connect $net
     }

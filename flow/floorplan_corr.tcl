@@ -114,6 +114,128 @@ dict for {index memories} $slices {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# CELLS BY HYPOTHESIS
+# Synthesis keeps the hierarchical names of registers, memories and clock gates only. A gate belongs to the
+# hypothesis whose registers and memories its outputs reach. One that reaches more than one hypothesis, the
+# shared registers or a port stays free, as do the shared registers themselves.
+proc owner {inst} {
+  if {[regexp {^g_hyp\D{0,3}(\d+)} [$inst getName] -> index]} {
+    return $index
+  }
+  if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+    return shared
+  }
+  return ""
+}
+
+proc reached_owners {inst} {
+  if {[info exists ::reach($inst)]} {
+    return $::reach($inst)
+  }
+  set ::reach($inst) {}
+  set found {}
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} {
+      lappend found shared
+    }
+    foreach input [$net getITerms] {
+      if {![$input isInputSignal]} continue
+      set load [$input getInst]
+      set load_owner [owner $load]
+      if {$load_owner eq ""} {
+        lappend found {*}[reached_owners $load]
+      } else {
+        lappend found $load_owner
+      }
+    }
+  }
+  set ::reach($inst) [lsort -unique $found]
+}
+
+set members {}
+set member_area {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set inst_owner [owner $inst]
+  if {$inst_owner eq ""} {
+    set reached [reached_owners $inst]
+    set inst_owner [expr {[llength $reached] == 1 ? [lindex $reached 0] : "shared"}]
+  }
+  if {$inst_owner eq "shared"} continue
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twins [$master getName]]]
+  }
+  dict lappend members $inst_owner $inst
+  if {![dict exists $member_area $inst_owner]} {
+    dict set member_area $inst_owner 0.0
+  }
+  dict set member_area $inst_owner [expr {[dict get $member_area $inst_owner] \
+    + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# SLICE REGIONS
+# Each hypothesis is fenced into its slice, so that its wires and its gated clock tree need not cross a
+# memory row. A region is the band below the slice's memory row and, where the band holds too few of the
+# hypothesis' cells at the partition's utilization, a stretch of the inner column beside it. Slice 0's
+# stretch starts at the pin edge and the others end at the top of their memory row, so the shared logic
+# keeps the column between them.
+set core [$block getCoreArea]
+set core_west [microns [$core xMin]]
+set core_east [microns [$core xMax]]
+set row_east [tcl::mathfunc::max {*}[lmap inst [memory_instances] { microns [[$inst getBBox] xMax] }]]
+set column_start [expr {$row_east + $macro_halo}]
+set core_utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+set band_bottom [microns [$core yMin]]
+set region_report {}
+for {set index 0} {$index < $slice_count} {incr index} {
+  set boxes {}
+  set row [list [dict get $slices $index delay] [dict get $slices $index sum]]
+  for {set position 0} {$position < [llength $row]} {incr position} {
+    set box [[lindex $row $position] getBBox]
+    set west [expr {$position == 0 ? $core_west : [microns [$box xMin]]}]
+    if {$position == [llength $row] - 1} {
+      set east $column_start
+    } else {
+      set east [microns [[[lindex $row [expr {$position + 1}]] getBBox] xMin]]
+    }
+    lappend boxes [list $west $band_bottom $east [expr {[microns [$box yMin]] - $macro_halo}]]
+  }
+  set band_area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set band_area [expr {$band_area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
+
+  set needed [expr {[dict get $member_area $index] / $core_utilization}]
+  set column_height [snap_up [expr {max(0.0, $needed - $band_area) / ($core_east - $column_start)}] $row_height]
+  set row_top [tcl::mathfunc::max {*}[lmap inst $row { microns [[$inst getBBox] yMax] }]]
+  if {$index == 0} {
+    set column_bottom [microns [$core yMin]]
+  } else {
+    set column_bottom [expr {$row_top - $column_height}]
+  }
+  if {$column_height > 0} {
+    lappend boxes [list $column_start $column_bottom $core_east [expr {$column_bottom + $column_height}]]
+  }
+
+  set region [odb::dbRegion_create $block slice$index]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  }
+  set group [odb::dbGroup_create $region slice$index]
+  foreach inst [dict get $members $index] {
+    $group addInst $inst
+  }
+  lappend region_report [format "slice %d region: %d cells, %.0f um2, band %.0f um2, column stretch %.2f um" $index \
+    [llength [dict get $members $index]] [dict get $member_area $index] $band_area $column_height]
+  set band_bottom [expr {$row_top + $macro_halo}]
+}
+
 # PINS
 # Every pin is on the south edge in its east half, with clk_sym at the middle of the edge where the
 # H-tree tap lands. The chain pins take the inner corner, next to the neighbouring partitions.
@@ -158,6 +280,9 @@ puts $report "core                      [format %.2f $core_width] x [format %.2f
 puts $report "die                       [format %.2f $die_width] x [format %.2f $die_height] um"
 puts $report "utilization               [format %.3f [expr {$cell_area / ($core_width * $core_height - $macro_area)}]]"
 puts $report "pins                      [llength $pins], pitch $pin_pitch um, clk_sym at x = $clock_x um"
+foreach line $region_report {
+  puts $report $line
+}
 set spine [spine_height $die_width $die_height $row_height $channel]
 set top_width [expr {2 * $die_width + $channel}]
 set top_height [expr {2 * $die_height + $spine}]

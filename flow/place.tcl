@@ -11,7 +11,23 @@ flow_hook place_start
 
 # GLOBAL PLACEMENT
 set scan_ports [free_scan_ports]
-global_placement -timing_driven -routability_driven -density $place_density
+set block [ord::get_db_block]
+if {[llength [$block getRegions]]} {
+  # The partition's slice regions hold each hypothesis in its own slice for a first placement. The placer
+  # fences every cell out of a region but its members, so the buffers that repair and the clock tree add
+  # later could not stand beside their loads. The regions are removed once the cells are in their slices,
+  # and an incremental placement then settles the shared logic and the placer's own buffers.
+  global_placement -timing_driven -routability_driven -density $place_density
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  global_placement -incremental -timing_driven -routability_driven -density $place_density
+} else {
+  global_placement -timing_driven -routability_driven -density $place_density
+}
 
 # SCAN CHAINS
 if {$level eq "sfs_corr"} {
