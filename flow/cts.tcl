@@ -39,11 +39,13 @@ foreach inst [memory_instances] {
 }
 
 # CLOCK BANDS
-# Each slice's memory row is a wall for vertical wires below TopMetal1, and the placer spreads each hypothesis
-# over both sides of it. A tree built over both sides crossed the row wherever its clusters fell, and the
-# router took each crossing round the memories, up to 3.5 mm for one net. So every clock net gets one buffer
-# for each band between the rows but its driver's own, in the inner column beside the wall, and the trees
-# are built below those buffers first.
+# Each slice's memory row is a wall for vertical wires below TopMetal1. A tree built over both sides of it
+# crosses the row wherever its clusters fall, and the router takes each crossing round the memories. So every
+# clock net gets one buffer for each band between the rows but its driver's own, in the inner column beside
+# the wall, and the trees are built below those buffers first. With the slice regions a gated tree lies in
+# one band, and only clk_sym, which also clocks free-running registers of every hypothesis, needs a band
+# buffer. Without it one of its nets took 2,074 um of wire for a 719 um box, and the skew rose from 0.05 to
+# 0.22 ns.
 set block [ord::get_db_block]
 set walls {}
 set row_east 0.0
