@@ -12,6 +12,25 @@ flow_hook cts_start
 # memory's n-well at the memory's edge. The row 2.18 um above the slice 0 sum memory broke that rule 260
 # times, so every row that starts within 2.2 um of a memory is cut and its cells are placed again.
 cut_rows -halo_width_x $macro_halo -halo_width_y 2.2
+
+# CLOCK GATES
+# The placer leaves each hypothesis' clock gate beside its enable register in the inner column, and the
+# gated tree then starts with a trunk across the whole slice. Sign-off's extraction put such a tree 0.05 ns
+# behind the others. Each gate is moved to the centre of the registers that it clocks.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set x 0.0
+  set y 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+    incr sinks
+  }
+  $inst setLocation [expr {round($x / $sinks)}] [expr {round($y / $sinks)}]
+}
 detailed_placement
 check_placement
 
@@ -84,7 +103,9 @@ foreach root $clock_roots {
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue
     set box [$iterm getBBox]
-    if {[microns [$box xCenter]] > $row_east} continue
+    # The gates stay on clk_sym's own tree. Below a band buffer, the band's tree left a gate 0.10 ns behind
+    # the band's registers.
+    if {[microns [$box xCenter]] > $row_east || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
     set band [band [microns [$box yCenter]]]
     if {$band != $home} {
       dict lappend bands $band [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
@@ -106,6 +127,8 @@ foreach root $clock_roots {
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster may take more sinks. Skew is bounded,
 # because the builder otherwise spends it on data paths and moves the port registers off the mean arrival.
+# With the gates in their slices a bound of 0.15 ns left 0.12 ns of skew on the configuration's longest path,
+# which then had +0.26 ns of setup slack against +0.65 ns at 0.08.
 # With the two large buffers alone and clusters up to 100 um across, the tree is one or two levels shallower
 # and about 0.2 ns faster than with the whole buffer family. The bands are built first, then the gated
 # trees, then the root, so that each tree is balanced against those already below it.
@@ -114,7 +137,7 @@ foreach nets [list $band_nets $gated_nets clk_sym] {
   if {![llength $nets]} continue
   clock_tree_synthesis -clk_nets $nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-    -max_skew 0.15 -apply_ndr root_only
+    -max_skew 0.08 -apply_ndr root_only
 }
 flow_hook cts_tree
 
