@@ -298,6 +298,8 @@ The sizes follow from the first synthesis at two hypotheses (see the run record 
 An earlier cut that sized the partitions for 1.3:1 at the plan's 260 um spine left only 71 um beside the memory row for the 315 nets that cross it, and global routing overflowed by up to 202%. The spine is therefore taller than the plan's, and the top's logic fills only about a quarter of it.
 
 - Inside a partition each hypothesis has a horizontal slice, slice 0 next to the spine. The slice's sum memory and delay memory sit in a row along its outer side, pins facing the slice's logic. An inner column about 200 um wide carries symbols up and scores down.
+- Each hypothesis is placed in its own slice. Its region is the band below its memory row and, for the cells that the band cannot hold at the partition's 62.6% utilization, a stretch of the inner column beside it. A hypothesis has about 222,100 um2 of cells with scan flops and its band about 318,400 um2, so each region takes 185.22 um of the column: slice 0 from the pin edge up, slice 1 from the top of its memory row down. The 408 um of column between the stretches hold the shared logic (configuration, local peak, chain hop and the port registers, about 61,600 um2).
+- Each hypothesis' clock gate stands at the centre of the registers that it clocks.
 - The partition's pins lie on its spine-facing edge, in the inner half. The clock pin is at the middle of that edge, where the H-tree tap lands.
 - The top's west end holds the ports, the input, record and strobe registers and the APB logic. The candidate table, the lock state machine, the decision and the H-tree root are near the centre. The header buffer and the format decoder sit in the east half on the broadcast bus.
 - Every wide interface leaves by the west edge in the front end's bit order.
@@ -325,7 +327,7 @@ The outline that 63% partition utilization gives, at two hypotheses per partitio
    * - Die
      - 2,908.32 x 2,237.76 um, 6.508 mm2, 1.300:1
 
-At the end of the partition's back end, with the clock tree, timing repair and hold cells, the partition's cells fill 71.2% of its area outside the memories.
+At the end of the partition's back end, with the clock tree, timing repair and hold cells, the partition's cells fill 69.7% of its area outside the memories.
 
 Budgets
 -------
