@@ -146,6 +146,66 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - n/a
      - n/a
      - n/a
+   * - regions-1
+     - 034c1d3
+     - sfs_corr
+     - routed, ECO, fill (sign-off extraction)
+     - +0.464
+     - 0
+     - +0.101 (fast)
+     - 0 real (247 over the reserve)
+     - 0 (router and kit deck)
+     - 562,631 cells
+   * - regions-1a
+     - 034c1d3, band split removed
+     - sfs_corr
+     - routed, ECO, fill
+     - +0.552
+     - 0
+     - +0.122 (fast)
+     - 0 real (181 over the reserve)
+     - 0 (router)
+     - 563,868 cells
+   * - regions-1b
+     - 87b284c, rows beside the memories not cut
+     - sfs_corr
+     - routed, ECO, fill (kit deck)
+     - +0.577
+     - 0
+     - +0.137 (fast)
+     - 0 real (178 over the reserve)
+     - 260 (NW.b1)
+     - 576,834 cells
+   * - regions-1c
+     - 87b284c, clock gates centred
+     - sfs_corr
+     - routed, ECO, fill (sign-off extraction)
+     - +0.176
+     - 0
+     - +0.124 (fast)
+     - 0 real (247 over the reserve)
+     - 0 (router)
+     - 564,082 cells
+   * - regions-2
+     - 41dacb0
+     - sfs_corr
+     - whole sign-off, every context
+     - +0.552
+     - 0
+     - +0.120 (fast)
+     - 0 real (215 over the reserve)
+     - 0 (router and kit deck)
+     - 562,916 cells
+   * - regions-2
+     - 41dacb0
+     - sfs_top
+     - routed, fill (flow extraction), own checks with flat timing
+     - +0.103 (flat +0.003)
+     - 0
+     - +0.094 (fast)
+     - 1 single-track marker
+     - 0 (router)
+     - 468,612 cells
 
 Records
 -------
@@ -158,3 +218,4 @@ Records
 - Top back end (``top-backend.rst``): the H-tree, hold against the pin (R15), and three builds.
 - Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout twice (whole-1, whole-2), SIGNOFF PASS at every level, the top's DRC, the antenna check across the partition edges, and release runs.
 - Hand-off constraints (``handoff-constraints.rst``): stand-alone SDC for each mode, context and corner, checked in a fresh session against sign-off; sign-off's parasitics in the hand-off; the PDK's newer cell Liberty misses setup.
+- Partition slice regions (``partition-regions.rst``): a placement region per hypothesis, the clock gates at the centre of their slices, and the workarounds that stay.
