@@ -210,4 +210,4 @@ Not run or not checked
 
 - The top's sign-off was not run again on the rebuilt top, so the top's rows in ``runs/signoff.csv`` are still run whole-2's. Nor was ``make signoff`` from a clean checkout.
 - Density rules and release runs were not run. The antenna check across the partition edges in the assembled GDS (``make check-antennas``) passed with no marker in 13.4 minutes.
-- The routed partition netlist was proved equal to the RTL (``make equivalence-final-corr``), and the scan shift through all twenty chains and both four-state reset simulations passed (``make sim``). The top's routed netlist was not compared again.
+- Both levels' routed netlists were proved equal to the RTL (``make equivalence-final``), the scan shift through all twenty chains and both four-state reset simulations passed (``make sim``), and so did the floorplan check and the early sign-off of the placed DEFs in every context (``make check-floorplan early``).
