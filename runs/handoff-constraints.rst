@@ -1,7 +1,7 @@
 Hand-off constraints
 ====================
 
-The SDC of both levels takes its port budgets from the sign-off helper's ``at_mean_arrival``, which it sources from the helper's installed path. The constraints that ``make handoff`` copied could therefore not be read by a timer without that installation. Run handoff-1 wrote stand-alone constraints for every mode, context and corner and timed each in a fresh session against sign-off's figures. All figures here come from commit cb029e3 in a build of both levels whose final DEF files equal those of run whole-2, except where another commit is named.
+The SDC of both levels takes its port budgets from the sign-off helper's ``at_mean_arrival``, which it sources from the helper's installed path. The constraints that ``make handoff`` copied could therefore not be read by a timer without that installation. Run handoff-1 wrote stand-alone constraints for every mode, context and corner and timed each in a fresh session against sign-off's figures. All figures here come from commit 28b0db7 in a build of both levels whose final DEF files equal those of run whole-2, except where another commit is named.
 
 What was written
 ----------------
@@ -89,7 +89,7 @@ Lines from the check's log::
 Bad inputs
 ----------
 
-With ``drop_chain_budget.sh`` (commit 59f6d2e), the partition's func file for context ne at the slow corner lost the maximum output delay of every ``chain_out`` port. The check failed::
+With ``drop_chain_budget.sh`` (commit dfa4bd9), the partition's func file for context ne at the slow corner lost the maximum output delay of every ``chain_out`` port. The check failed::
 
          output_setup       1.077200     1.780370   0.703170
     FAIL: sfs_corr_func_ne_slow differs from sign-off: output_setup 1.780370 ns against 1.077200 ns

@@ -3,24 +3,24 @@ Partition slice regions
 
 Before this change the placer spread each hypothesis' registers over both sides of slice 0's memory row, so its correlator nets and its gated clock tree crossed the row through the 20 um gap or round the memories. The clock tree was split by band to cope, the ECO kept a 0.25 ns setup margin, and the worst sign-off setup path (``u_cfg.coef_a`` to ``u_cfg.same_negated``) crossed the row.
 
-We now give each hypothesis a placement region in its slice (commit 034c1d3). Only registers, memories and clock gates keep their hierarchical names through synthesis, so a gate joins the hypothesis whose registers and memories its outputs reach, and a gate that reaches both hypotheses, the shared registers or a port stays free. That puts 13,059 and 13,057 cells (222,100 um2 each with scan flops) into the two regions and leaves about 61,600 um2 of shared logic free. Each region is the band below its memory row plus 185.22 um of the inner column, so that it holds its cells at the partition's 62.6% utilization. The derivation is in the specification's floorplan section.
+We now give each hypothesis a placement region in its slice (commit ad06478). Only registers, memories and clock gates keep their hierarchical names through synthesis, so a gate joins the hypothesis whose registers and memories its outputs reach, and a gate that reaches both hypotheses, the shared registers or a port stays free. That puts 13,059 and 13,057 cells (222,100 um2 each with scan flops) into the two regions and leaves about 61,600 um2 of shared logic free. Each region is the band below its memory row plus 185.22 um of the inner column, so that it holds its cells at the partition's 62.6% utilization. The derivation is in the specification's floorplan section.
 
 The router's placer fences every cell out of a region but its own members, whatever the region's type, and the buffers that repair, the clock tree and the ECO add join no group. With the regions kept through repair, the reset tree's buffers all went into the column and placement ended at -3.6 ns. The regions therefore hold only a first global placement. They are then removed, and an incremental placement settles the shared logic and the placer's buffers. After that no hypothesis crosses a row (picture in ``doc/images/sfs_corr_place.png``), and the shared logic gathers in the column and along slice 1's lower edge, next to the pins and the two hypotheses' score outputs.
 
-With the regions alone, sign-off read 0.024 ns more skew and 0.024 ns less fast hold slack than before. Both clock gates sat beside their enable registers in the column, so each gated tree began with a trunk of 1.0 to 1.2 mm across its slice. Sign-off's extraction put hypothesis 0's tree 0.05 ns behind the other trees, which our extraction did not show. Commit 41dacb0 moves each gate to the centre of its registers, leaves the gates on ``clk_sym``'s own tree, and bounds the tree builder's skew at 0.08 ns. Skew and hold are then back at their earlier values, and the clock latency is 0.29 ns shorter.
+With the regions alone, sign-off read 0.024 ns more skew and 0.024 ns less fast hold slack than before. Both clock gates sat beside their enable registers in the column, so each gated tree began with a trunk of 1.0 to 1.2 mm across its slice. Sign-off's extraction put hypothesis 0's tree 0.05 ns behind the other trees, which our extraction did not show. Commit 4b0d42c moves each gate to the centre of its registers, leaves the gates on ``clk_sym``'s own tree, and bounds the tree builder's skew at 0.08 ns. Skew and hold are then back at their earlier values, and the clock latency is 0.29 ns shorter.
 
 Before and after
 ----------------
 
-"Before" is commit 12d523c, built again in the clone. Its DEFs and stage figures are identical to run whole-2. Flow figures are at the slow corner with the flow's extraction, and hold is at the fast corner. Wire length and clock buffers are counted on the routed database. The sign-off figures come from whole runs in context ne. For 034c1d3 (run regions-1) they come from its subset run ``--only slack,electrical,clocks,placement,macros,grid,routing,antenna`` and from a whole run on 87b284c, which has the same layout. That whole run failed only ``record``, because ``runs/signoff.csv`` still held the old figures. Run regions-2 is 41dacb0.
+"Before" is commit 12d523c, built again from a clean checkout. Its DEFs and stage figures are identical to run whole-2. Flow figures are at the slow corner with the flow's extraction, and hold is at the fast corner. Wire length and clock buffers are counted on the routed database. The sign-off figures come from whole runs in context ne. For ad06478 (run regions-1) they come from its subset run ``--only slack,electrical,clocks,placement,macros,grid,routing,antenna`` and from a whole run on dc9c108, which has the same layout. That whole run failed only ``record``, because ``runs/signoff.csv`` still held the old figures. Run regions-2 is 4b0d42c.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 12d523c
-     - 034c1d3, regions-1
-     - 41dacb0, regions-2
+     - ad06478, regions-1
+     - 4b0d42c, regions-2
    * - Setup WNS after placement repair (ns)
      - +0.541
      - +0.394
@@ -120,13 +120,13 @@ The new worst sign-off setup path stays inside one side of the row::
 Workarounds
 -----------
 
-Each workaround was taken out alone on the layout of 034c1d3 and judged by the report that had called for it (runs regions-1a and regions-1b).
+Each workaround was taken out alone on the layout of ad06478 and judged by the report that had called for it (runs regions-1a and regions-1b).
 
-- The band split of the clock nets stays. With the regions no gated tree reaches a second band, so only ``clk_sym``, which also clocks free-running registers in both slices, still gets a band buffer. Without it ``clknet_5_0_0_clk_sym`` took 2,074 um of wire for a 719 um box, and the routed skew rose from 0.054 to 0.220 ns (``skew_slow_ns 0.220`` in ``route/metrics.rpt``). The clock tree script now says why it stays (87b284c).
+- The band split of the clock nets stays. With the regions no gated tree reaches a second band, so only ``clk_sym``, which also clocks free-running registers in both slices, still gets a band buffer. Without it ``clknet_5_0_0_clk_sym`` took 2,074 um of wire for a 719 um box, and the routed skew rose from 0.054 to 0.220 ns (``skew_slow_ns 0.220`` in ``route/metrics.rpt``). The clock tree script now says why it stays (dc9c108).
 - The ECO's 0.25 ns setup margin stays. It did not act in any build, before or after (``[INFO RSZ-0098] No setup violations found`` in ``eco.log``), and sign-off still reads less setup slack than the flow's extraction: ``setup_wns_slow_ns 0.650`` in ``finish/metrics.rpt`` against ``setup_slack_ns=0.55197``. The gap is now 0.10 ns, down from 0.18 ns.
 - The rows within 2.2 um of a memory stay cut. Without the cut, the rows above slice 0's sum memory filled again and DRC (``--only drc``) failed with ``fail rule/NW.b1: 260 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (1130.68, 391.84) in sfs_corr ...``. The regions are removed before the cut is made, so they do not keep cells out of those rows.
 
-Other attempts on the clock tree, each a single change on the layout of 034c1d3 or on the centred gates:
+Other attempts on the clock tree, each a single change on the layout of ad06478 or on the centred gates:
 
 - Gates centred but hung below the band buffer: that band's tree left the gate 0.10 ns behind its registers, and the routed skew was 0.152 ns.
 - Gates centred with the old skew bound of 0.15 ns (run regions-1c): sign-off skew 0.094 ns and hold +0.124 ns, but 0.12 ns of skew on the configuration block's longest path cut sign-off setup to +0.176 ns.
@@ -135,7 +135,7 @@ Other attempts on the clock tree, each a single change on the layout of 034c1d3 
 Sign-off runs
 -------------
 
-The whole sign-off command was run on the layout of 41dacb0 in each context (``signoff run signoff/sfs_corr.toml -D context=C -j 4 --record``), two runs at a time. All four gave SIGNOFF PASS with 28 checks passed and the same figures, and wrote them to ``runs/signoff.csv``.
+The whole sign-off command was run on the layout of 4b0d42c in each context (``signoff run signoff/sfs_corr.toml -D context=C -j 4 --record``), two runs at a time. All four gave SIGNOFF PASS with 28 checks passed and the same figures, and wrote them to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ The top was rebuilt on the new partition (``make routed``) and our own checks we
 
    * - Figure
      - Run whole-2 (8753801)
-     - 41dacb0
+     - 4b0d42c
    * - Flat setup, func, slow (ns)
      - +0.019
      - +0.003

@@ -137,7 +137,7 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 0 (router and kit deck)
      - 480,097 cells
    * - handoff-1
-     - cb029e3
+     - 28b0db7
      - both
      - hand-off constraints, sign-off's slack group only (sign-off extraction)
      - +0.112 / +0.060
@@ -147,7 +147,7 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - n/a
      - n/a
    * - regions-1
-     - 034c1d3
+     - ad06478
      - sfs_corr
      - routed, ECO, fill (sign-off extraction)
      - +0.464
@@ -157,7 +157,7 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 0 (router and kit deck)
      - 562,631 cells
    * - regions-1a
-     - 034c1d3, band split removed
+     - ad06478, band split removed
      - sfs_corr
      - routed, ECO, fill
      - +0.552
@@ -167,7 +167,7 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 0 (router)
      - 563,868 cells
    * - regions-1b
-     - 87b284c, rows beside the memories not cut
+     - dc9c108, rows beside the memories not cut
      - sfs_corr
      - routed, ECO, fill (kit deck)
      - +0.577
@@ -177,7 +177,7 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 260 (NW.b1)
      - 576,834 cells
    * - regions-1c
-     - 87b284c, clock gates centred
+     - dc9c108, clock gates centred
      - sfs_corr
      - routed, ECO, fill (sign-off extraction)
      - +0.176
@@ -187,7 +187,7 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 0 (router)
      - 564,082 cells
    * - regions-2
-     - 41dacb0
+     - 4b0d42c
      - sfs_corr
      - whole sign-off, every context
      - +0.552
@@ -197,7 +197,7 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 0 (router and kit deck)
      - 562,916 cells
    * - regions-2
-     - 41dacb0
+     - 4b0d42c
      - sfs_top
      - routed, fill (flow extraction), own checks with flat timing
      - +0.103 (flat +0.003)

@@ -8,7 +8,7 @@ The picture is the routed top of commit 6ba6333 (run whole-1): the four partitio
 
 The design is **signed off**: `make signoff` on a clean checkout of commit 6ba6333 (run whole-1) gave SIGNOFF PASS for the partition in all four placed contexts (ne, se, sw, nw) and for the top, and every own check passed. A second run on commit 8753801 (whole-2) gave the same verdicts and figures, and the antenna check of the assembled GDS that it added passed once its report path was fixed. Nothing is on the pending list. RTL is frozen (see the specification's section on RTL freeze).
 
-Commit 41dacb0 (run regions-2) places each partition hypothesis in its own slice. The partition's whole sign-off gave SIGNOFF PASS in all four contexts on that layout, and every own check, flat timing and the antenna check of the assembled GDS included, passed on the top rebuilt around it. The top's own sign-off and `make signoff` from a clean checkout have not been run again since, so the top's sign-off figures below are still those of whole-1.
+Commit 4b0d42c (run regions-2) places each partition hypothesis in its own slice. The partition's whole sign-off gave SIGNOFF PASS in all four contexts on that layout, and every own check, flat timing and the antenna check of the assembled GDS included, passed on the top rebuilt around it. The top's own sign-off and `make signoff` from a clean checkout have not been run again since, so the top's sign-off figures below are still those of whole-1.
 
 ## Targets and results
 
@@ -16,17 +16,17 @@ Commit 41dacb0 (run regions-2) places each partition hypothesis in its own slice
 |---|---|---|---|
 | Cells | about 136,000 | 135,267 logic cells, 140,630 with buffers and ties (`HYP_PER_PART` = 2) | 092a8b8, synth-1 |
 | Outline | at most 7 mm2, 1.3:1 | 2,908.32 x 2,237.76 um, 6.508 mm2, 1.300:1 | 25eb803, place-1 |
-| Partition utilization | 63% at RTL freeze | 62.6% with scan flops before repair; 69.7% after tree, repair and hold cells | 25eb803, place-1; 41dacb0, regions-2 |
-| Setup, slow corner, sign-off extraction | met | partition +0.552 ns (all four contexts), top +0.060 ns | 41dacb0, regions-2 (partition); 6ba6333, whole-1 (top) |
-| Hold, fast corner, sign-off extraction | met | partition +0.120 ns, top +0.045 ns | 41dacb0, regions-2 (partition); 6ba6333, whole-1 (top) |
-| DRC and LVS, kit decks with the extra rules | no marker | partition clean in every context; top clean with the partitions as black boxes (24 min) | 41dacb0, regions-2 (partition); 6ba6333, whole-1 (top) |
-| Flat timing, both modes, slow and fast | met | func setup +0.003 ns, fast hold +0.060 ns, shift met; from the `clk_sym` pin setup +0.614 ns, hold +0.500 / +0.165 ns | 41dacb0, regions-2 |
-| H-tree taps | within 150 ps | 5, 3 and 2 ps at slow, typ and fast | 41dacb0, regions-2 |
-| Insertion delay | at most 5.1 ns (2.4 ns at the output registers) | 1.832 ns at most; output registers 1.629 to 1.664 ns | 41dacb0, regions-2 |
-| Skew | 0.6 ns in a partition, 0.8 ns across | 0.213 ns, 0.297 ns | 41dacb0, regions-2 |
-| SRAM clocks (R9) | 0 to 0.3 ns ahead of their registers | 0.116 to 0.191 ns at slow, 0.043 to 0.083 ns at fast, all 26 | 41dacb0, regions-2 |
-| Hold buffers | under 2% of cell area | partition 1.04%, top 1.56% | 41dacb0, regions-2 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.17% (ideal sources on its TopMetal1 pins), top 0.21% (on its TopMetal2 pins) | 41dacb0, regions-2 (partition); 6ba6333, whole-1 (top) |
+| Partition utilization | 63% at RTL freeze | 62.6% with scan flops before repair; 69.7% after tree, repair and hold cells | 25eb803, place-1; 4b0d42c, regions-2 |
+| Setup, slow corner, sign-off extraction | met | partition +0.552 ns (all four contexts), top +0.060 ns | 4b0d42c, regions-2 (partition); 6ba6333, whole-1 (top) |
+| Hold, fast corner, sign-off extraction | met | partition +0.120 ns, top +0.045 ns | 4b0d42c, regions-2 (partition); 6ba6333, whole-1 (top) |
+| DRC and LVS, kit decks with the extra rules | no marker | partition clean in every context; top clean with the partitions as black boxes (24 min) | 4b0d42c, regions-2 (partition); 6ba6333, whole-1 (top) |
+| Flat timing, both modes, slow and fast | met | func setup +0.003 ns, fast hold +0.060 ns, shift met; from the `clk_sym` pin setup +0.614 ns, hold +0.500 / +0.165 ns | 4b0d42c, regions-2 |
+| H-tree taps | within 150 ps | 5, 3 and 2 ps at slow, typ and fast | 4b0d42c, regions-2 |
+| Insertion delay | at most 5.1 ns (2.4 ns at the output registers) | 1.832 ns at most; output registers 1.629 to 1.664 ns | 4b0d42c, regions-2 |
+| Skew | 0.6 ns in a partition, 0.8 ns across | 0.213 ns, 0.297 ns | 4b0d42c, regions-2 |
+| SRAM clocks (R9) | 0 to 0.3 ns ahead of their registers | 0.116 to 0.191 ns at slow, 0.043 to 0.083 ns at fast, all 26 | 4b0d42c, regions-2 |
+| Hold buffers | under 2% of cell area | partition 1.04%, top 1.56% | 4b0d42c, regions-2 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.17% (ideal sources on its TopMetal1 pins), top 0.21% (on its TopMetal2 pins) | 4b0d42c, regions-2 (partition); 6ba6333, whole-1 (top) |
 | Throughput | at least 1.0 symbol per cycle | 1.0 (bench `workload`) | bench at every landing |
 | Strobe latency | at most 24 cycles | 19 cycles | bench at every landing |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | bench at every landing |
