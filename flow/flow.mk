@@ -55,9 +55,13 @@ $(CORR)/finish/sfs_corr.odb $(CORR_FINAL)/sfs_corr.odb $(CORR_FINAL)/sfs_corr.de
   $(CORR_FINAL)/sfs_corr.sdc $(CORR_SPEF) &: $(CORR)/eco/sfs_corr.odb $(call src,flow/finish.tcl) $(BACKEND_COMMON) $(PLACE_CORR_SDC)
 	mkdir -p $(CORR)/finish && $(call pnr,sfs_corr,finish,$(CORR)/finish/finish.log)
 
-$(CORR_FINAL)/sfs_corr.gds: $(CORR_FINAL)/sfs_corr.def $(call src,flow/merge_gds.py)
+# Metal and Activ fill go into the stream alone, after the merge, so that the database and its extraction stay
+# as routed.
+$(CORR_FINAL)/sfs_corr.gds: $(CORR_FINAL)/sfs_corr.def $(call src,flow/merge_gds.py flow/fill.py)
 	LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(KLAYOUT) -zz -r flow/merge_gds.py > $(CORR_FINAL)/gds.log 2>&1 \
 	  || { tail -n 20 $(CORR_FINAL)/gds.log; exit 1; }
+	LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(KLAYOUT) -zz -r flow/fill.py > $(CORR_FINAL)/fill.log 2>&1 \
+	  || { tail -n 20 $(CORR_FINAL)/fill.log; rm -f $@; exit 1; }
 
 $(CORR)/abstract/sfs_corr.lef: $(ABSTRACT_INPUTS) $(call src,flow/abstract.tcl) $(BACKEND_COMMON)
 	$(call stage,sfs_corr,abstract,lef,VIEW=lef ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))

@@ -1,5 +1,6 @@
 # TOP BACK END
-# H-tree, the top's own trees, routing, ECO and fill, then the GDS with the partition's merged in.
+# H-tree, the top's own trees, routing, ECO and fill cells, then the GDS with the partition's merged in, and the
+# metal and Activ fill of the top's own area, with TopMetal2 over the whole die.
 TOP_THREADS ?= 6
 TOP_BACKEND_COMMON := $(FLOW_COMMON) $(call src,flow/backend.tcl flow/settings_top.tcl flow/backend_top.tcl)
 CORR_GDS ?= $(CORR)/final/sfs_corr.gds
@@ -24,9 +25,11 @@ $(TOP)/finish/sfs_top.odb $(TOP)/final/sfs_top.def $(TOP)/final/sfs_top.odb $(TO
     $(TOP)/route/sfs_top.odb $(call src,flow/finish_top.tcl) $(TOP_BACKEND_COMMON)
 	mkdir -p $(TOP)/finish && $(call pnr,sfs_top,finish_top,$(TOP)/finish/finish.log)
 
-$(TOP)/final/sfs_top.gds: $(TOP)/final/sfs_top.def $(CORR_GDS) $(CORR)/abstract/sfs_corr.lef $(call src,flow/gds_top.py)
+$(TOP)/final/sfs_top.gds: $(TOP)/final/sfs_top.def $(CORR_GDS) $(CORR)/abstract/sfs_corr.lef $(call src,flow/gds_top.py flow/fill.py)
 	BUILD_DIR=$(BUILD) CORR_GDS=$(CORR_GDS) $(KLAYOUT) -zz -r flow/gds_top.py > $(@D)/gds.log 2>&1 \
 	  || { tail -n 20 $(@D)/gds.log; exit 1; }
+	LEVEL=sfs_top BUILD_DIR=$(BUILD) $(KLAYOUT) -zz -r flow/fill.py > $(@D)/fill.log 2>&1 \
+	  || { tail -n 20 $(@D)/fill.log; rm -f $@; exit 1; }
 
 # CLOCK REPORTS
 # One session a corner; routed stages are timed on their extraction.

@@ -1,0 +1,194 @@
+import os
+import time
+
+import pya
+
+level = os.environ["LEVEL"]
+build = os.path.abspath(os.environ["BUILD_DIR"])
+final = os.path.join(build, level, "final")
+path = os.path.join(final, level + ".gds")
+started = time.time()
+
+layout = pya.Layout()
+layout.read(path)
+top = layout.cell(level)
+if top is None:
+    raise RuntimeError(f"{path} holds no {level}")
+dbu = layout.dbu
+
+
+def units(value):
+    return int(round(value / dbu))
+
+
+# FILL RULES
+# Fill takes the free area of each layer, cut into pieces by a grid of lines anchored at the die's origin, so that
+# a rebuild gives the same shapes. The pitch less the cut is the largest piece, inside the filler width limit,
+# and the cut is above the filler spacing rule. Pieces narrower than the minimum filler width are dropped. Open
+# areas, where a square of OPEN_WIDTH fits, take a wider cut, so that an empty stretch of the spine does not
+# push an 800 um window over the local maximum density. Metal2 and Metal3 need the kit's minimum space to drawn
+# shapes to reach their density. The other layers have room to spare, so their fill keeps further away, and
+# Metal1 fill stays clear of the cells' own wiring.
+# name, GDS layer, horizontal routing, pitch, cut, cut in open areas, minimum width, minimum space, space to drawn
+# shapes, space to the outline
+FILL_DATATYPE = 22
+GRID = 0.005
+OPEN_WIDTH = 10.0
+LAYERS = [
+    ("Activ", 1, True, 5.0, 0.6, 1.6, 1.0, 0.42, 1.2, 1.2),
+    ("Metal1", 8, True, 5.4, 0.42, 1.4, 1.0, 0.42, 1.0, 1.0),
+    ("Metal2", 10, False, 5.4, 0.42, 1.4, 1.0, 0.42, 0.42, 1.0),
+    ("Metal3", 30, True, 5.4, 0.42, 1.4, 1.0, 0.42, 0.42, 1.0),
+    ("Metal4", 50, False, 5.2, 1.2, 1.4, 1.0, 0.42, 1.0, 1.0),
+    ("Metal5", 67, True, 5.2, 1.2, 1.4, 1.0, 0.42, 1.0, 1.0),
+    ("TopMetal1", 126, False, 10.0, 3.0, 3.0, 5.0, 3.0, 4.0, 2.0),
+    ("TopMetal2", 134, True, 10.0, 3.0, 3.0, 5.0, 3.0, 4.0, 2.0),
+]
+
+# Layers that the kit's memories draw: fill goes over a memory only above them.
+MEMORY_LAYERS = {1, 8, 10, 30, 50}
+
+# OUTLINE AND KEEP-OUTS
+# The die is the outline on 189/4 in the top cell. Activ fill stays off every cell, fill cells included, so that
+# no device layer lies over a cell. Memories keep out their own layers, and the partitions at the top every layer
+# that the partition owns, which is all but TopMetal2. The partition's fill keeps its own distance from its edge.
+outline = pya.Region(top.shapes(layout.layer(189, 4)))
+if outline.is_empty():
+    raise RuntimeError("no die outline on 189/4 in the top cell")
+
+cells = pya.Region()
+memories = pya.Region()
+partitions = pya.Region()
+blocks = []
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA"):
+        continue
+    box = instance.bbox()
+    cells.insert(box)
+    if name.startswith("RM_IHPSG13_"):
+        memories.insert(box)
+    elif name == "sfs_corr":
+        partitions.insert(box)
+    else:
+        continue
+    if name not in blocks:
+        blocks.append(name)
+cells.merge()
+memories.merge()
+partitions.merge()
+print(f"{level}: {memories.count()} memories, {partitions.count()} partitions")
+
+
+def drawn(number):
+    # Every datatype of the layer but fill and text, flattened. Memories and partitions are not entered, because
+    # their keep-outs cover them.
+    region = pya.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer != number or info.datatype in (FILL_DATATYPE, 25):
+            continue
+        shapes = top.begin_shapes_rec(index)
+        for name in blocks:
+            shapes.unselect_cells(name)
+        region.insert(shapes)
+    region.merge()
+    return region
+
+
+def keep_out(number):
+    region = pya.Region()
+    if number == 1:
+        region += cells
+    if number in MEMORY_LAYERS:
+        region += memories
+    if number != 134:
+        region += partitions
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == number and info.datatype == 23:
+            region.insert(top.begin_shapes_rec(index))
+    return region
+
+
+def cut_lines(frame, pitch, cut, vertical):
+    lines = pya.Region()
+    step = units(pitch)
+    width = units(cut)
+    low, high = (frame.left, frame.right) if vertical else (frame.bottom, frame.top)
+    for position in range((low // step) * step, high + step, step):
+        if vertical:
+            lines.insert(pya.Box(position - width // 2, frame.bottom, position + width - width // 2, frame.top))
+        else:
+            lines.insert(pya.Box(frame.left, position - width // 2, frame.right, position + width - width // 2))
+    return lines
+
+
+def rule_errors(region, width, spacing):
+    grid = units(GRID)
+    boxes = pya.Region()
+    for pair in list(region.space_check(units(spacing)).each()) + list(region.width_check(units(width)).each()):
+        box = pair.bbox()
+        boxes.insert(pya.Box(box.left // grid * grid, box.bottom // grid * grid,
+                             -(-box.right // grid) * grid, -(-box.top // grid) * grid))
+    return boxes
+
+
+def pieces(area, pitch, cut, width, spacing, horizontal):
+    # Free area on a layer routed horizontally comes mostly as long horizontal channels. It is cut across them
+    # first, and only the pieces that are still too tall are cut along them, since a cut along a channel narrower
+    # than two minimum widths would lose it whole.
+    largest = units(pitch - cut)
+    region = area - cut_lines(area.bbox(), pitch, cut, horizontal)
+    if horizontal:
+        tall = region.with_bbox_height(largest + 1, None, False)
+    else:
+        tall = region.with_bbox_width(largest + 1, None, False)
+    region = region - tall + (tall - cut_lines(area.bbox(), pitch, cut, not horizontal))
+    half = units(width) // 2
+    region = region.sized(-half).sized(half)
+
+    # Where free area runs round a corner between two drawn shapes, dropping the narrow neck can leave its two
+    # sides closer than the spacing rule, or touching at a corner. A box on the manufacturing grid round each such
+    # place is cut back by the spacing and the pieces cleaned again, and a piece that still breaks a rule is
+    # dropped whole.
+    for attempt in range(3):
+        errors = rule_errors(region, width, spacing)
+        if errors.is_empty():
+            break
+        region = (region - errors.sized(units(spacing))).sized(-half).sized(half)
+    dropped = region.interacting(rule_errors(region, width, spacing))
+    return region - dropped, dropped.count()
+
+
+# FILL
+fill_layers = {}
+for name, number, horizontal, pitch, cut, open_cut, width, spacing, space, edge in LAYERS:
+    if number == 134 and level != "sfs_top":
+        continue
+    layer_start = time.time()
+    area = outline.sized(-units(edge))
+    area -= keep_out(number).sized(units(max(space, edge)))
+    area -= drawn(number).sized(units(space))
+    opening = units(OPEN_WIDTH) // 2
+    open_area = area.sized(-opening).sized(opening)
+    channels = area - open_area.sized(units(spacing))
+    open_fill, open_dropped = pieces(open_area, pitch, open_cut, width, spacing, horizontal)
+    channel_fill, channel_dropped = pieces(channels, pitch, cut, width, spacing, horizontal)
+    fill = open_fill + channel_fill
+    fill_layers[number] = fill
+    share = 100.0 * fill.area() / outline.area()
+    dropped = open_dropped + channel_dropped
+    print(f"{name}: {fill.count()} pieces, {share:.2f}% of the die, {dropped} dropped, {time.time() - layer_start:.1f} s")
+
+# WRITE
+# The shapes go into the top cell itself, as the sign-off decks allow, and the GDS is replaced only once it is
+# complete.
+for number, fill in fill_layers.items():
+    top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+temporary = path + ".tmp"
+layout.write(temporary, options)
+os.replace(temporary, path)
+print(f"filled {level}.gds in {time.time() - started:.0f} s")
