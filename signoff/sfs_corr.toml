@@ -35,6 +35,9 @@ input_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 50
 
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfs_corr_func.sdc"]

@@ -38,6 +38,9 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfs_top_func.sdc"]
