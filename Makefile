@@ -22,7 +22,7 @@ TOP_NETLIST := $(TOP_SYNTH)/sfs_top.v
 CORR_DEF := build/sfs_corr/place/sfs_corr.def
 TOP_DEF := build/sfs_top/place/sfs_top.def
 
-.PHONY: handoff signoff equivalence-final equivalence-final-corr equivalence-final-top routed signoff-routed
+.PHONY: handoff signoff equivalence-final equivalence-final-corr equivalence-final-top routed signoff-routed release
 .PHONY: all synth synth-corr synth-top synth-sweep equivalence equivalence-corr equivalence-top bench early check-floorplan ci
 
 all: synth place
@@ -221,13 +221,29 @@ handoff: routed checks $(HANDOFF_SDC)
 # Every level from a clean build to its GDS, one whole sign-off run at a time (the partition in each placed
 # context), then the own checks and simulations.
 # A failure does not stop the later runs, and the target fails at the end if any run failed.
+# SIGNOFF_RECORD=--record writes the runs' main figures to runs/signoff.csv, to be committed after a change
+# that moves them.
+SIGNOFF_RECORD :=
 signoff: routed
 	status=0; \
 	for context in $(CONTEXTS); do \
-	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j 8 --out build/signoff/sfs_corr-$$context || status=1; \
+	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j 8 $(SIGNOFF_RECORD) \
+	    --out build/signoff/sfs_corr-$$context || status=1; \
 	done; \
-	$(SIGNOFF) run signoff/sfs_top.toml -j 8 --out build/signoff/sfs_top || status=1; \
+	$(SIGNOFF) run signoff/sfs_top.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/sfs_top || status=1; \
 	$(MAKE) -k checks check-antennas sim equivalence-final || status=1; \
+	exit $$status
+
+# RELEASE BARS
+# The release runs of every level and context, after the whole sign-off.
+RELEASE_JOBS := 4
+release: routed
+	status=0; \
+	for context in $(CONTEXTS); do \
+	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j $(RELEASE_JOBS) --release \
+	    --out build/signoff/sfs_corr-$$context.release || status=1; \
+	done; \
+	$(SIGNOFF) run signoff/sfs_top.toml -j $(RELEASE_JOBS) --release --out build/signoff/sfs_top.release || status=1; \
 	exit $$status
 
 # SIGN-OFF CHECKS
