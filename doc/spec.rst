@@ -57,7 +57,7 @@ Function
 Input and scaling
 ~~~~~~~~~~~~~~~~~
 
-A symbol is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both high. It is registered at the west edge, then scaled:
+A symbol is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both high. It is registered at the west edge, where the data register loads every cycle and the valid bit qualifies it, then scaled:
 
 ``y = sat127((x + 2^(S-1)) >>> S)`` for S > 0, ``y = sat127(x)`` for S = 0,
 
@@ -162,7 +162,7 @@ takes ``|X| = max(|XI|, |XQ|) + (min(|XI|, |XQ|) >> 1)`` for each block, and add
 Records
 ~~~~~~~
 
-SEARCH, SELECT and VERIFY give one record at the end of each superframe. LOCK gives one record for each judgement at p*, which is one per superframe unless p* has just moved across the boundary. A LOCK record is produced when its decode ends, or at the judgement when nothing is decoded. The decode takes about 640 cycles after the last captured symbol, so a LOCK record can follow the next superframe's boundary. Records wait in a four-deep queue so that they leave in order. Each record carries a sequence number that counts records produced since ``CTRL.ENABLE`` was set. A record that finds ``m_axis_tvalid`` high and ``m_axis_tready`` low in that cycle is dropped, sets ``STATUS.REC_DROP`` and counts in ``DROP_COUNT``. The fields are in the interface document.
+SEARCH, SELECT and VERIFY give one record at the end of each superframe. LOCK gives one record for each judgement at p*, which is one per superframe unless p* has just moved across the boundary. A LOCK record is produced when its decode ends, or at the judgement when nothing is decoded. The decode takes about 640 cycles after the last captured symbol, so a LOCK record can follow the next superframe's boundary. Records wait in a four-deep queue so that they leave in order. Each record carries a sequence number that counts records produced since ``CTRL.ENABLE`` was set. A record that finds ``m_axis_tvalid`` high and ``m_axis_tready`` low in that cycle is dropped, sets ``STATUS.REC_DROP`` and counts in ``DROP_COUNT``. A record produced while the port is full waits one cycle in a skid register, where the registered ``m_axis_tready`` of its cycle decides whether it follows or is dropped, and no record is produced while it waits. The fields are in the interface document.
 
 Pipeline and strobe latency
 ---------------------------
@@ -304,12 +304,18 @@ An earlier cut that sized the partitions for 1.3:1 at the plan's 260 um spine le
 - The top's west end holds the ports, the input, record and strobe registers and the APB logic. The candidate table, the lock state machine, the decision and the H-tree root are near the centre. The header buffer and the format decoder sit in the east half on the broadcast bus.
 - Every wide interface leaves by the west edge in the front end's bit order.
 
-The partitions route on Metal1 to Metal5 and have their supply straps on TopMetal1. Their grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and the TopMetal1 straps. The top adds TopMetal2 straps over the whole die. ``clk_sym`` runs on TopMetal2 along the spine to the H-tree root at the die centre, and on TopMetal1 for the stubs to the four taps, in tracks that the top's grid leaves free.
+The partitions route on Metal1 to Metal5 and have their supply straps on TopMetal1. Their grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and the TopMetal1 straps (2.2 um wide, 75.6 um pitch). The top adds TopMetal2 straps over the whole die, 10 um wide at the same pitch. No metal lies above TopMetal2, so the chip can meet these straps only at the west and east edges. Fed from both ends over 2.9 mm, 2.2 um straps would drop about 1.2% at the partitions' power, above the top's 1.0% share, and 10 um straps drop about 0.45%. Sign-off feeds the top at both ends of each strap.
+
+Each level's GDS gets fill shapes on the kit's filler datatypes in its own top cell after the merge, so that the kit's density rules hold. The partition fills Activ and Metal1 to TopMetal1, with Metal1 to Metal4 kept off its memories, and the top fills its spine and channel on every layer and TopMetal2 over the whole die. The routed databases hold no fill, so extraction leaves its capacitance out. TopMetal2 belongs to the top, so the partition alone cannot meet the kit's TopMetal2 minimum of 25%, which the assembled top meets. ``clk_sym`` runs on TopMetal2 along the spine to the H-tree root at the die centre, and on TopMetal1 for the stubs to the four taps, in tracks that the top's grid leaves free.
 
 RTL freeze
 ----------
 
 The RTL is frozen from the commit "Candidate table: take the read data into its register every cycle" on. The last changes before it were the ones that the first layouts, the bench and the reviews asked for: the APB ready flag delayed on release, and the read data of both top memories taken straight into their registers. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+Two changes have been made since, both at the top's ports and both for the flat timing of run whole-2, where ``m_axis_tready`` set the worst setup path (+0.019 ns) and the inputs' hold from the pin had 0.008 ns to spare:
+- The record output takes a record that is produced against a full port into a skid register, and ``m_axis_tready`` of that cycle, registered, decides whether it follows or is dropped. ``m_axis_tready`` then reaches two registers instead of 82. The acceptance rule stays as the interface specification states it.
+- The input register takes the symbol every cycle, and ``in_valid`` qualifies it, so that ``s_axis_tvalid`` is no longer the enable of 32 registers.
 
 The outline that 63% partition utilization gives, at two hypotheses per partition:
 
