@@ -206,6 +206,36 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 1 single-track marker
      - 0 (router)
      - 468,612 cells
+   * - fill-0
+     - 12d523c
+     - sfs_corr
+     - DRC with the density rules, before fill
+     - not run
+     - not run
+     - not run
+     - n/a
+     - 7 density rules (M1.j to M5.j, TM1.c, TM2.c)
+     - 575,003 cells
+   * - fill-1
+     - cf24f87
+     - sfs_corr
+     - DRC and LVS with the density rules and fill
+     - not run
+     - not run
+     - not run
+     - n/a
+     - TM2.c (open); LVS pass
+     - 575,003 cells
+   * - fill-2
+     - cf24f87
+     - sfs_top
+     - DRC and LVS with the density rules and fill
+     - not run
+     - not run
+     - not run
+     - n/a
+     - density clean; 8,192 off-grid pins in the kit's memories (open), LVS stops on the partition (open)
+     - 480,097 cells
 
 Records
 -------
@@ -219,3 +249,4 @@ Records
 - Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout twice (whole-1, whole-2), SIGNOFF PASS at every level, the top's DRC, the antenna check across the partition edges, and release runs.
 - Hand-off constraints (``handoff-constraints.rst``): stand-alone SDC for each mode, context and corner, checked in a fresh session against sign-off; sign-off's parasitics in the hand-off; the PDK's newer cell Liberty misses setup.
 - Partition slice regions (``partition-regions.rst``): a placement region per hypothesis, the clock gates at the centre of their slices, and the workarounds that stay.
+- Density rules and fill (``density-fill.rst``): fill at both levels, the density before and after, and the partition's TopMetal2 minimum, which holds the top's DRC and LVS open.

@@ -51,6 +51,11 @@ Open:
 - The start field's scrambling sequence is the specification's own and has not been compared with that of the DVB-S2X edition the demodulator follows.
 - In the channel between the partitions the top's TopMetal1 strap and fill cells reach up to 0.63 um beyond the north and south edges of the outline.
 - The IR-drop figures take the top's TopMetal2 straps as ideal sources along their length. Fed only at both ends, they would add about 2.2% (an estimate in the integration notes).
+- Thin margins at the top: flat setup +0.019 ns from `m_axis_tready`, hold from the pin +0.008 ns at the fast corner, hold cells at 1.91% of a 2% limit.
+- The placer spreads each partition hypothesis over both sides of a memory row; a region per slice would remove the crossings that the tree and the ECO now work around.
+- The kit's density rules are now part of DRC at both levels, and both levels' GDS carry metal and Activ fill (see the run record "Density rules and fill"). Every density rule passes but the partition's TopMetal2 minimum (TM2.c, 0.00% against 25%), since the top routes over the partitions on TopMetal2. The partition is therefore open, and at the top the command no longer takes it as a black box: the top's LVS stops on the partition and its DRC fails on off-grid pins inside the kit's memories. All three are in signoff/pending, so the whole sign-off above no longer stands as it was run.
+- The fill is not extracted; its capacitance is estimated at up to 11% of the partition's and 16% of the top's wiring capacitance.
+- Release runs (`--release`) were made only for the top and for the partition in context ne (both SIGNOFF PASS).
 
 ## Building and testing
 
