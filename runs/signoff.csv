@@ -9,7 +9,7 @@ sfs_corr-ne,exceptions,3
 sfs_corr-ne,hold_slack_ns,0.120004
 sfs_corr-ne,max_delays_ns,4
 sfs_corr-ne,period_ns,6.666
-sfs_corr-ne,power_mw,80.989
+sfs_corr-ne,power_mw,81.0458
 sfs_corr-ne,setup_slack_ns,0.551966
 sfs_corr-ne,synth_cells,29659
 sfs_corr-ne,timed_endpoints,24562
@@ -24,7 +24,7 @@ sfs_corr-nw,exceptions,3
 sfs_corr-nw,hold_slack_ns,0.120004
 sfs_corr-nw,max_delays_ns,4
 sfs_corr-nw,period_ns,6.666
-sfs_corr-nw,power_mw,80.989
+sfs_corr-nw,power_mw,81.0458
 sfs_corr-nw,setup_slack_ns,0.551966
 sfs_corr-nw,synth_cells,29659
 sfs_corr-nw,timed_endpoints,24562
@@ -39,7 +39,7 @@ sfs_corr-se,exceptions,3
 sfs_corr-se,hold_slack_ns,0.120004
 sfs_corr-se,max_delays_ns,4
 sfs_corr-se,period_ns,6.666
-sfs_corr-se,power_mw,80.989
+sfs_corr-se,power_mw,81.0458
 sfs_corr-se,setup_slack_ns,0.551966
 sfs_corr-se,synth_cells,29659
 sfs_corr-se,timed_endpoints,24562
@@ -54,23 +54,23 @@ sfs_corr-sw,exceptions,3
 sfs_corr-sw,hold_slack_ns,0.120004
 sfs_corr-sw,max_delays_ns,4
 sfs_corr-sw,period_ns,6.666
-sfs_corr-sw,power_mw,80.989
+sfs_corr-sw,power_mw,81.0458
 sfs_corr-sw,setup_slack_ns,0.551966
 sfs_corr-sw,synth_cells,29659
 sfs_corr-sw,timed_endpoints,24562
 sfs_corr-sw,wire_length_um,1.55882e+06
 sfs_top,bench_strobe_latency_cycles,19
 sfs_top,bench_symbols_per_cycle,1
-sfs_top,cell_area_um2,480097
-sfs_top,core_area_um2,6.48664e+06
+sfs_top,cell_area_um2,480713
+sfs_top,core_area_um2,6.46473e+06
 sfs_top,die_area_um2,6.50812e+06
 sfs_top,excepted_endpoints,490
 sfs_top,exceptions,10
-sfs_top,hold_slack_ns,0.045123
+sfs_top,hold_slack_ns,0.090438
 sfs_top,max_delays_ns,26.666
 sfs_top,period_ns,6.666
-sfs_top,power_mw,396.963
-sfs_top,setup_slack_ns,0.060298
-sfs_top,synth_cells,21777
-sfs_top,timed_endpoints,20650
-sfs_top,wire_length_um,1.6156e+06
+sfs_top,power_mw,371.501
+sfs_top,setup_slack_ns,0.178336
+sfs_top,synth_cells,22057
+sfs_top,timed_endpoints,20980
+sfs_top,wire_length_um,1.6225e+06

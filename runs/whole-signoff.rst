@@ -110,3 +110,42 @@ Not run
 
 - The density rules, which the command leaves out of a block's DRC.
 - Release runs of the partition in contexts se, sw and nw.
+
+Run whole-3 (partial)
+---------------------
+
+Run whole-3 was ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of commit c0e8b8f, which holds the slice regions, the skid register, the new input register, the wide TopMetal2 straps with their end feed, the removed channel rows and the fill with the density rules at both levels. Both levels were built to GDS in 200 s. The partition's whole runs ended SIGNOFF OPEN in all four contexts, with 27 checks passed and one open: the kit's TopMetal2 density minimum (TM2.c), which the partition cannot meet because TopMetal2 belongs to the top (signoff/pending). They wrote their figures to runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, partition
+     - whole-2 (8753801)
+     - whole-3 (c0e8b8f)
+   * - Setup, slow (ns)
+     - +0.112
+     - +0.552
+   * - Hold, fast (ns)
+     - +0.124
+     - +0.120
+   * - Power on the workload (mW)
+     - 88.4
+     - 81.0
+   * - IR drop, VDD / VSS
+     - 0.164% / 0.227%
+     - 0.171% / 0.162%
+   * - Port skew at the slow corner (ns)
+     - 0.050
+     - 0.053
+   * - DRC with the extra rules and density (s)
+     - 780 to 980 (no density)
+     - 723 to 863
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (TM2.c)
+
+The release runs (``--release``) of the partition in ne, se, sw and nw, made on the same build, passed 28 checks each and failed DRC on TM2.c alone, because a release allows nothing open.
+
+The top's whole run was stopped before its end. The density runs (runs/density-fill.rst, fill-2) had shown in the meantime that the sign-off command takes a partition as a black box only after a clean run of its own, so with the partition open on TM2.c the top checks inside the partitions: its DRC then finds 8,192 off-grid Metal1 pins inside the kit's memory layouts and its LVS stops on the partition. Those misses are on signoff/pending. The own checks, ``make handoff`` and the top's release run were not run on this commit. The top's sign-off figures on this layout come from the subset runs in runs/top-ports.rst (setup +0.233 ns, hold +0.071 ns, end-fed IR drop 0.44% / 0.37%, on the build before the slice regions). The top's rows of runs/signoff.csv are still those of whole-2, so the top's ``record`` check will fail until a whole top run records them.
+
+CI (``.ci/run``) on a clean clone of 539e1b5, the same design with the specification updated, gave 11 passed, 0 failed in 24.9 minutes.
