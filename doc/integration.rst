@@ -1,11 +1,11 @@
 Hegemone-SFS integration notes
 ==============================
 
-.. |run| replace:: whole-2 (commit 8753801)
+.. |run| replace:: whole-3 (commit c0e8b8f)
 
 Hegemone-SFS goes into the demodulator as one hard block, ``sfs_top``, complete down to its GDS. It holds the four correlator partitions, the top's logic and 18 SRAM macros. It has one functional clock at 150 MHz, an APB clock, two resets, a scan interface and one supply pair on TopMetal2, and all of its signal ports lie in one window on the west edge. The function is given in the specification (Hegemone-SFS specification) and the behaviour at the ports in the interface specification (Hegemone-SFS interface). These notes give what the chip needs to place, connect, power, time and test the block.
 
-Unless a table says otherwise, the figures come from run |run|, the whole sign-off from a clean checkout that passed at every level, as the run table (Runs) lists it.
+Unless a table says otherwise, the figures come from run |run|, the whole sign-off from a clean checkout followed by the hand-off, as the run table (Runs) lists it. The partition's sign-off ended OPEN in all four contexts, with only the TopMetal2 density minimum open (see What integration must confirm). The top's ended FAIL, on DRC of the assembled GDS and on LVS, which does not take the partitions as clean while their own runs are open. Every own check, both simulations and the equivalence of the routed netlists passed, and so did every check of the hand-off. The block is therefore not signed off at this commit.
 
 Outline
 -------
@@ -40,9 +40,9 @@ The partitions route their signals on Metal1 to Metal5 and carry their supply st
 Keep-out
 ~~~~~~~~
 
-The layout stays inside its outline except in the channel between the partitions (x = 1,436.6 to 1,471.7 um). There the fill cells of the outer rows reach 0.22 um beyond the north and south edges, and the channel's TopMetal1 strap with its via stack reaches 0.63 um beyond them. We measured this on the GDS of |run|. Sign-off checks each level inside its outline and does not see it.
+The layout stays inside its outline on every layer. In the GDS of |run| the top cell's box is the outline, (0, 0; 2,908.32, 2,237.76). On the north, east and south edges the nearest shapes are fill, 1.2 um inside the outline on Activ, 1.0 um on Metal1 to Metal5 and 2.0 um on TopMetal1. On TopMetal2 the strap ends, 4.8 um inside the east edge, come nearest. Each of these distances is at least the kit's minimum space of its layer, of which TopMetal2's 2.0 um is the largest. The fill pieces are at most 7 um long and the straps lie 8.6 um or more from the north and south edges, so TopMetal2's 5.0 um spacing beside long wide lines (TM2.bR) holds across these edges as well.
 
-We ask for a keep-out of 3 um along the north, east and south edges, for the chip's cells and for its wires on all layers. That covers the overhang and the 2.0 um spacing of TopMetal2. Only the TopMetal2 straps that join the block's supply (see Power) cross it. On the west edge the front end may abut, and its wires meet the pins at x = 0.
+We therefore ask for no keep-out. The chip's cells and wires may come up to the north, east and south edges on every layer. On the west edge the front end may abut, and its wires meet the pins at x = 0. A chip strap that joins one of the block's TopMetal2 straps stays on that strap's track (see Power).
 
 Pins
 ----
@@ -158,19 +158,21 @@ The constraints take each input as driven by an ``sg13g2_buf_4`` and load each o
      - 2.0 ns each way, in shift only
      - ``scan_in`` stable until the reference (see Test)
 
-In |run| the ports had 0.302 ns of setup slack from the pin at the slow corner (``sof_strobe`` the worst) and 0.151 / 0.008 ns of hold slack at the slow / fast corner (``s_axis_tvalid`` the worst at the fast corner). Records leave their pins at most 3.010 ns after the edge at the slow corner, against 3.466 ns that the budget allows.
+In |run| the ports had 0.667 ns of setup slack from the pin at the slow corner (``sof_strobe`` the worst) and 0.547 / 0.189 ns of hold slack at the slow / fast corner (``s_axis_tdata[30]`` the worst at the fast corner). Records leave their pins at most 2.472 ns after the edge at the slow corner, against 3.466 ns that the budget allows.
 
 Front end and record sink
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The front end abuts the west edge. It offers at most one symbol per cycle and receives no back-pressure, as the interface specification describes (Hegemone-SFS interface, section Symbol stream). The record sink takes ``m_axis_*`` at the same edge. A sink that holds ``m_axis_tready`` low loses records and does not stall the block, because a record that meets a full port is dropped and counted (Hegemone-SFS interface, section Records).
+The front end abuts the west edge. It offers at most one symbol per cycle and receives no back-pressure, as the interface specification describes (Hegemone-SFS interface, section Symbol stream). The input register loads ``s_axis_tdata`` in every cycle and ``s_axis_tvalid`` qualifies it, so the data may take any value while ``s_axis_tvalid`` is low.
+
+The record sink takes ``m_axis_*`` at the same edge. A sink that holds ``m_axis_tready`` low loses records and does not stall the block, because a record that meets a full port is dropped and counted (Hegemone-SFS interface, section Records). A record accepted in the cycle in which the sink takes the one before it passes through a skid register, so the sink sees one cycle with ``m_axis_tvalid`` low between the two.
 
 Carrier loop
 ~~~~~~~~~~~~
 
 ``sof_strobe`` is a one-cycle pulse on ``clk_sym``, and the carrier loop must sample it on ``clk_sym``. A synchronizer to another clock would lose it.
 
-At the slow corner the strobe register is clocked 2.032 ns after the edge at the ``clk_sym`` pin, and the strobe reaches its pin at 2.864 ns (|run|, flat timing from the pin). The 3.3 ns output delay requires it by 3.166 ns, which leaves 0.302 ns. Because that budget was set with 10 fF at the pin, the wire to the first repeater has to come out of those 0.302 ns.
+At the slow corner the strobe register is clocked 1.714 ns after the edge at the ``clk_sym`` pin, and the strobe reaches its pin at 2.499 ns (|run|, flat timing from the pin). The 3.3 ns output delay requires it by 3.166 ns, which leaves 0.667 ns. Because that budget was set with 10 fF at the pin, the wire to the first repeater has to come out of those 0.667 ns.
 
 We estimated that wire at the slow corner with the 5% derate. The pin's port buffer (``sg13g2_buf_2``) drives a wire of 2.1 ohm/um and 0.2 fF/um, which is the kit's average signal wire with 15% added, into an ``sg13g2_buf_8`` repeater. The table gives the delay at the repeater's output over that of a repeater at the pin.
 
@@ -179,16 +181,16 @@ We estimated that wire at the slow corner with the 5% derate. The pin's port buf
 
    * - Wire to the first repeater (um)
      - Added delay (ns)
-   * - 100
-     - 0.08
    * - 200
-     - 0.15
-   * - 300
-     - 0.23
+     - 0.16
    * - 400
-     - 0.30
+     - 0.31
+   * - 600
+     - 0.46
+   * - 800
+     - 0.61
 
-The first repeater must therefore sit within about 400 um of the pin. We recommend 200 um, which keeps half of the margin against the error of the estimate. From that repeater on, the 3.3 ns covers the rest of the route and the carrier loop's setup. With the wire estimate of the constraints (Hegemone-SFS constraints, section Peak chain), 0.25 ns for a repeater plus 0.6 ns/mm, and 0.1 ns of setup, the budget reaches about 4.9 mm. This holds if ``clk_sym`` reaches the carrier loop's register no earlier than it reaches the block's ``clk_sym`` pin. All of these figures are estimates and were not taken from a layout.
+The first repeater must therefore sit within about 850 um of the pin. We recommend 400 um, which keeps half of the margin against the error of the estimate. From that repeater on, the 3.3 ns covers the rest of the route and the carrier loop's setup. With the wire estimate of the constraints (Hegemone-SFS constraints, section Peak chain), 0.25 ns for a repeater plus 0.6 ns/mm, and 0.1 ns of setup, the budget reaches about 4.9 mm. This holds if ``clk_sym`` reaches the carrier loop's register no earlier than it reaches the block's ``clk_sym`` pin. All of these figures are estimates and were not taken from a layout.
 
 Clocks
 ------
@@ -210,13 +212,13 @@ Clocks
      - the root
    * - ``htree_root``
      - sg13g2_buf_16
-     - 1,453.92
-     - 1,134.00
+     - 1,457.28
+     - 1,122.66
      - both arms and the top's branch
    * - ``htree_arm_west``, ``htree_arm_east``
      - sg13g2_buf_16
-     - 717.12, 2,191.20
-     - 1,130.22, 1,179.36
+     - 724.80, 2,191.20
+     - 1,134.00, 1,179.36
      - two taps each
    * - ``htree_tap_sw``, ``htree_tap_nw``
      - sg13g2_buf_8
@@ -230,9 +232,9 @@ Clocks
      - one partition's clock pin
    * - ``htree_top``
      - sg13g2_buf_16
-     - 1,458.24
-     - 1,122.66
-     - the top's tree, 3,806 clock pins
+     - 1,457.76
+     - 1,126.44
+     - the top's tree, 3,872 clock pins
 
 Arrivals after the edge at the ``clk_sym`` pin are given below. The taps come from the tap check on the flat netlists, the port-register mean from sign-off's port skew item, and the other columns from the top's clock report at the finish stage, which takes the partitions' trees from their timing views.
 
@@ -245,22 +247,22 @@ Arrivals after the edge at the ``clk_sym`` pin are given below. The taps come fr
      - Port-register mean
      - Insertion delay
    * - slow
-     - 0.666 to 0.670
-     - 2.003 to 2.032
-     - 1.983
-     - 2.082
+     - 0.665 to 0.669
+     - 1.686 to 1.718
+     - 1.660
+     - 1.792
    * - typical
-     - 0.421 to 0.423
-     - 1.269 to 1.285
-     - 1.251
-     - 1.329
+     - 0.420 to 0.423
+     - 1.077 to 1.098
+     - 1.050
+     - 1.139
    * - fast
-     - 0.281 to 0.283
-     - 0.858 to 0.866
-     - 0.849
-     - 0.906
+     - 0.281 to 0.282
+     - 0.727 to 0.741
+     - 0.708
+     - 0.771
 
-The insertion check on the flat netlists reads 1.906 to 2.146 ns at the slow corner, against the limit of 5.1 ns and the 2.4 ns that the output registers are held to.
+The insertion check on the flat netlists reads 1.608 to 1.843 ns at the slow corner, against the limit of 5.1 ns and the 2.4 ns that the output registers are held to.
 
 Reference of the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,31 +276,31 @@ The constraints count the port budgets from the mean clock arrival at the port r
      - ``clk_sym``
      - ``clk_apb``
    * - slow
-     - 1.983
-     - 0.506
+     - 1.660
+     - 0.529
    * - typical
-     - 1.251
-     - 0.319
+     - 1.050
+     - 0.328
    * - fast
-     - 0.849
+     - 0.708
      - 0.213
 
-Counted from the ``clk_sym`` pin instead, outputs must leave about 2 ns sooner and inputs may change about 2 ns sooner after the edge. Only the setup of the inputs becomes easier. We therefore time the symbol clock's ports from the pin as well, with our flat timing script, and their budgets in the port table hold from the pin at the slow and fast corners. The APB and scan ports were timed from the mean reference only.
+Counted from the ``clk_sym`` pin instead, outputs must leave about 1.7 ns sooner and inputs may change about 1.7 ns sooner after the edge. Only the setup of the inputs becomes easier. We therefore time the symbol clock's ports from the pin as well, with our flat timing script, and their budgets in the port table hold from the pin at the slow and fast corners. The APB and scan ports were timed from the mean reference only.
 
 Hold at the symbol inputs (R15)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Finding R15 of the design review table (Design review) showed that the input registers, clocked about 2 ns after the pin at the slow corner, missed hold when the front end's data could change right at the edge. The input paths now carry enough delay to meet hold against the pin's edge with a minimum input delay of 0 ns, at both corners. The front end must keep ``s_axis_tvalid`` and ``s_axis_tdata`` stable until the ``clk_sym`` edge has reached the block's pin. Its minimum clock-to-output and wire delay must cover any lead of its clock over the block's ``clk_sym`` pin. The same applies to the record sink's ``m_axis_tready``. In |run| the block had 0.008 ns to spare at the fast corner, so the chip must meet this rule at that corner without help from the block.
+Finding R15 of the design review table (Design review) showed that the input registers, clocked well after the edge at the pin, missed hold when the front end's data could change right at the edge. The input paths now carry enough delay to meet hold against the pin's edge with a minimum input delay of 0 ns, at both corners. The front end must keep ``s_axis_tvalid`` and ``s_axis_tdata`` stable until the ``clk_sym`` edge has reached the block's pin. Its minimum clock-to-output and wire delay must cover any lead of its clock over the block's ``clk_sym`` pin. The same applies to the record sink's ``m_axis_tready``. In |run| the block had 0.189 ns to spare at the fast corner and 0.547 ns at the slow corner, and the chip must meet this rule without counting on that margin.
 
 APB clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk_apb`` (50 MHz) is asynchronous to ``clk_sym`` and needs no phase relation with it. It enters at y = 1,145.34 um and is buffered by a small tree at the west end (insertion 0.505 to 0.518 ns, skew 0.012 ns at the slow corner). All paths between the two clocks belongs to the APB handshake or to the symbol reset passed into the APB side. Each crossing has two-stage synchronizers and is bounded inside the block at one period of the capturing clock. The chip's constraints should treat the two clocks as asynchronous at this block.
+``clk_apb`` (50 MHz) is asynchronous to ``clk_sym`` and needs no phase relation with it. It enters at y = 1,145.34 um and is buffered by a small tree at the west end (insertion 0.536 to 0.545 ns at the slow corner). All paths between the two clocks belong to the APB handshake or to the symbol reset passed into the APB side. Each crossing has two-stage synchronizers and is bounded inside the block at one period of the capturing clock. The chip's constraints should treat the two clocks as asynchronous at this block.
 
 Scan shift
 ~~~~~~~~~~
 
-In shift both clocks run at 25 MHz (40 ns) and in phase, as the shift constraints assume. Shift timing had 2.113 ns of setup slack at the slow corner and 0.045 ns of hold slack at the fast corner in sign-off.
+In shift both clocks run at 25 MHz (40 ns) and in phase, as the shift constraints assume. Shift timing had 2.257 ns of setup slack at the slow corner and 0.090 ns of hold slack at the fast corner in sign-off.
 
 Power
 -----
@@ -313,7 +315,7 @@ The supply pins are the top's TopMetal2 straps, ``VDD`` and ``VSS``. They run ea
    * - Layer and direction
      - TopMetal2, horizontal
    * - Width
-     - 2.2 um
+     - 10 um
    * - Pitch of each net
      - 75.6 um, ``VDD`` and ``VSS`` 37.8 um apart
    * - First strap
@@ -323,9 +325,9 @@ The supply pins are the top's TopMetal2 straps, ``VDD`` and ``VSS``. They run ea
    * - Supply
      - 1.2 V nominal, 1.08 V at the slow corner
 
-The chip's grid must meet these straps at the same positions and width. They stop 4.8 um inside the outline, so a chip strap that joins one from the east or the west overlaps the outline by that much on the strap's track. The block has no other supply pins, and the partitions' TopMetal1 straps are fed only through the top's straps.
+No metal lies above TopMetal2, so the chip's grid meets these straps at the west and east edges, on the same tracks and at the same width. Each strap must be fed at both ends. They stop 4.8 um inside the outline, so a chip strap that joins one overlaps the outline by that much on the strap's track. The block has no other supply pins, and the partitions' TopMetal1 straps are fed only through the top's straps.
 
-The IR-drop limit of 3% per rail is shared between the levels, 1.0% for the top and 2.0% for the partition. Each level was analysed statically on the workload run's power, with its supply pins taken as ideal sources. The top took its TopMetal2 straps over their whole length and each partition its TopMetal1 straps.
+The IR-drop limit of 3% per rail is shared between the levels, 1.0% for the top and 2.0% for the partition. Each level was analysed statically on the workload run's power. The top's sign-off takes ideal sources at both ends of each TopMetal2 strap, 1 um inside its end, so the drop along the straps is included. Each partition takes its TopMetal1 straps as ideal sources over their length.
 
 .. list-table:: Static IR drop, |run|
    :header-rows: 1
@@ -334,22 +336,20 @@ The IR-drop limit of 3% per rail is shared between the levels, 1.0% for the top 
      - Limit
      - ``VDD``
      - ``VSS``
-   * - ``sfs_top``
+   * - ``sfs_top``, fed at both ends
      - 1.0%
-     - 0.214% (2.56 mV)
-     - 0.198% (2.38 mV)
+     - 0.406% (4.87 mV)
+     - 0.339% (4.07 mV)
    * - ``sfs_corr``, each context
      - 2.0%
-     - 0.164% (1.97 mV)
-     - 0.227% (2.73 mV)
+     - 0.171% (2.05 mV)
+     - 0.162% (1.94 mV)
    * - Sum
      - 3.0%
-     - 0.378%
-     - 0.425%
+     - 0.577%
+     - 0.501%
 
-The block draws 397 mW at the typical corner on the workload run (each partition 88.4 mW), from activity without cell delays, so glitch power is left out.
-
-Because the straps were ideal sources along their whole length, the chip must feed them along their length as well, for example from bumps or pads over the straps. A grid that feeds them only at their east and west ends adds a drop along the straps that sign-off did not see. We estimate it from TopMetal2's 0.0145 ohm per square and the 397 mW spread evenly over the die. Fed from both ends, each rail loses about 27 mV (2.2%) more, which takes the sum to about 2.6% of the 3%. Fed from one end, it loses about 107 mV (8.9%), which fails the limit.
+The block draws 372 mW at the typical corner on the workload run (each partition 81.0 mW), from activity without cell delays, so glitch power is left out. A feed at one end of the straps only was not analysed.
 
 Resets
 ------
@@ -374,7 +374,7 @@ In shift both resets must be held high (see Test).
 Test
 ----
 
-Scan is full, with 20 chains and 19,928 flops in all. Partition k (NE, SE, SW, NW for k = 0 to 3) has its four chains on ``scan_in`` and ``scan_out`` bits 4k to 4k + 3, and the top's four chains use bits 16 to 19.
+Scan is full, with 20 chains and 19,994 flops in all. Partition k (NE, SE, SW, NW for k = 0 to 3) has its four chains on ``scan_in`` and ``scan_out`` bits 4k to 4k + 3, and the top's four chains use bits 16 to 19.
 
 .. list-table:: Scan chains, |run|
    :header-rows: 1
@@ -402,7 +402,7 @@ Scan is full, with 20 chains and 19,928 flops in all. Partition k (NE, SE, SW, N
    * - 16, 17, 19
      - top chains
      - ``clk_sym``
-     - 1,268
+     - 1,290
    * - 18
      - top chain
      - ``clk_apb``
@@ -412,14 +412,14 @@ In shift the tester must hold:
 
 - ``scan_en`` and ``scan_mode`` high. ``scan_en`` is also the test enable of the hypotheses' clock gates and opens them all.
 - ``rst_sym_n`` and ``apb_presetn`` high. With ``scan_mode`` high the reset synchronizers are bypassed, and shift was timed only with both resets released.
-- ``clk_sym`` and ``clk_apb`` at 25 MHz and in phase. ``scan_in`` must be valid at most 2.0 ns after the mean arrival at the port registers (1.983 ns after the pin's edge at the slow corner) and stable until that arrival. ``scan_out`` leaves 2.0 ns of the period to the tester.
+- ``clk_sym`` and ``clk_apb`` at 25 MHz and in phase. ``scan_in`` must be valid at most 2.0 ns after the mean arrival at the port registers (1.660 ns after the pin's edge at the slow corner) and stable until that arrival. ``scan_out`` leaves 2.0 ns of the period to the tester.
 
-One load of the longest chain (1,268 flops) takes 50.7 us at 25 MHz. In functional use ``scan_en`` and ``scan_mode`` must be low. The scan shift simulation of the routed netlists pushed 6,732 bits through all 20 chains with none wrong.
+One load of the longest chain (1,290 flops) takes 51.6 us at 25 MHz. In functional use ``scan_en`` and ``scan_mode`` must be low. The scan shift simulation of the routed netlists pushed 7,106 bits through all 20 chains with none wrong.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views in ``build/handoff/``, 41 files in |run|. Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the memories' fast views at -55 C).
+``make handoff`` collects the views in ``build/handoff/``, 72 files in |run|. Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the memories' fast views at -55 C).
 
 .. list-table::
    :header-rows: 1
@@ -429,20 +429,28 @@ Hand-off views
      - Made by
      - Corner
    * - ``sfs_top/sfs_top.gds``
-     - the assembled layout, with the four partitions, the kit's cells and the memories merged in
-     - GDS merge after the top's fill
+     - the assembled layout, with the four partitions, the kit's cells and the memories merged in, and the metal and Activ fill of both levels
+     - GDS merge, then the top's fill
      - all
    * - ``sfs_top/sfs_top.v``
      - the top's routed netlist, with ``sfs_corr`` as four instances
      - layout flow, finish stage
      - all
-   * - ``sfs_top/sfs_top.spef``
+   * - ``sfs_top/sfs_top_{slow,typ,fast}.spef``
      - parasitics of the top's nets, without the partitions
-     - extraction at the finish stage
-     - nominal, used at all corners (estimate)
+     - sign-off's extraction in the top's slack run
+     - one file each
+   * - ``sfs_top/constraints/``
+     - the project's SDC of the top: ``sfs_settings.sdc``, ``sfs_top.sdc``, ``sfs_top_func.sdc``, ``sfs_top_shift.sdc``
+     - source
+     - all
+   * - ``sfs_top/sdc/sfs_top_{func,shift}_{slow,typ,fast}.sdc``
+     - stand-alone constraints of the top, one file per mode and corner, with each port budget's reference pin resolved
+     - a timing session per file on sign-off's parasitics
+     - one file each
    * - ``sfs_corr/sfs_corr.gds``
-     - the partition's layout with its cells and memories
-     - GDS merge of the partition
+     - the partition's layout with its cells, memories and fill, TopMetal2 left to the top
+     - GDS merge of the partition, then its fill
      - all
    * - ``sfs_corr/sfs_corr.lef``
      - the partition's abstract: outline, signal pins on Metal4, supply pins on TopMetal1, Metal1 to TopMetal1 obstructed
@@ -457,13 +465,17 @@ Hand-off views
      - abstract step on the routed partition, one session per corner
      - one file each, on nominal parasitics (estimate at slow and fast)
    * - ``sfs_corr/sfs_corr_{slow,typ,fast}.spef``
-     - the partition's parasitics, one extraction under three names
-     - extraction at the finish stage
-     - nominal in all three (estimate)
-   * - constraints of both levels
-     - constraints written from the final timing session with each port budget's reference pin resolved, one file per level, mode and context
-     - final timing session of each level
+     - the partition's parasitics
+     - sign-off's extraction in the slack run of context ne, which all contexts share
+     - one file each
+   * - ``sfs_corr/constraints/``
+     - the project's SDC of the partition: ``sfs_settings.sdc``, ``sfs_corr.sdc``, ``sfs_corr_func.sdc``, ``sfs_corr_shift.sdc``, ``sfs_corr_context.sdc``
+     - source
      - all
+   * - ``sfs_corr/sdc/sfs_corr_{func,shift}_{ne,se,sw,nw}_{slow,typ,fast}.sdc``
+     - stand-alone constraints of the partition, one file per mode, context and corner, with the context's budgets and each reference pin resolved
+     - a timing session per file on sign-off's parasitics
+     - one file each
    * - ``clock/htree.tcl``
      - the H-tree stage's script
      - source
@@ -485,18 +497,17 @@ Hand-off views
      - flat timing check
      - slow and fast, nominal parasitics (estimate)
 
-The hand-off of |run| held, instead of the constraints row, the constraint sources of both levels and the partition's func constraints written from its final stage. The sources read the sign-off command's helper for the mean-arrival reference and cannot be read without it.
+The project's SDC reads the sign-off command's helper for the mean-arrival reference and cannot be read without it. It is handed off because only it carries the derivation of the budgets and the reasons for the exceptions. The stand-alone files name only ports, pins, clocks and the input driver cell, and any timer can read them. ``make handoff`` fails unless a fresh timing session that reads only the hand-off reproduces sign-off's worst setup and hold slacks with each of them, within 1 ps (Hegemone-SFS constraints, section Hand-off constraints). In |run| all 30 files passed. That session reads the flow platform's cell Liberty, as the flow and sign-off do. The PDK's newer copy of it gives less setup slack at the slow corner.
 
-All SPEF files in the hand-off are nominal, because the kit's extraction rules have one corner, and the flat timing and the partition's timing models read them at each corner. Sign-off extracts the layouts itself, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one. Its slacks are the signed-off figures, and the views' timing is an estimate beside them. The hand-off has no abstract or timing model of ``sfs_top`` itself.
+Sign-off extracts each layout itself, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, and the SPEF files are that extraction. The partition's timing models, the clock reports and the flat timing read the flow's single nominal extraction at every corner, so their figures are estimates beside sign-off's. Neither extraction sees the fill, which is in the GDS only. The hand-off has no abstract or timing model of ``sfs_top`` itself.
 
 What integration must confirm
 -----------------------------
 
 - The start field's scrambling sequence. The chips are scrambled by the sequence that the specification defines (Hegemone-SFS specification, section Start field), ``sfs_pkg::SOSF_SCRAMBLE``, which we chose to break the repetition of the Walsh-Hadamard rows (R12). It has not been compared with the sequence of the DVB-S2X edition that the demodulator follows. The sequence is fixed in the correlators' logic, so a different one means a change to the package and the reference model and a new build and sign-off of both levels.
-- Density. The block carries fill cells but no metal or active fill, and its density rules were not checked. The kit asks for at least 35% on Metal1 to Metal5 and 25% on TopMetal1 and TopMetal2 in every 200 um window, and the straps alone cover about 6% of TopMetal2. Fill must be added at chip level over the block, or in the block with a new sign-off.
-- The supply feed along the TopMetal2 straps (see Power).
-- The overhang of the channel's shapes beyond the north and south edges (see Keep-out).
-- A flat DRC of the assembled GDS. Each level passed DRC separately, the top with the partitions as black boxes, and only the antenna check was run flat on the assembled GDS.
+- Density. Both levels carry metal and Activ fill in their GDS, and sign-off checks the kit's density rules at each level. The partition alone passes all of them but the TopMetal2 minimum of 25%, because TopMetal2 over it belongs to the top, and the project's pending list carries that rule. The assembled top passes them, with TopMetal2 at 46.7% over the die. Windows that take in both the block and the chip around it are left to the chip's own check. The fill is in the GDS only, so neither extraction nor sign-off timing includes its capacitance.
+- The feed at both ends of every TopMetal2 strap (see Power).
+- DRC of the assembled GDS. Sign-off now checks the top with the partitions' layouts in place, and in |run| it found 10 markers of TopMetal2's 5.0 um spacing beside wide lines (TM2.bR) inside the block, among them two beside the ``VDD`` strap at y = 1,109.8 um (at x = 164.5 and 794.9 um), and 8,192 markers of Metal1 pin shapes off the 5 nm grid (metal1_pin_Offgrid), the first of them inside the NE partition's area. Both are open in the block and have not been diagnosed.
 - Timing of the APB and scan ports from their clock pins, which was not run (see Reference of the port budgets).
 - Capture timing. The constraints have a func and a shift mode. A capture cycle with ``scan_mode`` high and ``scan_en`` low is not a mode of its own, and no test patterns were generated.
-- The items still open in the project's status list (Hegemone-SFS, section Status). Margins at the top are thin: flat setup of 0.019 ns from ``m_axis_tready``, hold from the pin of 0.008 ns at the fast corner, and hold cells at 1.91% of the 2% limit. Release runs were made only for the top and for the partition in context ne. The placer spreads each partition hypothesis over both sides of a memory row, which the clock tree and the ECO work around inside the partition.
+- The items still open in the project's status list (Hegemone-SFS, section Status). The thinnest margins at the top are flat setup of 0.104 ns (from the mean reference, slow corner), sign-off hold of 0.090 ns at the fast corner, and hold cells at 1.10% of the 2% limit.
