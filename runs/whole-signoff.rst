@@ -146,6 +146,50 @@ Run whole-3 was ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of com
 
 The release runs (``--release``) of the partition in ne, se, sw and nw, made on the same build, passed 28 checks each and failed DRC on TM2.c alone, because a release allows nothing open.
 
-The top's whole run was stopped before its end. The density runs (runs/density-fill.rst, fill-2) had shown in the meantime that the sign-off command takes a partition as a black box only after a clean run of its own, so with the partition open on TM2.c the top checks inside the partitions: its DRC then finds 8,192 off-grid Metal1 pins inside the kit's memory layouts and its LVS stops on the partition. Those misses are on signoff/pending. The own checks, ``make handoff`` and the top's release run were not run on this commit. The top's sign-off figures on this layout come from the subset runs in runs/top-ports.rst (setup +0.233 ns, hold +0.071 ns, end-fed IR drop 0.44% / 0.37%, on the build before the slice regions). The top's rows of runs/signoff.csv are still those of whole-2, so the top's ``record`` check will fail until a whole top run records them.
+The top's whole run took 2 hours 56 minutes in all with the partitions' runs, most of it in the top's DRC (6,312 s), because with the partition open on TM2.c the command checks inside the partitions (runs/density-fill.rst). It ended SIGNOFF FAIL:
+
+::
+
+   FAIL  drc          3 of 5 items passed, 6312 s
+     rule/TM2.bR  10 of 'TM2.bR : Min. space of TopMetal2 lines if, at least one line is wider than 2.5 um
+                  and the parallel run is more than 50.0 um is 5.0 um' at (1509.68, ...)
+     rule/metal1_pin_Offgrid  8192 markers, inside the kit's memory layouts
+   lvs   error: inside/sfs_corr, nothing shows that this macro is clean
+   levels open: build/signoff/sfs_corr-nw/report.json says OPEN
+
+TM2.bR is new with the 10 um TopMetal2 straps: the router keeps TopMetal2 wires 2 um from them, as the technology LEF asks, and the kit's wide-line rule asks 5 um beside a line over 2.5 um wide. A routing keep-out along the straps' edges is the fix, and is not made yet. The other three follow from the partition's open TM2.c row. Every other check of the top passed, with setup +0.178 ns, hold +0.090 ns, 371.5 mW on the workload and an IR drop of 0.41% / 0.34% with the straps fed at both ends. The run recorded both levels' figures in runs/signoff.csv.
+
+The own checks, the scan shift simulation (19,994 flops), both reset simulations and the equivalence of the routed netlists passed. ``make handoff`` passed in 13 minutes, with all 30 stand-alone constraint files reproducing sign-off's worst slacks. The top's release run was not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, top
+     - whole-2 (8753801)
+     - whole-3 (c0e8b8f)
+   * - Setup, slow (ns)
+     - +0.060
+     - +0.178
+   * - Hold, fast (ns)
+     - +0.045
+     - +0.090
+   * - Flat setup, slow (ns)
+     - +0.019
+     - +0.104
+   * - Hold from the ``clk_sym`` pin, fast (ns)
+     - +0.008
+     - +0.189
+   * - Hold cells, top
+     - 1.91%
+     - 1.10%
+   * - IR drop, VDD / VSS
+     - 0.21% / 0.20% (fed along the straps)
+     - 0.41% / 0.34% (fed at both ends)
+   * - Power on the workload (mW)
+     - 397
+     - 371.5
+   * - DRC
+     - clean, 1,465 s
+     - TM2.bR 10, metal1_pin_Offgrid 8,192, 6,312 s
 
 CI (``.ci/run``) on a clean clone of 539e1b5, the same design with the specification updated, gave 11 passed, 0 failed in 24.9 minutes.

@@ -4,11 +4,9 @@ Hegemone-SFS is the start-of-superframe acquisition subsystem of a wideband DVB-
 
 ![Routed top](doc/images/sfs_top_final.png)
 
-The picture is the routed top of commit 6ba6333 (run whole-1): the four partitions around the spine, the H-tree's trunk along the spine, the candidate table near the centre and the header buffer at the east end. Pictures of the placed levels and of the routed partition are in `doc/images/`.
+The picture is the routed top of commit c0e8b8f (run whole-3): the four partitions around the spine, the H-tree's trunk along the spine, the candidate table near the centre and the header buffer at the east end. Pictures of the placed levels and of the routed partition are in `doc/images/`.
 
-The design is **signed off**: `make signoff` on a clean checkout of commit 6ba6333 (run whole-1) gave SIGNOFF PASS for the partition in all four placed contexts (ne, se, sw, nw) and for the top, and every own check passed. A second run on commit 8753801 (whole-2) gave the same verdicts and figures, and the antenna check of the assembled GDS that it added passed once its report path was fixed. Nothing is on the pending list. RTL is frozen (see the specification's section on RTL freeze).
-
-Commit 4b0d42c (run regions-2) places each partition hypothesis in its own slice. The partition's whole sign-off gave SIGNOFF PASS in all four contexts on that layout, and every own check, flat timing and the antenna check of the assembled GDS included, passed on the top rebuilt around it. The top's own sign-off and `make signoff` from a clean checkout have not been run again since, so the top's sign-off figures below are still those of whole-1.
+The design is **not signed off at present**. Runs whole-1 (6ba6333) and whole-2 (8753801) gave SIGNOFF PASS at every level. Since then each partition hypothesis has its own slice (regions-2), the record output has a skid register and the input register loads every cycle (two RTL changes after the freeze, each with its reason in the specification), the top's TopMetal2 straps are 10 um wide and fed at their ends, and both levels carry fill with the kit's density rules turned on. On a clean checkout of c0e8b8f (run whole-3) the partition passed every check in all four contexts but one: the kit's TopMetal2 density minimum (TM2.c), which the partition cannot meet because TopMetal2 belongs to the top. While the partition is open on that item, the sign-off command checks inside it from the top, where the kit's memory layouts show 8,192 off-grid Metal1 pins and LVS stops. The top's run also found 10 markers of the kit's wide-line spacing rule for TopMetal2 (TM2.bR) beside the new 10 um straps, a fault of the top's routing that is not yet mended. These four items are on signoff/pending, and every other check of both levels passed (runs/whole-signoff.rst). RTL is frozen (see the specification's section on RTL freeze).
 
 ## Targets and results
 
@@ -17,16 +15,16 @@ Commit 4b0d42c (run regions-2) places each partition hypothesis in its own slice
 | Cells | about 136,000 | 135,267 logic cells, 140,630 with buffers and ties (`HYP_PER_PART` = 2) | 092a8b8, synth-1 |
 | Outline | at most 7 mm2, 1.3:1 | 2,908.32 x 2,237.76 um, 6.508 mm2, 1.300:1 | 25eb803, place-1 |
 | Partition utilization | 63% at RTL freeze | 62.6% with scan flops before repair; 69.7% after tree, repair and hold cells | 25eb803, place-1; 4b0d42c, regions-2 |
-| Setup, slow corner, sign-off extraction | met | partition +0.552 ns (all four contexts), top +0.060 ns | 4b0d42c, regions-2 (partition); 6ba6333, whole-1 (top) |
-| Hold, fast corner, sign-off extraction | met | partition +0.120 ns, top +0.045 ns | 4b0d42c, regions-2 (partition); 6ba6333, whole-1 (top) |
-| DRC and LVS, kit decks with the extra rules | no marker | partition clean in every context; top clean with the partitions as black boxes (24 min) | 4b0d42c, regions-2 (partition); 6ba6333, whole-1 (top) |
-| Flat timing, both modes, slow and fast | met | func setup +0.003 ns, fast hold +0.060 ns, shift met; from the `clk_sym` pin setup +0.614 ns, hold +0.500 / +0.165 ns | 4b0d42c, regions-2 |
-| H-tree taps | within 150 ps | 5, 3 and 2 ps at slow, typ and fast | 4b0d42c, regions-2 |
-| Insertion delay | at most 5.1 ns (2.4 ns at the output registers) | 1.832 ns at most; output registers 1.629 to 1.664 ns | 4b0d42c, regions-2 |
-| Skew | 0.6 ns in a partition, 0.8 ns across | 0.213 ns, 0.297 ns | 4b0d42c, regions-2 |
-| SRAM clocks (R9) | 0 to 0.3 ns ahead of their registers | 0.116 to 0.191 ns at slow, 0.043 to 0.083 ns at fast, all 26 | 4b0d42c, regions-2 |
-| Hold buffers | under 2% of cell area | partition 1.04%, top 1.56% | 4b0d42c, regions-2 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.17% (ideal sources on its TopMetal1 pins), top 0.21% (on its TopMetal2 pins) | 4b0d42c, regions-2 (partition); 6ba6333, whole-1 (top) |
+| Setup, slow corner, sign-off extraction | met | partition +0.552 ns (all four contexts), top +0.178 ns | c0e8b8f, whole-3 |
+| Hold, fast corner, sign-off extraction | met | partition +0.120 ns, top +0.090 ns | c0e8b8f, whole-3 |
+| DRC and LVS, kit decks with the extra rules and density | no marker | partition: LVS clean, DRC clean but TM2.c (TopMetal2 density 0% of 25%, pending) in every context; top: TM2.bR 10 markers beside the 10 um TopMetal2 straps, 8,192 off-grid pins inside the kit's memories and LVS stopped, the last two because the partition is open | c0e8b8f, whole-3 |
+| Flat timing, both modes, slow and fast | met | func setup +0.104 ns (`m_axis_tready` into `skid_taken`), fast hold +0.076 ns, shift met; from the `clk_sym` pin setup +0.667 ns, hold +0.547 / +0.189 ns (slow / fast) | c0e8b8f, whole-3 (own checks on the flow's extraction) |
+| H-tree taps | within 150 ps | 1, 4 and 2 ps at slow, typ and fast | c0e8b8f, whole-3 |
+| Insertion delay | at most 5.1 ns (2.4 ns at the output registers) | 1.843 ns at most; output registers 1.686 to 1.718 ns | c0e8b8f, whole-3 |
+| Skew | 0.6 ns in a partition, 0.8 ns across | 0.213 ns, 0.224 ns | c0e8b8f, whole-3 |
+| SRAM clocks (R9) | 0 to 0.3 ns ahead of their registers | 0.020 to 0.191 ns at slow, 0.005 to 0.083 ns at fast, all 26 clock pins of the 18 macros | c0e8b8f, whole-3 |
+| Hold buffers | under 2% of cell area | partition 1.04%, top 1.10% | c0e8b8f, whole-3 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.17% (on its TopMetal1 pins); top 0.41% / 0.34% with the TopMetal2 straps fed at both ends only | c0e8b8f, whole-3 |
 | Throughput | at least 1.0 symbol per cycle | 1.0 (bench `workload`) | bench at every landing |
 | Strobe latency | at most 24 cycles | 19 cycles | bench at every landing |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | bench at every landing |
@@ -41,21 +39,17 @@ Closed:
 - Bit-exact reference model and its eighteen generated cases; every start-field row's sidelobes checked (worst 3.8% of the peak).
 - Full RTL of both levels, proved equal to the synthesized netlists and to the routed netlists with their stitched chains.
 - Self-checking top-level testbench, twelve runs, all passing, with coverage and mutants above their bars at both levels.
-- Both levels through the clock trees, routing, fill and GDS, and the whole sign-off of every level from a clean checkout (runs/whole-signoff.rst, figures in runs/signoff.csv).
+- Both levels through the clock trees, routing, fill and GDS; the whole sign-off of every level from a clean checkout at 6ba6333 and 8753801 (runs/whole-signoff.rst), and of the partition at c0e8b8f with the one open density item.
+- Each hypothesis placed in its own slice (runs/partition-regions.rst); the record output's skid register, the input register and the ladder of input delay cells, which took the top's flat setup from +0.019 to +0.104 ns and the hold from the pin from +0.008 to +0.189 ns (runs/top-ports.rst); the TopMetal2 straps fed at both ends; the GDS inside its outline.
 - Own checks: scan shift through all twenty chains of the routed netlists, four-state reset simulation, insertion delay, skew, SRAM clock rule, H-tree taps, utilization, hold-cell share, flat timing, and antennas across the partition edges in the assembled GDS.
 
 Open:
-- Thin margin at the top: flat setup +0.003 ns from `m_axis_tready`, a path inside the top that lost 16 ps when the top's tree followed the partitions' shorter latency.
-- The top's sign-off and a clean-checkout `make signoff` with the partition's slice regions (runs/partition-regions.rst).
-- The density rules have not been checked. Release runs (`--release`) were made only for the top and for the partition in context ne (both SIGNOFF PASS).
+- The partition cannot meet the kit's TopMetal2 density minimum (TM2.c, 0.00% against 25%), because the top's straps and wires run over it on TopMetal2; the assembled top reaches 35.97%. While that row is open the sign-off command checks inside the partitions from the top, so the top's DRC fails on 8,192 off-grid Metal1 pins inside the kit's memory layouts and its LVS stops on the partition (signoff/pending, runs/density-fill.rst). Either the partition's TopMetal2 must be kept free for partition fill, or density must be judged on the assembled top alone; neither is done.
+- TM2.bR at the top: the router keeps TopMetal2 wires 2 um from the 10 um straps, where the kit asks 5 um along a run of over 50 um (10 markers). A routing keep-out along the straps' edges is the fix; not made. The top's release run was not made.
+- Release runs (`--release`) of the partition in all four contexts fail on TM2.c alone.
+- The fill is not extracted; its capacitance is estimated at up to 11% of the partition's and 16% of the top's wiring capacitance, against flat setup +0.104 ns and hold from the pin +0.189 ns.
+- The stand-alone hand-off constraints reproduce sign-off's slacks on the whole-3 layouts (`make handoff` in run whole-3). With the PDK's newer cell Liberty, setup is missed by up to 0.12 ns in the partition; sign-off and the flow use the platform's.
 - The start field's scrambling sequence is the specification's own and has not been compared with that of the DVB-S2X edition the demodulator follows.
-- In the channel between the partitions the top's TopMetal1 strap and fill cells reach up to 0.63 um beyond the north and south edges of the outline.
-- The IR-drop figures take the top's TopMetal2 straps as ideal sources along their length. Fed only at both ends, they would add about 2.2% (an estimate in the integration notes).
-- Thin margins at the top: flat setup +0.019 ns from `m_axis_tready`, hold from the pin +0.008 ns at the fast corner, hold cells at 1.91% of a 2% limit.
-- The placer spreads each partition hypothesis over both sides of a memory row; a region per slice would remove the crossings that the tree and the ECO now work around.
-- The kit's density rules are now part of DRC at both levels, and both levels' GDS carry metal and Activ fill (see the run record "Density rules and fill"). Every density rule passes but the partition's TopMetal2 minimum (TM2.c, 0.00% against 25%), since the top routes over the partitions on TopMetal2. The partition is therefore open, and at the top the command no longer takes it as a black box: the top's LVS stops on the partition and its DRC fails on off-grid pins inside the kit's memories. All three are in signoff/pending, so the whole sign-off above no longer stands as it was run.
-- The fill is not extracted; its capacitance is estimated at up to 11% of the partition's and 16% of the top's wiring capacitance.
-- Release runs (`--release`) were made only for the top and for the partition in context ne (both SIGNOFF PASS).
 
 ## Building and testing
 
