@@ -236,6 +236,26 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - n/a
      - density clean; 8,192 off-grid pins in the kit's memories (open), LVS stops on the partition (open)
      - 480,097 cells
+   * - whole-3
+     - c0e8b8f
+     - sfs_corr
+     - whole sign-off from a clean checkout, every context; SIGNOFF OPEN on TM2.c
+     - +0.552
+     - 0
+     - +0.120 (fast)
+     - 0 real
+     - TM2.c (density, pending)
+     - 562,916 cells
+   * - whole-3
+     - c0e8b8f
+     - sfs_top
+     - whole sign-off from a clean checkout; SIGNOFF FAIL
+     - +0.178
+     - 0
+     - +0.090 (fast)
+     - 0 real
+     - TM2.bR 10; 8,192 off-grid pins in the memories
+     - 480,713 cells
 
 Records
 -------
@@ -246,7 +266,8 @@ Records
 - Partition back end (``partition-backend.rst``): the tree across the memory rows, NW.b1, and the sign-off subset with DRC and LVS.
 - Partition sign-off (``partition-signoff.rst``): the partition's whole sign-off runs in its four contexts.
 - Top back end (``top-backend.rst``): the H-tree, hold against the pin (R15), and three builds.
-- Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout twice (whole-1, whole-2), SIGNOFF PASS at every level, the top's DRC, the antenna check across the partition edges, and release runs.
+- Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout three times (whole-1, whole-2 SIGNOFF PASS at every level; whole-3 open on density and TM2.bR), the top's DRC, the antenna check across the partition edges, and release runs.
 - Hand-off constraints (``handoff-constraints.rst``): stand-alone SDC for each mode, context and corner, checked in a fresh session against sign-off; sign-off's parasitics in the hand-off; the PDK's newer cell Liberty misses setup.
 - Partition slice regions (``partition-regions.rst``): a placement region per hypothesis, the clock gates at the centre of their slices, and the workarounds that stay.
 - Density rules and fill (``density-fill.rst``): fill at both levels, the density before and after, and the partition's TopMetal2 minimum, which holds the top's DRC and LVS open.
+- Top ports and supply straps (``top-ports.rst``): the skid register, the input register, the ladder of input delay cells and the end-fed TopMetal2 straps.
