@@ -341,3 +341,44 @@ proc hold_port_buffers {} {
     set_dont_touch [get_nets -of_objects $port]
   }
 }
+
+# WIDE-LINE KEEP-OUT
+# Along each long edge of a supply strap wider than the kit's wide-line width, a routing obstruction as wide as
+# the wide-line spacing less the layer's own spacing, which the router keeps from the obstruction. Returns the
+# number of obstructions made.
+proc keep_out_wide_straps {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $::wide_strap_layer]
+  set band [expr {$::wide_strap_spacing - [microns [$layer getSpacing]]}]
+  if {$band <= 0} {
+    error "wide-line spacing $::wide_strap_spacing um is not above the layer's own spacing"
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $::wide_strap_layer} continue
+        set x1 [microns [$wire xMin]]
+        set y1 [microns [$wire yMin]]
+        set x2 [microns [$wire xMax]]
+        set y2 [microns [$wire yMax]]
+        if {min($x2 - $x1, $y2 - $y1) <= $::wide_strap_width} continue
+        if {$x2 - $x1 >= $y2 - $y1} {
+          set bands [list [list $x1 [expr {$y1 - $band}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $band}]]]
+        } else {
+          set bands [list [list [expr {$x1 - $band}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $band}] $y2]]
+        }
+        foreach box $bands {
+          lassign $box bx1 by1 bx2 by2
+          odb::dbObstruction_create $block $layer [dbu $bx1] [dbu $by1] [dbu $bx2] [dbu $by2]
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no $::wide_strap_layer strap is wider than $::wide_strap_width um"
+  }
+  return $count
+}

@@ -5,6 +5,12 @@ set htree_layers TopMetal1-TopMetal2
 # The top routes over the partitions on TopMetal2 between its straps. Metal2 carries the pin access of a
 # spine near 80% full, so it keeps the most room.
 set top_signal_layers Metal2-TopMetal2
+# The kit asks 5.0 um between a TopMetal2 line wider than 2.5 um and any line beside it over more than 50 um
+# (its wide-line spacing), where the technology LEF holds the router to 2.0 um. The 10 um straps get a routing
+# keep-out along both long edges, so that the router's own spacing to the keep-out makes up the rest.
+set wide_strap_layer TopMetal2
+set wide_strap_width 2.5
+set wide_strap_spacing 5.0
 set top_layer_adjustments {
   Metal2 0.5
   Metal3 0.3
