@@ -9,12 +9,12 @@ CHECK_THREADS := 4
 CHECK_CORNERS := slow typ fast
 ESTIMATE ?= 0
 
-CHECK_TARGETS := checks check-antennas check-views check-area check-hold-buffers check-insertion check-skew check-taps flat-timing
+CHECK_TARGETS := checks check-kit-cells check-antennas check-views check-area check-hold-buffers check-insertion check-skew check-taps flat-timing
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS): PNR_THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS): THREADS := $(CHECK_THREADS)
 
-checks: check-area check-hold-buffers check-insertion check-skew check-taps flat-timing
+checks: check-area check-hold-buffers check-insertion check-skew check-taps flat-timing check-kit-cells
 
 # $(call run_check,SCRIPT,LOG,ENVIRONMENT) keeps the whole output in LOG and prints the verdicts and figures.
 run_check = mkdir -p $(dir $(2)) && LEVEL=sfs_top BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) $(3) \
@@ -97,3 +97,16 @@ flat-timing: $(FLAT_DEPS)
 # so only make signoff runs it.
 check-antennas:
 	scripts/check_antennas_gds.sh $(BUILD)/sfs_top/final/sfs_top.gds sfs_top $(CHECK_DIR)/antennas
+
+# KIT MEMORIES IN THE LAYOUTS
+# The memories that the flow merges into each level's GDS must be the kit's layouts, shape for shape. This stands
+# in where the sign-off command, checking the top's layout inside the partition, does not take the kit's memories
+# as black boxes (see signoff/pending).
+CORR_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist,RM_IHPSG13_2P_256x16_c2_bm_bist
+TOP_MEMORIES := $(CORR_MEMORIES),RM_IHPSG13_1P_256x32_c2_bm_bist
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+check-kit-cells:
+	mkdir -p $(CHECK_DIR) && $(KLAYOUT_PYTHON) scripts/check_kit_cells.py \
+	  $(BUILD)/sfs_corr/final/sfs_corr.gds $(CORR_MEMORIES) $(BUILD)/sfs_top/final/sfs_top.gds $(TOP_MEMORIES) \
+	  > $(CHECK_DIR)/kit_cells.log 2>&1; code=$$?; cat $(CHECK_DIR)/kit_cells.log; \
+	  test $$code -eq 0 && grep -q '^PASS: ' $(CHECK_DIR)/kit_cells.log
