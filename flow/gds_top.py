@@ -55,6 +55,59 @@ top = layout.cell("sfs_top")
 if top is None:
     raise RuntimeError("the DEF holds no sfs_top")
 
+# ONE COPY OF EACH KIT CELL
+# The partition's GDS carries its own copies of the kit's cells. Where the top also reads the kit's file of a
+# cell, the reader keeps both and renames the partition's copy (NAME$1); sign-off then no longer knows that copy
+# as the kit's memory and checks inside it. Each renamed copy that a level places must equal the kit's cell on
+# every layer, with its tree flattened. Its placements are moved to the kit's cell, and the copy is deleted with
+# the cells below it that nothing else uses.
+kit_names = set()
+for path, library in zip(gds_files, libraries):
+    if path != partition_gds:
+        kit_names |= {cell.name for cell in library.each_cell()}
+renamed = re.compile(r"(.+?)(\$\d+)+")
+
+
+def renamed_kit_cell(cell):
+    """The kit's name of a renamed copy that the top or the partition places, or None."""
+    match = renamed.fullmatch(cell.name)
+    if match is None or match.group(1) not in kit_names:
+        return None
+    if not any(layout.cell(parent).name in ("sfs_top", "sfs_corr") for parent in cell.each_parent_cell()):
+        return None
+    return match.group(1)
+
+
+def flat_layers(cell):
+    result = {}
+    for index in layout.layer_indexes():
+        region = pya.Region(cell.begin_shapes_rec(index))
+        if not region.is_empty():
+            info = layout.get_info(index)
+            result[(info.layer, info.datatype)] = region
+    return result
+
+
+merged = []
+for cell in list(layout.each_cell()):
+    name = renamed_kit_cell(cell)
+    if name is None:
+        continue
+    original = layout.cell(name)
+    if original is None:
+        raise RuntimeError(f"{cell.name} has no kit cell {name}")
+    ours, theirs = flat_layers(cell), flat_layers(original)
+    if set(ours) != set(theirs) or any(not (ours[key] ^ theirs[key]).is_empty() for key in ours):
+        raise RuntimeError(f"{cell.name} differs from the kit's {name}")
+    for parent in list(cell.each_parent_inst()):
+        parent.inst().cell_index = original.cell_index()
+    merged.append(cell.name)
+    layout.prune_cell(cell.cell_index(), -1)
+left = sorted(cell.name for cell in layout.each_cell() if renamed_kit_cell(cell) is not None)
+if left:
+    raise RuntimeError("kit cells still renamed: " + " ".join(left[:20]))
+print(f"kit cells merged into one copy: {len(merged)} ({' '.join(merged[:10])})")
+
 # CHECKS
 # Each placed cell has a layout. The memories' GDS brings a few empty cells of its own, which come in
 # once for each memory that holds them, so their copies are renamed with a suffix.
