@@ -1,11 +1,13 @@
 # Kit memories in the layout: each memory cell that a GDS file holds under the kit's name must equal the kit's
-# own GDS shape for shape, on every layer, with its whole tree flattened. The flow merges the kit's memory
+# own GDS shape for shape, on every layer, with its whole tree flattened, and the file may hold no renamed copy
+# of it (NAME$1), which sign-off would not know as the kit's memory. The flow merges the kit's memory
 # layouts into the partition's GDS and the top's, and nothing may edit them on the way.
 #
 # Usage: python3 scripts/check_kit_cells.py GDS EXPECTED [GDS EXPECTED ...]
 # EXPECTED is a comma-separated list of the kit's memory names that the file must hold. Prints one line per
 # memory and PASS or FAIL; exits 1 on any difference, on a missing memory or file, and on any error.
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -67,6 +69,11 @@ def main(args):
                 print(f"     {os.path.basename(path)} {name}: not in the layout")
                 failed = True
                 continue
+            copies = sorted(cell.name for cell in ours.each_cell()
+                            if re.fullmatch(re.escape(name) + r"(\$\d+)+", cell.name))
+            if copies:
+                print(f"     {os.path.basename(path)} {name}: renamed copies {' '.join(copies)}")
+                failed = True
             differences = compare(ours, ours.cell(name), kit, kit.cell(name))
             cells = cell_tree(kit, kit.cell(name))
             verdict = "equal" if not differences else f"{len(differences)} differences"
@@ -74,7 +81,7 @@ def main(args):
             for line in differences[:10]:
                 print(f"       {line}")
             failed |= bool(differences)
-    print("FAIL: a kit memory differs from the kit's layout" if failed else "PASS: every kit memory equals the kit's layout")
+    print("FAIL: a kit memory differs from the kit's layout or has a renamed copy" if failed else "PASS: every kit memory equals the kit's layout")
     return 1 if failed else 0
 
 
