@@ -110,7 +110,9 @@ puts "balance: $added delay stages"
 
 # MEMORY CLOCKS
 # Each memory must be clocked no later than its registers and at most 0.3 ns before them. A late memory
-# takes its clock one level up its leaf buffer, an early one gets a buffer of its own.
+# takes its clock one level up its leaf buffer, an early one gets a buffer of its own. The lead is judged here
+# at the slow corner on estimated wires, and routing took up to 15 ps of it at the fast corner (run whole-4:
+# 9 ps here, -3 ps after routing), so a memory must lead its registers by memory_lead_margin.
 foreach inst [memory_instances] {
   set neighbours {}
   foreach iterm [$inst getITerms] {
@@ -130,7 +132,7 @@ foreach inst [memory_instances] {
     set lead_min [expr {[tcl::mathfunc::min {*}$times] - $memory}]
     set lead_max [expr {[tcl::mathfunc::max {*}$times] - $memory}]
     puts [format "%s: lead %.3f to %.3f ns over %d registers" [plain_name $inst] $lead_min $lead_max [llength $times]]
-    if {$lead_min < 0.0} {
+    if {$lead_min < $::memory_lead_margin} {
       set driver [[$clock_iterm getNet] getFirstOutput]
       set upper [[[$driver getInst] findITerm A] getNet]
       if {[$upper getName] in {htree_top_net htree_root_net}} break

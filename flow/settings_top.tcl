@@ -1,4 +1,6 @@
 # CLOCK TREE, TOP
+# Least lead of a top memory's clock over its registers' at the tree stage (ns); see flow/cts_top.tcl.
+set memory_lead_margin 0.03
 set htree_layers TopMetal1-TopMetal2
 
 # ROUTING, TOP
