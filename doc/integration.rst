@@ -5,7 +5,7 @@ Hegemone-SFS integration notes
 
 Hegemone-SFS goes into the demodulator as one hard block, ``sfs_top``, complete down to its GDS. It holds the four correlator partitions, the top's logic and 18 SRAM macros. It has one functional clock at 150 MHz, an APB clock, two resets, a scan interface and one supply pair on TopMetal2, and all of its signal ports lie in one window on the west edge. The function is given in the specification (Hegemone-SFS specification) and the behaviour at the ports in the interface specification (Hegemone-SFS interface). These notes give what the chip needs to place, connect, power, time and test the block.
 
-Unless a table says otherwise, the figures come from run |run|, the whole sign-off from a clean checkout followed by the hand-off, as the run table (Runs) lists it. The partition's sign-off ended OPEN in all four contexts, with only the TopMetal2 density minimum open (see What integration must confirm). The top's ended FAIL, on DRC of the assembled GDS and on LVS, which does not take the partitions as clean while their own runs are open. Every own check, both simulations and the equivalence of the routed netlists passed, and so did every check of the hand-off. The block is therefore not signed off at this commit.
+Unless a table says otherwise, the figures come from run |run|, the whole sign-off from a clean checkout followed by the hand-off, as the run table (Runs) lists it. The partition's sign-off ended OPEN in all four contexts, with only the TopMetal2 density minimum open (see What integration must confirm). The top's ended FAIL, on DRC of the assembled GDS and on LVS, which does not take the partitions as clean while their own runs are open. Run whole-4 (commit 4fc175f) mended the DRC of the top's own wires; its figures are in the run record (Whole sign-off) and differ little from these. Every own check, both simulations and the equivalence of the routed netlists passed, and so did every check of the hand-off. The block is therefore not signed off at this commit.
 
 Outline
 -------
@@ -35,7 +35,7 @@ The block may be placed in any orientation that keeps the west edge against the 
 Layers
 ~~~~~~
 
-The partitions route their signals on Metal1 to Metal5 and carry their supply straps on TopMetal1. The top routes on Metal2 to TopMetal2, runs the H-tree on TopMetal1 and TopMetal2, and lays supply straps on TopMetal2 over the whole die and on TopMetal1 in the spine and the channel. The chip may route over the block on no layer, since TopMetal2 is the last metal of the kit. Sign-off of the block assumed nothing above it.
+The partitions route their signals on Metal1 to Metal5 and carry their supply straps on TopMetal1. The top routes on Metal2 to TopMetal2, runs the H-tree on TopMetal1 and TopMetal2, and lays supply straps on TopMetal2 over the whole die and on TopMetal1 in the spine and the channel. The top's TopMetal2 wires keep a routing keep-out of 3.0 um along each long edge of the 10 um straps, so that with the layer's 2.0 um spacing they stand at least 5.0 um from a strap, as the kit's wide-line rule (TM2.bR) asks beside a line over 2.5 um wide. The chip may route over the block on no layer, since TopMetal2 is the last metal of the kit. Sign-off of the block assumed nothing above it.
 
 Keep-out
 ~~~~~~~~
@@ -505,9 +505,9 @@ What integration must confirm
 -----------------------------
 
 - The start field's scrambling sequence. The chips are scrambled by the sequence that the specification defines (Hegemone-SFS specification, section Start field), ``sfs_pkg::SOSF_SCRAMBLE``, which we chose to break the repetition of the Walsh-Hadamard rows (R12). It has not been compared with the sequence of the DVB-S2X edition that the demodulator follows. The sequence is fixed in the correlators' logic, so a different one means a change to the package and the reference model and a new build and sign-off of both levels.
-- Density. Both levels carry metal and Activ fill in their GDS, and sign-off checks the kit's density rules at each level. The partition alone passes all of them but the TopMetal2 minimum of 25%, because TopMetal2 over it belongs to the top, and the project's pending list carries that rule. The assembled top passes them, with TopMetal2 at 46.7% over the die. Windows that take in both the block and the chip around it are left to the chip's own check. The fill is in the GDS only, so neither extraction nor sign-off timing includes its capacitance.
+- Density. Both levels carry metal and Activ fill in their GDS, and sign-off checks the kit's density rules at each level. The partition alone passes all of them but the TopMetal2 minimum of 25%, because TopMetal2 over it belongs to the top, and the project's pending list carries that rule. The assembled top passes them, with TopMetal2 at 35.97% over the die (run fill-2, Density rules and fill). Windows that take in both the block and the chip around it are left to the chip's own check. The fill is in the GDS only, so neither extraction nor sign-off timing includes its capacitance.
 - The feed at both ends of every TopMetal2 strap (see Power).
-- DRC of the assembled GDS. Sign-off now checks the top with the partitions' layouts in place, and in |run| it found 10 markers of TopMetal2's 5.0 um spacing beside wide lines (TM2.bR) inside the block, among them two beside the ``VDD`` strap at y = 1,109.8 um (at x = 164.5 and 794.9 um), and 8,192 markers of Metal1 pin shapes off the 5 nm grid (metal1_pin_Offgrid), the first of them inside the NE partition's area. Both are open in the block and have not been diagnosed.
+- DRC of the assembled GDS. Sign-off checks the top with the partitions' layouts in place while the partitions are open on TopMetal2 density. In |run| it found 10 markers of TopMetal2's 5.0 um spacing beside wide lines (TM2.bR); the top's routing now keeps a 3.0 um keep-out along the straps' edges, and run whole-4 (commit 4fc175f) found none. Both runs found 8,192 Metal1 pin shapes off the 5 nm grid (metal1_pin_Offgrid), which whole-4 placed inside the partitions' copies of the kit's one-port memory: the top's GDS stream had renamed them, so sign-off did not take them as the kit's. The stream now keeps one copy of each kit cell; a sign-off run of the top on the new GDS is still to be made.
 - Timing of the APB and scan ports from their clock pins, which was not run (see Reference of the port budgets).
 - Capture timing. The constraints have a func and a shift mode. A capture cycle with ``scan_mode`` high and ``scan_en`` low is not a mode of its own, and no test patterns were generated.
 - The items still open in the project's status list (Hegemone-SFS, section Status). The thinnest margins at the top are flat setup of 0.104 ns (from the mean reference, slow corner), sign-off hold of 0.090 ns at the fast corner, and hold cells at 1.10% of the 2% limit.

@@ -256,6 +256,46 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 0 real
      - TM2.bR 10; 8,192 off-grid pins in the memories
      - 480,713 cells
+   * - whole-4
+     - 4fc175f
+     - sfs_corr (ne, se, sw, nw)
+     - whole sign-off from a clean checkout; SIGNOFF OPEN
+     - +0.552
+     - 0
+     - +0.120 (fast)
+     - 0 real
+     - TM2.c (density, pending)
+     - 562,916 cells
+   * - whole-4
+     - 4fc175f
+     - sfs_top
+     - whole sign-off from a clean checkout, TopMetal2 keep-out; SIGNOFF OPEN
+     - +0.437
+     - 0
+     - +0.082 (fast)
+     - 0 real
+     - 8,192 off-grid pins in the partitions' renamed memory copies
+     - 485,914 cells
+   * - release-4
+     - 4fc175f
+     - sfs_corr (ne, se, sw, nw), sfs_top
+     - ``--release`` on a second clean clone; SIGNOFF FAIL
+     - as whole-4
+     - 0
+     - as whole-4
+     - 0 real
+     - partition TM2.c; top 8,192 off-grid pins
+     - as whole-4
+   * - route-5
+     - c3de384
+     - sfs_top
+     - routed top with the memory lead kept at the tree stage (flow figures)
+     - +0.420
+     - 0
+     - +0.115 (fast)
+     - 0 real
+     - not run
+     - 487,762 cells
 
 Records
 -------
@@ -266,7 +306,7 @@ Records
 - Partition back end (``partition-backend.rst``): the tree across the memory rows, NW.b1, and the sign-off subset with DRC and LVS.
 - Partition sign-off (``partition-signoff.rst``): the partition's whole sign-off runs in its four contexts.
 - Top back end (``top-backend.rst``): the H-tree, hold against the pin (R15), and three builds.
-- Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout three times (whole-1, whole-2 SIGNOFF PASS at every level; whole-3 open on density and TM2.bR), the top's DRC, the antenna check across the partition edges, and release runs.
+- Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout three times (whole-1, whole-2 SIGNOFF PASS at every level; whole-3 open on density and TM2.bR; whole-4 open on density and the renamed memory copies, with its release runs), the top's DRC, the antenna check across the partition edges, and release runs.
 - Hand-off constraints (``handoff-constraints.rst``): stand-alone SDC for each mode, context and corner, checked in a fresh session against sign-off; sign-off's parasitics in the hand-off; the PDK's newer cell Liberty misses setup.
 - Partition slice regions (``partition-regions.rst``): a placement region per hypothesis, the clock gates at the centre of their slices, and the workarounds that stay.
 - Density rules and fill (``density-fill.rst``): fill at both levels, the density before and after, and the partition's TopMetal2 minimum, which holds the top's DRC and LVS open.

@@ -193,3 +193,66 @@ The own checks, the scan shift simulation (19,994 flops), both reset simulations
      - TM2.bR 10, metal1_pin_Offgrid 8,192, 6,312 s
 
 CI (``.ci/run``) on a clean clone of 539e1b5, the same design with the specification updated, gave 11 passed, 0 failed in 24.9 minutes.
+
+Run whole-4
+-----------
+
+Run whole-4 was ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of commit 4fc175f, on a new machine with an empty build folder. It adds to whole-3 a routing keep-out of 3.0 um along both long edges of every 10 um TopMetal2 strap (commit 1d9a10d), so that the router's 2.0 um spacing to the keep-out gives the 5.0 um that the kit's wide-line rule TM2.bR asks. Both levels were built from the RTL to GDS in about ten minutes. The partition's layout is the same as whole-3's (its DEF and GDS are unchanged), and a second clone of the same commit built byte-identical DEF and GDS files at both levels. The whole command took 3 hours 42 minutes.
+
+- Partition, contexts ne, se, sw and nw: SIGNOFF OPEN, 27 checks passed, DRC open on TM2.c alone (TopMetal2 density 0% against 25%; pending), DRC 914 to 969 s. Figures as whole-3: setup +0.552 ns, hold +0.120 ns, 81.0 mW, IR drop 0.171%.
+- Top: SIGNOFF OPEN, 26 checks passed. TM2.bR is gone. Open: DRC on metal1_pin_Offgrid (8,192 markers, 8,098 s), LVS on ``inside/sfs_corr`` (12 of 13 items pass, 606 s), and levels, because the partition's runs are open.
+
+::
+
+    OPEN  drc          3 of 4 items passed, 8098 s
+            fail rule/metal1_pin_Offgrid: 8192 of '3.1 metal1_pin_Offgrid: ...' at (2450.26, 2146.62) in sfs_top ...
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+    OPEN  lvs          12 of 13 items passed, 606 s
+            error inside/sfs_corr: nothing shows that this macro is clean ...
+    SIGNOFF OPEN sfs_top (not signed off): 26 passed; open: drc, lvs, levels
+
+The off-grid markers were read from the DRC report against the top's GDS. All 8,192 lie inside the eight copies of the kit's one-port memory in the partitions, which the top's GDS stream had named ``RM_IHPSG13_1P_256x64_c2_bm_bist$1``. The stream reads the kit's file of that memory for the top's header buffer and the partition's GDS, which holds the same memory, and KLayout renames the second copy. Sign-off knows the kit's memories by name, so it boxed the header buffer's memory and checked inside the partitions' renamed copies. The pending row had called this a fault of the sign-off command; that was wrong, and the row now names the cause. Commit 3f14029 makes the stream keep one copy of each kit cell: it proves each renamed copy equal to the kit's cell on every layer and moves its placements to the kit's cell (one memory and 53 standard cells; 538 cells in the top's GDS instead of 724). The partition's GDS is unchanged. No sign-off run has read the new top GDS yet, so the row stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, top
+     - whole-3 (c0e8b8f)
+     - whole-4 (4fc175f)
+   * - Setup, slow (ns)
+     - +0.178
+     - +0.437 (``s_axis_tdata[11]`` into ``u_input.in_i[11]``)
+   * - Hold, fast (ns)
+     - +0.090
+     - +0.082 (``u_hdr_capture.ram_addr[0]`` into the header buffer's address)
+   * - Flat setup / hold, mean reference (ns)
+     - +0.104 / +0.076
+     - +0.295 / +0.071
+   * - Ports from the ``clk_sym`` pin, setup slow / hold fast (ns)
+     - +0.667 / +0.189
+     - +0.687 / +0.143
+   * - Hold cells, top
+     - 1.10%
+     - 1.08%
+   * - IR drop, VDD / VSS
+     - 0.41% / 0.34%
+     - 0.41% / 0.34%
+   * - Power on the workload (mW)
+     - 371.5
+     - 371.5
+   * - DRC
+     - TM2.bR 10, metal1_pin_Offgrid 8,192, 6,312 s
+     - metal1_pin_Offgrid 8,192, 8,098 s
+
+After the sign-off runs, ``make signoff`` ran the own checks, the antenna check, the simulations and the equivalence of the routed netlists. All passed (scan shift through 20 chains of 19,994 flops, both reset checks, antennas with no marker, taps within 2 to 4 ps, insertion, utilization, hold cells, flat timing in both modes) but one: the skew check's memory rule at the fast corner, where registers of the candidate table and of the header buffer arrived 1 and 2 ps before their memory's clock (the rule asks 0 to 0.3 ns of lead). ``make signoff`` therefore failed, and ``make handoff``, which runs the own checks first, stopped on the same check. The tree stage had judged those leads at the slow corner on estimated wires (9 and 12 ps), and routing with the new keep-out took them below zero at the fast corner. Commit c3de384 makes the tree stage keep a lead of at least 0.03 ns. On the rebuilt top the leads at the fast corner are 0.046 and 0.033 ns at the least (flow figures).
+
+Release runs of whole-4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On a second clean clone of 4fc175f, ``signoff run --release`` of the partition gave SIGNOFF FAIL in each of ne, se, sw and nw: 28 checks passed, and DRC failed on TM2.c, since a release allows nothing open. The top's release run ended DRC (2,821 s without the extra rules, which a release of over 10,000 cells leaves out) with the same 8,192 off-grid markers; its verdict is given in the run table.
+
+Not run
+~~~~~~~
+
+- A whole sign-off of the commits after 4fc175f, which change the top's tree stage (memory lead) and its GDS stream (one copy of each kit cell). The partition is unchanged by them.
+- ``make handoff`` on whole-4's build, which stopped on the failed skew check.
