@@ -88,8 +88,12 @@ def flat_layers(cell):
     return result
 
 
-merged = []
-for cell in list(layout.each_cell()):
+def layer_areas(cell):
+    return {key: region.area() for key, region in flat_layers(cell).items()}
+
+
+duplicates = {}
+for cell in layout.each_cell():
     name = renamed_kit_cell(cell)
     if name is None:
         continue
@@ -99,14 +103,35 @@ for cell in list(layout.each_cell()):
     ours, theirs = flat_layers(cell), flat_layers(original)
     if set(ours) != set(theirs) or any(not (ours[key] ^ theirs[key]).is_empty() for key in ours):
         raise RuntimeError(f"{cell.name} differs from the kit's {name}")
-    for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = original.cell_index()
-    merged.append(cell.name)
-    layout.prune_cell(cell.cell_index(), -1)
+    duplicates[cell.cell_index()] = original.cell_index()
+merged = sorted(layout.cell(index).name for index in duplicates)
+
+# Each parent's instances are rebuilt in one pass, since editing one instance in place can leave the others'
+# handles stale. The parent's layout, layer by layer, and its instance count must come out the same.
+parents = sorted({parent for index in duplicates for parent in layout.cell(index).each_parent_cell()})
+for parent_index in parents:
+    parent = layout.cell(parent_index)
+    before_areas, before_count = layer_areas(parent), parent.child_instances()
+    instances = []
+    for inst in parent.each_inst():
+        array = inst.cell_inst.dup()
+        array.cell_index = duplicates.get(array.cell_index, array.cell_index)
+        instances.append((array, inst.prop_id))
+    parent.clear_insts()
+    for array, prop_id in instances:
+        if prop_id:
+            parent.insert(array, prop_id)
+        else:
+            parent.insert(array)
+    if parent.child_instances() != before_count or layer_areas(parent) != before_areas:
+        raise RuntimeError(f"{parent.name} changed while its kit cells were merged")
+for index in duplicates:
+    if layout.is_valid_cell_index(index) and layout.cell(index).parent_cells() == 0:
+        layout.prune_cell(index, -1)
 left = sorted(cell.name for cell in layout.each_cell() if renamed_kit_cell(cell) is not None)
 if left:
     raise RuntimeError("kit cells still renamed: " + " ".join(left[:20]))
-print(f"kit cells merged into one copy: {len(merged)} ({' '.join(merged[:10])})")
+print(f"kit cells merged into one copy: {len(merged)} ({' '.join(merged[:10])}), in {len(parents)} parents")
 
 # CHECKS
 # Each placed cell has a layout. The memories' GDS brings a few empty cells of its own, which come in
