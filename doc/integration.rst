@@ -507,7 +507,7 @@ What integration must confirm
 - The start field's scrambling sequence. The chips are scrambled by the sequence that the specification defines (Hegemone-SFS specification, section Start field), ``sfs_pkg::SOSF_SCRAMBLE``, which we chose to break the repetition of the Walsh-Hadamard rows (R12). It has not been compared with the sequence of the DVB-S2X edition that the demodulator follows. The sequence is fixed in the correlators' logic, so a different one means a change to the package and the reference model and a new build and sign-off of both levels.
 - Density. Both levels carry metal and Activ fill in their GDS, and sign-off checks the kit's density rules at each level. The partition alone passes all of them but the TopMetal2 minimum of 25%, because TopMetal2 over it belongs to the top, and the project's pending list carries that rule. The assembled top passes them, with TopMetal2 at 35.97% over the die (run fill-2, Density rules and fill). Windows that take in both the block and the chip around it are left to the chip's own check. The fill is in the GDS only, so neither extraction nor sign-off timing includes its capacitance.
 - The feed at both ends of every TopMetal2 strap (see Power).
-- DRC of the assembled GDS. Sign-off checks the top with the partitions' layouts in place while the partitions are open on TopMetal2 density. In |run| it found 10 markers of TopMetal2's 5.0 um spacing beside wide lines (TM2.bR); the top's routing now keeps a 3.0 um keep-out along the straps' edges, and run whole-4 (commit 4fc175f) found none. Both runs found 8,192 Metal1 pin shapes off the 5 nm grid (metal1_pin_Offgrid), which whole-4 placed inside the partitions' copies of the kit's one-port memory: the top's GDS stream had renamed them, so sign-off did not take them as the kit's. The stream now keeps one copy of each kit cell; a sign-off run of the top on the new GDS is still to be made.
+- DRC of the assembled GDS. Sign-off checks the top with the partitions' layouts in place while the partitions are open on TopMetal2 density. In |run| it found 10 markers of TopMetal2's 5.0 um spacing beside wide lines (TM2.bR); the top's routing now keeps a 3.0 um keep-out along the straps' edges, and run whole-4 (commit 4fc175f) found none. Both runs found 8,192 Metal1 pin shapes off the 5 nm grid (metal1_pin_Offgrid), all inside the kit's one-port memories in the partitions, which the sign-off command checks inside at the top while it boxes the top's own memory of the same kind. They are the kit's layout, unchanged (the project's kit-memory check), and are listed on the project's pending list as an item of the sign-off command.
 - Timing of the APB and scan ports from their clock pins, which was not run (see Reference of the port budgets).
 - Capture timing. The constraints have a func and a shift mode. A capture cycle with ``scan_mode`` high and ``scan_en`` low is not a mode of its own, and no test patterns were generated.
 - The items still open in the project's status list (Hegemone-SFS, section Status). The thinnest margins at the top are flat setup of 0.104 ns (from the mean reference, slow corner), sign-off hold of 0.090 ns at the fast corner, and hold cells at 1.10% of the 2% limit.

@@ -274,7 +274,7 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 0
      - +0.082 (fast)
      - 0 real
-     - 8,192 off-grid pins in the partitions' renamed memory copies
+     - 8,192 off-grid pins in the kit's memories inside the partitions (tool item)
      - 485,914 cells
    * - release-4
      - 4fc175f
@@ -296,6 +296,26 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 0 real
      - not run
      - 487,762 cells
+   * - drc-5
+     - 3f14029
+     - sfs_top
+     - DRC without the extra rules and LVS on the first one-copy stream; SIGNOFF FAIL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition lost standard cells: Metal1 width, spacing, density
+     - 487,762 cells
+   * - drc-6
+     - 907e168
+     - sfs_top
+     - DRC without the extra rules and LVS on the fixed one-copy stream; open
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,192 off-grid pins in the kit's memories inside the partitions (tool item)
+     - 487,762 cells
 
 Records
 -------
@@ -306,7 +326,7 @@ Records
 - Partition back end (``partition-backend.rst``): the tree across the memory rows, NW.b1, and the sign-off subset with DRC and LVS.
 - Partition sign-off (``partition-signoff.rst``): the partition's whole sign-off runs in its four contexts.
 - Top back end (``top-backend.rst``): the H-tree, hold against the pin (R15), and three builds.
-- Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout three times (whole-1, whole-2 SIGNOFF PASS at every level; whole-3 open on density and TM2.bR; whole-4 open on density and the renamed memory copies, with its release runs), the top's DRC, the antenna check across the partition edges, and release runs.
+- Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout three times (whole-1, whole-2 SIGNOFF PASS at every level; whole-3 open on density and TM2.bR; whole-4 open on density and on the kit's memories checked inside the partitions, with its release runs and the DRC probes drc-5 and drc-6), the top's DRC, the antenna check across the partition edges, and release runs.
 - Hand-off constraints (``handoff-constraints.rst``): stand-alone SDC for each mode, context and corner, checked in a fresh session against sign-off; sign-off's parasitics in the hand-off; the PDK's newer cell Liberty misses setup.
 - Partition slice regions (``partition-regions.rst``): a placement region per hypothesis, the clock gates at the centre of their slices, and the workarounds that stay.
 - Density rules and fill (``density-fill.rst``): fill at both levels, the density before and after, and the partition's TopMetal2 minimum, which holds the top's DRC and LVS open.

@@ -211,7 +211,12 @@ Run whole-4 was ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone of com
             error inside/sfs_corr: nothing shows that this macro is clean ...
     SIGNOFF OPEN sfs_top (not signed off): 26 passed; open: drc, lvs, levels
 
-The off-grid markers were read from the DRC report against the top's GDS. All 8,192 lie inside the eight copies of the kit's one-port memory in the partitions, which the top's GDS stream had named ``RM_IHPSG13_1P_256x64_c2_bm_bist$1``. The stream reads the kit's file of that memory for the top's header buffer and the partition's GDS, which holds the same memory, and KLayout renames the second copy. Sign-off knows the kit's memories by name, so it boxed the header buffer's memory and checked inside the partitions' renamed copies. The pending row had called this a fault of the sign-off command; that was wrong, and the row now names the cause. Commit 3f14029 makes the stream keep one copy of each kit cell: it proves each renamed copy equal to the kit's cell on every layer and moves its placements to the kit's cell (one memory and 53 standard cells; 538 cells in the top's GDS instead of 724). The partition's GDS is unchanged. No sign-off run has read the new top GDS yet, so the row stays open.
+The off-grid markers were read from the DRC report against the top's GDS. All 8,192 lie inside the eight instances of the kit's one-port memory in the partitions, which the top's GDS stream had named ``RM_IHPSG13_1P_256x64_c2_bm_bist$1``: the stream reads the kit's file of that memory for the top's header buffer and the partition's GDS, which holds the same memory, and KLayout renames the second copy. Commit 907e168 (after a first version, 3f14029, that lost standard cells of the partition) makes the stream keep one copy of each kit cell. It proves each renamed copy equal to the kit's cell on every layer, rebuilds the parent's instances with the kit's cell and stops unless the parent's instance count and its area on every layer are unchanged (one memory and 53 standard cells; the partition's 319,055 instances kept).
+
+Two DRC and LVS runs of the top were made on the rebuilt GDS with a scratch configuration, kept out of the repository, that includes ``signoff/sfs_top.toml`` and sets ``[decks] extra_rules = false``, with ``--only drc,lvs``:
+
+- drc-5, on 3f14029's stream: LVS failed ``gds/macros`` (the partition differed from its own GDS) and DRC failed Metal1 width and spacing and the Activ, GatPoly and Metal1 density rules, because the partition had lost standard cells. This showed the first version's fault.
+- drc-6, on 907e168's stream (top layout of c3de384): LVS 12 of 13 items as in whole-4, with ``gds/macros`` passing; DRC (1,808 s) the same 8,192 off-grid markers, at the same places. The run notes the kit's one-port memory as a black box, yet checks inside its instances in the partitions: the command boxes only the memories that the top places itself. The renamed copy was therefore not the cause. The row on signoff/pending is a tool item again, with the own kit-memory check standing in.
 
 .. list-table::
    :header-rows: 1
@@ -254,5 +259,5 @@ On a second clean clone of 4fc175f, ``signoff run --release`` of the partition g
 Not run
 ~~~~~~~
 
-- A whole sign-off of the commits after 4fc175f, which change the top's tree stage (memory lead) and its GDS stream (one copy of each kit cell). The partition is unchanged by them.
+- A whole sign-off of the commits after 4fc175f, which change the top's tree stage (memory lead) and its GDS stream (one copy of each kit cell). The partition is unchanged by them. Of the top's checks only DRC without the extra rules and LVS (drc-6) and the routed groups that CI runs have read the new top.
 - ``make handoff`` on whole-4's build, which stopped on the failed skew check.

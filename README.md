@@ -6,7 +6,7 @@ Hegemone-SFS is the start-of-superframe acquisition subsystem of a wideband DVB-
 
 The picture is the routed top of commit 4fc175f (run whole-4): the four partitions around the spine, the H-tree's trunk along the spine, the candidate table near the centre and the header buffer at the east end. Pictures of the placed levels and of the routed partition are in `doc/images/`.
 
-The design is **not signed off at present**. Runs whole-1 (6ba6333) and whole-2 (8753801) gave SIGNOFF PASS at every level. Since then each partition hypothesis has its own slice, the record output has a skid register and the input register loads every cycle (two RTL changes after the freeze, each with its reason in the specification), the top's TopMetal2 straps are 10 um wide and fed at their ends, and both levels carry fill with the kit's density rules turned on. On a clean checkout of 4fc175f (run whole-4) the partition passed every check in all four contexts but the kit's TopMetal2 density minimum (TM2.c), which it cannot meet because the requirements leave TopMetal2 to the top. The top's TopMetal2 wires now keep 5 um from the wide straps, and the wide-line markers of whole-3 (TM2.bR) are gone. The top ended SIGNOFF OPEN: while the partition is open, sign-off checks inside it from the top, where LVS stops and DRC found 8,192 off-grid Metal1 pins. Those lay in the partitions' copies of a kit memory that the top's GDS stream had renamed, so that sign-off did not take them as the kit's; the stream now keeps one copy of each kit cell (commit 3f14029), and no sign-off run of the top has read the new GDS yet. The own skew check failed in whole-4 by 2 ps on the memory clock rule at the fast corner; the tree stage now keeps a 0.03 ns lead (commit c3de384), and every own check passes on that layout. Open items are on signoff/pending and below (runs/whole-signoff.rst). RTL is frozen (see the specification's section on RTL freeze).
+The design is **not signed off at present**. Runs whole-1 (6ba6333) and whole-2 (8753801) gave SIGNOFF PASS at every level. Since then each partition hypothesis has its own slice, the record output has a skid register and the input register loads every cycle (two RTL changes after the freeze, each with its reason in the specification), the top's TopMetal2 straps are 10 um wide and fed at their ends, and both levels carry fill with the kit's density rules turned on. On a clean checkout of 4fc175f (run whole-4) the partition passed every check in all four contexts but the kit's TopMetal2 density minimum (TM2.c), which it cannot meet because the requirements leave TopMetal2 to the top. The top's TopMetal2 wires now keep 5 um from the wide straps, and the wide-line markers of whole-3 (TM2.bR) are gone. The top ended SIGNOFF OPEN: while the partition is open, sign-off checks inside it from the top, where LVS stops and DRC found 8,192 off-grid Metal1 pins. Those lie inside the kit's memories in the partitions, which the command does not box at the top (a tool item on signoff/pending, with the own kit-memory check standing in). The own skew check failed in whole-4 by 2 ps on the memory clock rule at the fast corner; the tree stage now keeps a 0.03 ns lead (commit c3de384), and every own check passes on that layout. Open items are on signoff/pending and below (runs/whole-signoff.rst). RTL is frozen (see the specification's section on RTL freeze).
 
 ## Targets and results
 
@@ -45,8 +45,8 @@ Closed:
 
 Open:
 - The partition cannot meet the kit's TopMetal2 density minimum (TM2.c, 0.00% against 25%): the requirements have partitions use Metal1 to Metal5 and TopMetal1 and leave TopMetal2 to the top, whose straps and wires run over them; the assembled top reaches 35.97% (run fill-2). While that row is open the sign-off command does not take the partition as a black box at the top: the top's LVS stops on the partition, and its levels check is open (signoff/pending).
-- The top's DRC in whole-4 found 8,192 off-grid Metal1 pins, all inside the partitions' copies of the kit's one-port memory, which the top's GDS stream had renamed (`RM_IHPSG13_1P_256x64_c2_bm_bist$1`) so that sign-off did not box them as the kit's. Commit 3f14029 keeps one copy of each kit cell in the top's GDS, and the own kit-memory check (`make check-kit-cells`) now fails on a renamed copy; no sign-off run of the top has yet read the new GDS.
-- No whole sign-off has run on the current commit, whose top differs from whole-4's in its tree stage (memory lead, commit c3de384) and GDS stream. Release runs (`--release`) of whole-4 failed at every level: the partition on TM2.c, the top on the off-grid pins. Release 1.0 has not been made.
+- The top's DRC in whole-4 found 8,192 off-grid Metal1 pins, all inside the partitions' instances of the kit's one-port memory. The top's GDS stream had given those a renamed copy of the memory; commit 907e168 keeps one copy of each kit cell, but a DRC run of the top on the new GDS (without the extra rules, probe drc-6) found the same 8,192 markers: the sign-off command boxes only the memories that the top places itself and checks inside those in the partitions. This is listed as a tool item on signoff/pending, and the own kit-memory check (`make check-kit-cells`), which shows every memory in both GDS files equal to the kit's layout, stands in.
+- No whole sign-off has run on the current commit, whose top differs from whole-4's in its tree stage (memory lead, commit c3de384) and GDS stream; only the top's DRC without the extra rules and its LVS (probe drc-6) and the routed groups of CI have read it. Release runs (`--release`) of whole-4 failed at every level: the partition on TM2.c, the top on the off-grid pins. Release 1.0 has not been made.
 - The fill is not extracted; its capacitance is estimated at up to 11% of the partition's and 16% of the top's wiring capacitance (runs/density-fill.rst), against flat setup +0.295 ns and fast hold +0.068 ns at c3de384.
 - The stand-alone hand-off constraints reproduced sign-off's slacks on the whole-3 layouts (`make handoff` in run whole-3); `make handoff` on whole-4 stopped on the failed skew check and was not repeated. With the PDK's newer cell Liberty, setup is missed by up to 0.12 ns in the partition; sign-off and the flow use the platform's.
 - The start field's scrambling sequence is the specification's own and has not been compared with that of the DVB-S2X edition the demodulator follows.
