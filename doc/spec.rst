@@ -304,9 +304,9 @@ An earlier cut that sized the partitions for 1.3:1 at the plan's 260 um spine le
 - The top's west end holds the ports, the input, record and strobe registers and the APB logic. The candidate table, the lock state machine, the decision and the H-tree root are near the centre. The header buffer and the format decoder sit in the east half on the broadcast bus.
 - Every wide interface leaves by the west edge in the front end's bit order.
 
-The partitions route on Metal1 to Metal5 and have their supply straps on TopMetal1. Their grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and the TopMetal1 straps (2.2 um wide, 75.6 um pitch). The top adds TopMetal2 straps over the whole die, 10 um wide at the same pitch. No metal lies above TopMetal2, so the chip can meet these straps only at the west and east edges. Fed from both ends over 2.9 mm, 2.2 um straps would drop about 1.2% at the partitions' power, above the top's 1.0% share, and 10 um straps drop about 0.45%. Sign-off feeds the top at both ends of each strap. ``clk_sym`` runs on TopMetal2 along the spine to the H-tree root at the die centre, and on TopMetal1 for the stubs to the four taps, in tracks that the top's grid leaves free.
+The partitions route on Metal1 to Metal5 and have their supply straps on TopMetal1. Their grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and the TopMetal1 straps (2.2 um wide, 75.6 um pitch). The top adds TopMetal2 straps over the whole die, 10 um wide at the same pitch, VDD and VSS in turn 37.8 um apart. Their centres lie 41.58 um and then every 37.8 um from the south edge, a pattern symmetric about the die's horizontal centre line, so that in every partition's own frame, whichever way the copy is mirrored, they fall on the same lines: 26.46 um plus whole multiples of 37.8 um from the partition's spine-facing edge. No metal lies above TopMetal2, so the chip can meet these straps only at the west and east edges. Fed from both ends over 2.9 mm, 2.2 um straps would drop about 1.2% at the partitions' power, above the top's 1.0% share, and 10 um straps drop about 0.45%. Sign-off feeds the top at both ends of each strap. ``clk_sym`` runs on TopMetal2 along the spine to the H-tree root at the die centre, and on TopMetal1 for the stubs to the four taps, in tracks that the top's grid leaves free.
 
-Each level's GDS carries metal and Activ fill in its top cell, added after the merge, so the routed database and its extraction hold no fill. The partition fills Activ and Metal1 to TopMetal1 inside its outline and leaves TopMetal2 to the top. The top fills its spine and channel on every layer, and TopMetal2 over the whole die. Fill keeps off the memories on Metal1 to Metal4, and Activ fill keeps off every cell. GatPoly needs no fill, because the cells alone reach 19.6% in the partition and 22.5% in the assembled top against the kit's 15%. TopMetal2 belongs to the top, so the partition alone cannot meet the kit's TopMetal2 minimum of 25%, which the assembled top meets.
+Each level's GDS carries metal and Activ fill in its top cell, added after the merge, so the routed database and its extraction hold no fill. The partition fills Activ and Metal1 to TopMetal1 inside its outline. It also carries floating TopMetal2 fill, in bands between the lines of the top's straps, 4 um clear of a strap's edge and 4 um inside its outline, because the kit's global TopMetal2 density minimum (25%, TM2.c) is judged on each hardened block as well as on the assembled top. That fill is no routing and no grid: the partition's wires and supplies still end at Metal5 and TopMetal1, and TopMetal2's straps and wires remain the top's. The top keeps its TopMetal2 wires off the partition's fill with routing obstructions 1 um wider than each band, and its power-grid stage stops unless every strap lies on the lines in each partition's frame. The top fills its spine and channel on every layer, TopMetal2 included. Fill keeps off the memories on Metal1 to Metal4, and Activ fill keeps off every cell. GatPoly needs no fill, because the cells alone reach 19.6% in the partition and 22.5% in the assembled top against the kit's 15%.
 
 RTL freeze
 ----------

@@ -382,3 +382,50 @@ proc keep_out_wide_straps {} {
   }
   return $count
 }
+
+# PARTITION FILL KEEP-OUT
+# Each partition's GDS holds floating TopMetal2 fill in bands between the lines of the top's straps (see
+# partition_fill_bands in flow/common.tcl); its abstract does not show it, since the grid generator would then
+# take the whole partition as blocked on TopMetal2 and drop the straps over it. A routing obstruction over each
+# band, partition_fill_keepout wider than the fill on every side, keeps the top's TopMetal2 wires at the kit's fill
+# spacing, with the router's own spacing to the obstruction. Returns the number of obstructions made.
+proc keep_out_partition_fill {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer TopMetal2]
+  set margin [expr {round($::partition_fill_keepout * 1000)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "sfs_corr"} continue
+    set box [$inst getBBox]
+    set width [microns [$master getWidth]]
+    set height [microns [$master getHeight]]
+    foreach band [partition_fill_bands $width $height] {
+      lassign $band x1 y1 x2 y2
+      set x1 [expr {max($x1 - $margin, 0) / 1000.0}]
+      set y1 [expr {max($y1 - $margin, 0) / 1000.0}]
+      set x2 [expr {min($x2 + $margin, round($width * 1000)) / 1000.0}]
+      set y2 [expr {min($y2 + $margin, round($height * 1000)) / 1000.0}]
+      if {[$inst getOrient] in {R0 MX}} {
+        set left [expr {[$box xMin] + [dbu $x1]}]
+        set right [expr {[$box xMin] + [dbu $x2]}]
+      } else {
+        set left [expr {[$box xMax] - [dbu $x2]}]
+        set right [expr {[$box xMax] - [dbu $x1]}]
+      }
+      if {[$inst getOrient] in {R0 MY}} {
+        set bottom [expr {[$box yMin] + [dbu $y1]}]
+        set top [expr {[$box yMin] + [dbu $y2]}]
+      } else {
+        set bottom [expr {[$box yMax] - [dbu $y2]}]
+        set top [expr {[$box yMax] - [dbu $y1]}]
+      }
+      odb::dbObstruction_create $block $layer $left $bottom $right $top
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no partition fill band to keep out"
+  }
+  return $count
+}

@@ -117,6 +117,29 @@ proc spine_height {partition_width partition_height row_height channel} {
   expr {$rows * $row_height}
 }
 
+# TOPMETAL2 OVER THE PARTITIONS
+# The bands of a partition, in its own frame, in which it fills TopMetal2: the space between the lines on which
+# the top's straps may lie (settings.tcl), kept top_strap_fill_space from a strap's edge and partition_fill_edge
+# from the partition's edge, at least the kit's minimum fill width tall. Returns {x1 y1 x2 y2} in nm; flow/fill.py
+# finds the same bands.
+proc partition_fill_bands {width height} {
+  set step [expr {round($::strap_pitch * 1000) / 2}]
+  set phase [expr {round($::top_strap_phase * 1000)}]
+  set clear [expr {round($::top_strap_width * 1000) / 2 + round($::top_strap_fill_space * 1000)}]
+  set edge [expr {round($::partition_fill_edge * 1000)}]
+  set width [expr {round($width * 1000)}]
+  set height [expr {round($height * 1000)}]
+  set bands {}
+  for {set centre [expr {$phase - $step * ($phase / $step + 1)}]} {$centre < $height} {incr centre $step} {
+    set low [expr {max($centre + $clear, $edge)}]
+    set high [expr {min($centre + $step - $clear, $height - $edge)}]
+    if {$high - $low >= 5000} {
+      lappend bands [list $edge $low [expr {$width - $edge}] $high]
+    }
+  }
+  return $bands
+}
+
 proc add_blockage {x1 y1 x2 y2 soft} {
   set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
   if {$soft} {

@@ -21,6 +21,20 @@ def units(value):
     return int(round(value / dbu))
 
 
+def settings(*names):
+    # Values of the flow's settings file (lines "set NAME VALUE"); a missing name stops the fill.
+    values = {}
+    with open(os.environ["FLOW_SETTINGS"]) as file:
+        for line in file:
+            words = line.split()
+            if len(words) >= 3 and words[0] == "set" and words[1] in names:
+                values[words[1]] = float(words[2])
+    missing = [name for name in names if name not in values]
+    if missing:
+        raise RuntimeError(f"settings file lacks {', '.join(missing)}")
+    return [values[name] for name in names]
+
+
 # FILL RULES
 # Fill takes the free area of each layer, cut into pieces by a grid of lines anchored at the die's origin, so that
 # a rebuild gives the same shapes. The pitch less the cut is the largest piece, inside the filler width limit,
@@ -45,13 +59,64 @@ LAYERS = [
     ("TopMetal2", 134, True, 10.0, 3.0, 3.0, 5.0, 3.0, 4.0, 2.0),
 ]
 
+# TopMetal2 in the partition: bands between the lines on which the top's straps may lie, as flow/common.tcl
+# (partition_fill_bands) finds them for the top's routing obstructions. Each band is cut into rows at most the kit's
+# largest filler width tall and at least its smallest, and each row into pieces of the largest width.
+TM2_FILL_WIDTH = (5.0, 10.0)
+TM2_FILL_SPACE = 3.0
+STRAP_PITCH, STRAP_WIDTH, STRAP_PHASE, STRAP_FILL_SPACE, PARTITION_FILL_EDGE = settings(
+    "strap_pitch", "top_strap_width", "top_strap_phase", "top_strap_fill_space", "partition_fill_edge")
+
+
+def partition_fill_bands(width, height):
+    # In nm, as integers, as the Tcl does.
+    step = int(round(STRAP_PITCH * 1000)) // 2
+    phase = int(round(STRAP_PHASE * 1000))
+    clear = int(round(STRAP_WIDTH * 1000)) // 2 + int(round(STRAP_FILL_SPACE * 1000))
+    edge = int(round(PARTITION_FILL_EDGE * 1000))
+    bands = []
+    centre = phase - step * (phase // step + 1)
+    while centre < height:
+        low = max(centre + clear, edge)
+        high = min(centre + step - clear, height - edge)
+        if high - low >= 5000:
+            bands.append((edge, low, width - edge, high))
+        centre += step
+    return bands
+
+
+def partition_tm2_fill(frame):
+    if dbu != 0.001:
+        raise RuntimeError(f"the partition's TopMetal2 fill takes a 1 nm database unit, not {dbu}")
+    grid = units(GRID)
+    least, most = (units(value) for value in TM2_FILL_WIDTH)
+    space = units(TM2_FILL_SPACE)
+    fill = pya.Region()
+    for x1, y1, x2, y2 in partition_fill_bands(frame.width(), frame.height()):
+        tall = y2 - y1
+        rows = -(-(tall + space) // (most + space))
+        if rows > (tall + space) // (least + space):
+            rows -= 1
+        row = min(most, (tall - space * (rows - 1)) // rows // grid * grid)
+        if row < least:
+            raise RuntimeError(f"TopMetal2 band {y1}..{y2} nm holds no row")
+        for index in range(rows):
+            bottom = frame.bottom + y1 + index * (row + space)
+            left = frame.left + x1
+            while left + most <= frame.left + x2:
+                fill.insert(pya.Box(left, bottom, left + most, bottom + row))
+                left += most + space
+    return fill
+
+
 # Layers that the kit's memories draw: fill goes over a memory only above them.
 MEMORY_LAYERS = {1, 8, 10, 30, 50}
 
 # OUTLINE AND KEEP-OUTS
 # The die is the outline on 189/4 in the top cell. Activ fill stays off every cell, fill cells included, so that
 # no device layer lies over a cell. Memories keep out their own layers, and the partitions at the top every layer
-# that the partition owns, which is all but TopMetal2. The partition's fill keeps its own distance from its edge.
+# that the partition owns, TopMetal2 included since the partition fills it between the top's straps. The
+# partition's fill keeps its own distance from its edge.
 outline = pya.Region(top.shapes(layout.layer(189, 4)))
 if outline.is_empty():
     raise RuntimeError("no die outline on 189/4 in the top cell")
@@ -102,8 +167,7 @@ def keep_out(number):
         region += cells
     if number in MEMORY_LAYERS:
         region += memories
-    if number != 134:
-        region += partitions
+    region += partitions
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if info.layer == number and info.datatype == 23:
@@ -164,9 +228,16 @@ def pieces(area, pitch, cut, width, spacing, horizontal):
 # FILL
 fill_layers = {}
 for name, number, horizontal, pitch, cut, open_cut, width, spacing, space, edge in LAYERS:
-    if number == 134 and level != "sfs_top":
-        continue
     layer_start = time.time()
+    if number == 134 and level != "sfs_top":
+        fill = partition_tm2_fill(outline.bbox())
+        if not drawn(number).is_empty():
+            raise RuntimeError("the partition draws TopMetal2 of its own")
+        fill_layers[number] = fill
+        share = 100.0 * fill.area() / outline.area()
+        print(f"{name}: {fill.count()} pieces between the top's strap lines, {share:.2f}% of the die, "
+              f"{time.time() - layer_start:.1f} s")
+        continue
     area = outline.sized(-units(edge))
     area -= keep_out(number).sized(units(max(space, edge)))
     area -= drawn(number).sized(units(space))
@@ -180,6 +251,25 @@ for name, number, horizontal, pitch, cut, open_cut, width, spacing, space, edge 
     share = 100.0 * fill.area() / outline.area()
     dropped = open_dropped + channel_dropped
     print(f"{name}: {fill.count()} pieces, {share:.2f}% of the die, {dropped} dropped, {time.time() - layer_start:.1f} s")
+
+# PARTITION FILL AGAINST THE TOP'S TOPMETAL2
+# At the top, the partitions' TopMetal2 fill, placed with each copy, must keep the kit's fill spacing from every
+# TopMetal2 shape of the top: the straps, which lie on the lines that the fill leaves free, and the wires, which
+# keep out of the fill's bands by routing obstructions (flow/backend_top.tcl).
+if level == "sfs_top":
+    index = layout.find_layer(134, FILL_DATATYPE)
+    parts_fill = pya.Region(top.begin_shapes_rec(index)) if index is not None else pya.Region()
+    top_metal2 = drawn(134)
+    if parts_fill.is_empty() or top_metal2.is_empty():
+        raise RuntimeError("the partitions' TopMetal2 fill or the top's TopMetal2 is missing")
+    close = top_metal2.separation_check(parts_fill, units(TM2_FILL_SPACE))
+    overlap = top_metal2 & parts_fill
+    if not close.is_empty() or not overlap.is_empty():
+        raise RuntimeError(f"the partitions' TopMetal2 fill is within {TM2_FILL_SPACE} um of the top's TopMetal2 "
+                           f"at {close.count() + overlap.count()} places, first at "
+                           f"{(close.bbox() + overlap.bbox())}")
+    print(f"partitions' TopMetal2 fill: {parts_fill.count()} pieces, at least {TM2_FILL_SPACE} um from the top's "
+          f"TopMetal2")
 
 # WRITE
 # The shapes go into the top cell itself, as the sign-off decks allow, and the GDS is replaced only once it is

@@ -57,10 +57,10 @@ $(CORR)/finish/sfs_corr.odb $(CORR_FINAL)/sfs_corr.odb $(CORR_FINAL)/sfs_corr.de
 
 # Metal and Activ fill go into the stream alone, after the merge, so that the database and its extraction stay
 # as routed.
-$(CORR_FINAL)/sfs_corr.gds: $(CORR_FINAL)/sfs_corr.def $(call src,flow/merge_gds.py flow/fill.py)
+$(CORR_FINAL)/sfs_corr.gds: $(CORR_FINAL)/sfs_corr.def $(call src,flow/merge_gds.py flow/fill.py flow/settings.tcl)
 	LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(KLAYOUT) -zz -r flow/merge_gds.py > $(CORR_FINAL)/gds.log 2>&1 \
 	  || { tail -n 20 $(CORR_FINAL)/gds.log; exit 1; }
-	LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(KLAYOUT) -zz -r flow/fill.py > $(CORR_FINAL)/fill.log 2>&1 \
+	LEVEL=sfs_corr BUILD_DIR=$(BUILD) FLOW_SETTINGS=flow/settings.tcl $(KLAYOUT) -zz -r flow/fill.py > $(CORR_FINAL)/fill.log 2>&1 \
 	  || { tail -n 20 $(CORR_FINAL)/fill.log; rm -f $@; exit 1; }
 
 $(CORR)/abstract/sfs_corr.lef: $(ABSTRACT_INPUTS) $(call src,flow/abstract.tcl) $(BACKEND_COMMON)

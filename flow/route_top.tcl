@@ -64,6 +64,8 @@ check_placement
 # WIDE-LINE KEEP-OUT
 set keep_outs [keep_out_wide_straps]
 puts "keep-outs beside the wide straps: $keep_outs"
+set fill_keep_outs [keep_out_partition_fill]
+puts "keep-outs over the partitions' TopMetal2 fill: $fill_keep_outs"
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $folder/congestion.rpt
@@ -73,7 +75,8 @@ repair_antennas $antenna_cell -ratio_margin 30
 check_placement
 estimate_parasitics -global_routing
 write_db $folder/sfs_top_global.odb
-top_stage_report route [list overflow_markers $overflow antenna_cells $count strap_keep_outs $keep_outs]
+top_stage_report route [list overflow_markers $overflow antenna_cells $count strap_keep_outs $keep_outs \
+  fill_keep_outs $fill_keep_outs]
 file rename -force $folder/metrics.rpt $folder/global_metrics.rpt
 file rename -force $folder/timing.rpt $folder/global_timing.rpt
 

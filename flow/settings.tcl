@@ -92,6 +92,16 @@ set strap_width 2.2                ;# TopMetal1
 set top_strap_width 10.0           ;# TopMetal2, fed from its ends
 set strap_pitch 75.6
 set strap_offset 13.6
+# The top's TopMetal2 straps, VDD and VSS in turn at half the pitch, cross every partition on the same lines in
+# the partition's own frame however the copy is mirrored: their centres lie top_strap_phase plus whole
+# half-pitches above the partition's spine-facing edge (its y = 0). The kit's global TopMetal2 density minimum
+# (TM2.c, 25%) is judged on each hardened block, so the partition carries floating TopMetal2 fill between those
+# lines, in its GDS alone. The top places its straps on the lines and checks them, and keeps its TopMetal2 wires
+# off the fill with routing obstructions.
+set top_strap_phase 26.46
+set top_strap_fill_space 4.0       ;# partition fill to the edge of a strap line
+set partition_fill_edge 4.0        ;# partition TopMetal2 fill to the partition's edge
+set partition_fill_keepout 1.0     ;# the top's TopMetal2 routing obstruction beyond the fill
 set sram_strap_width 2.0           ;# Metal5 over the memories
 set sram_strap_pitch 20.0
 set sram_strap_offset 5.0

@@ -25,10 +25,10 @@ $(TOP)/finish/sfs_top.odb $(TOP)/final/sfs_top.def $(TOP)/final/sfs_top.odb $(TO
     $(TOP)/route/sfs_top.odb $(call src,flow/finish_top.tcl) $(TOP_BACKEND_COMMON)
 	mkdir -p $(TOP)/finish && $(call pnr,sfs_top,finish_top,$(TOP)/finish/finish.log)
 
-$(TOP)/final/sfs_top.gds: $(TOP)/final/sfs_top.def $(CORR_GDS) $(CORR)/abstract/sfs_corr.lef $(call src,flow/gds_top.py flow/fill.py)
+$(TOP)/final/sfs_top.gds: $(TOP)/final/sfs_top.def $(CORR_GDS) $(CORR)/abstract/sfs_corr.lef $(call src,flow/gds_top.py flow/fill.py flow/settings.tcl)
 	BUILD_DIR=$(BUILD) CORR_GDS=$(CORR_GDS) $(KLAYOUT) -zz -r flow/gds_top.py > $(@D)/gds.log 2>&1 \
 	  || { tail -n 20 $(@D)/gds.log; exit 1; }
-	LEVEL=sfs_top BUILD_DIR=$(BUILD) $(KLAYOUT) -zz -r flow/fill.py > $(@D)/fill.log 2>&1 \
+	LEVEL=sfs_top BUILD_DIR=$(BUILD) FLOW_SETTINGS=flow/settings.tcl $(KLAYOUT) -zz -r flow/fill.py > $(@D)/fill.log 2>&1 \
 	  || { tail -n 20 $(@D)/fill.log; rm -f $@; exit 1; }
 
 # CLOCK REPORTS

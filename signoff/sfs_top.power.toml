@@ -1,4 +1,4 @@
 # Written by scripts/power_sources.py from the top's final DEF: both ends of each TopMetal2 strap.
 [power]
-sources.VDD = [["TopMetal2", 5.80, 2168.20], ["TopMetal2", 2902.52, 2168.20], ["TopMetal2", 5.80, 2092.60], ["TopMetal2", 2902.52, 2092.60], ["TopMetal2", 5.80, 2017.00], ["TopMetal2", 2902.52, 2017.00], ["TopMetal2", 5.80, 1941.40], ["TopMetal2", 2902.52, 1941.40], ["TopMetal2", 5.80, 1865.80], ["TopMetal2", 2902.52, 1865.80], ["TopMetal2", 5.80, 1790.20], ["TopMetal2", 2902.52, 1790.20], ["TopMetal2", 5.80, 1714.60], ["TopMetal2", 2902.52, 1714.60], ["TopMetal2", 5.80, 1639.00], ["TopMetal2", 2902.52, 1639.00], ["TopMetal2", 5.80, 1563.40], ["TopMetal2", 2902.52, 1563.40], ["TopMetal2", 5.80, 1487.80], ["TopMetal2", 2902.52, 1487.80], ["TopMetal2", 5.80, 1412.20], ["TopMetal2", 2902.52, 1412.20], ["TopMetal2", 5.80, 1336.60], ["TopMetal2", 2902.52, 1336.60], ["TopMetal2", 5.80, 1261.00], ["TopMetal2", 2902.52, 1261.00], ["TopMetal2", 5.80, 1185.40], ["TopMetal2", 2902.52, 1185.40], ["TopMetal2", 5.80, 1109.80], ["TopMetal2", 2902.52, 1109.80], ["TopMetal2", 5.80, 1034.20], ["TopMetal2", 2902.52, 1034.20], ["TopMetal2", 5.80, 958.60], ["TopMetal2", 2902.52, 958.60], ["TopMetal2", 5.80, 883.00], ["TopMetal2", 2902.52, 883.00], ["TopMetal2", 5.80, 807.40], ["TopMetal2", 2902.52, 807.40], ["TopMetal2", 5.80, 731.80], ["TopMetal2", 2902.52, 731.80], ["TopMetal2", 5.80, 656.20], ["TopMetal2", 2902.52, 656.20], ["TopMetal2", 5.80, 580.60], ["TopMetal2", 2902.52, 580.60], ["TopMetal2", 5.80, 505.00], ["TopMetal2", 2902.52, 505.00], ["TopMetal2", 5.80, 429.40], ["TopMetal2", 2902.52, 429.40], ["TopMetal2", 5.80, 353.80], ["TopMetal2", 2902.52, 353.80], ["TopMetal2", 5.80, 278.20], ["TopMetal2", 2902.52, 278.20], ["TopMetal2", 5.80, 202.60], ["TopMetal2", 2902.52, 202.60], ["TopMetal2", 5.80, 127.00], ["TopMetal2", 2902.52, 127.00], ["TopMetal2", 5.80, 51.40], ["TopMetal2", 2902.52, 51.40]]
-sources.VSS = [["TopMetal2", 5.80, 2206.00], ["TopMetal2", 2902.52, 2206.00], ["TopMetal2", 5.80, 2130.40], ["TopMetal2", 2902.52, 2130.40], ["TopMetal2", 5.80, 2054.80], ["TopMetal2", 2902.52, 2054.80], ["TopMetal2", 5.80, 1979.20], ["TopMetal2", 2902.52, 1979.20], ["TopMetal2", 5.80, 1903.60], ["TopMetal2", 2902.52, 1903.60], ["TopMetal2", 5.80, 1828.00], ["TopMetal2", 2902.52, 1828.00], ["TopMetal2", 5.80, 1752.40], ["TopMetal2", 2902.52, 1752.40], ["TopMetal2", 5.80, 1676.80], ["TopMetal2", 2902.52, 1676.80], ["TopMetal2", 5.80, 1601.20], ["TopMetal2", 2902.52, 1601.20], ["TopMetal2", 5.80, 1525.60], ["TopMetal2", 2902.52, 1525.60], ["TopMetal2", 5.80, 1450.00], ["TopMetal2", 2902.52, 1450.00], ["TopMetal2", 5.80, 1374.40], ["TopMetal2", 2902.52, 1374.40], ["TopMetal2", 5.80, 1298.80], ["TopMetal2", 2902.52, 1298.80], ["TopMetal2", 5.80, 1223.20], ["TopMetal2", 2902.52, 1223.20], ["TopMetal2", 5.80, 1147.60], ["TopMetal2", 2902.52, 1147.60], ["TopMetal2", 5.80, 1072.00], ["TopMetal2", 2902.52, 1072.00], ["TopMetal2", 5.80, 996.40], ["TopMetal2", 2902.52, 996.40], ["TopMetal2", 5.80, 920.80], ["TopMetal2", 2902.52, 920.80], ["TopMetal2", 5.80, 845.20], ["TopMetal2", 2902.52, 845.20], ["TopMetal2", 5.80, 769.60], ["TopMetal2", 2902.52, 769.60], ["TopMetal2", 5.80, 694.00], ["TopMetal2", 2902.52, 694.00], ["TopMetal2", 5.80, 618.40], ["TopMetal2", 2902.52, 618.40], ["TopMetal2", 5.80, 542.80], ["TopMetal2", 2902.52, 542.80], ["TopMetal2", 5.80, 467.20], ["TopMetal2", 2902.52, 467.20], ["TopMetal2", 5.80, 391.60], ["TopMetal2", 2902.52, 391.60], ["TopMetal2", 5.80, 316.00], ["TopMetal2", 2902.52, 316.00], ["TopMetal2", 5.80, 240.40], ["TopMetal2", 2902.52, 240.40], ["TopMetal2", 5.80, 164.80], ["TopMetal2", 2902.52, 164.80], ["TopMetal2", 5.80, 89.20], ["TopMetal2", 2902.52, 89.20], ["TopMetal2", 5.80, 13.60], ["TopMetal2", 2902.52, 13.60]]
+sources.VDD = [["TopMetal2", 5.80, 2196.18], ["TopMetal2", 2902.52, 2196.18], ["TopMetal2", 5.80, 2120.58], ["TopMetal2", 2902.52, 2120.58], ["TopMetal2", 5.80, 2044.98], ["TopMetal2", 2902.52, 2044.98], ["TopMetal2", 5.80, 1969.38], ["TopMetal2", 2902.52, 1969.38], ["TopMetal2", 5.80, 1893.78], ["TopMetal2", 2902.52, 1893.78], ["TopMetal2", 5.80, 1818.18], ["TopMetal2", 2902.52, 1818.18], ["TopMetal2", 5.80, 1742.58], ["TopMetal2", 2902.52, 1742.58], ["TopMetal2", 5.80, 1666.98], ["TopMetal2", 2902.52, 1666.98], ["TopMetal2", 5.80, 1591.38], ["TopMetal2", 2902.52, 1591.38], ["TopMetal2", 5.80, 1515.78], ["TopMetal2", 2902.52, 1515.78], ["TopMetal2", 5.80, 1440.18], ["TopMetal2", 2902.52, 1440.18], ["TopMetal2", 5.80, 1364.58], ["TopMetal2", 2902.52, 1364.58], ["TopMetal2", 5.80, 1288.98], ["TopMetal2", 2902.52, 1288.98], ["TopMetal2", 5.80, 1213.38], ["TopMetal2", 2902.52, 1213.38], ["TopMetal2", 5.80, 1137.78], ["TopMetal2", 2902.52, 1137.78], ["TopMetal2", 5.80, 1062.18], ["TopMetal2", 2902.52, 1062.18], ["TopMetal2", 5.80, 986.58], ["TopMetal2", 2902.52, 986.58], ["TopMetal2", 5.80, 910.98], ["TopMetal2", 2902.52, 910.98], ["TopMetal2", 5.80, 835.38], ["TopMetal2", 2902.52, 835.38], ["TopMetal2", 5.80, 759.78], ["TopMetal2", 2902.52, 759.78], ["TopMetal2", 5.80, 684.18], ["TopMetal2", 2902.52, 684.18], ["TopMetal2", 5.80, 608.58], ["TopMetal2", 2902.52, 608.58], ["TopMetal2", 5.80, 532.98], ["TopMetal2", 2902.52, 532.98], ["TopMetal2", 5.80, 457.38], ["TopMetal2", 2902.52, 457.38], ["TopMetal2", 5.80, 381.78], ["TopMetal2", 2902.52, 381.78], ["TopMetal2", 5.80, 306.18], ["TopMetal2", 2902.52, 306.18], ["TopMetal2", 5.80, 230.58], ["TopMetal2", 2902.52, 230.58], ["TopMetal2", 5.80, 154.98], ["TopMetal2", 2902.52, 154.98], ["TopMetal2", 5.80, 79.38], ["TopMetal2", 2902.52, 79.38]]
+sources.VSS = [["TopMetal2", 5.80, 2158.38], ["TopMetal2", 2902.52, 2158.38], ["TopMetal2", 5.80, 2082.78], ["TopMetal2", 2902.52, 2082.78], ["TopMetal2", 5.80, 2007.18], ["TopMetal2", 2902.52, 2007.18], ["TopMetal2", 5.80, 1931.58], ["TopMetal2", 2902.52, 1931.58], ["TopMetal2", 5.80, 1855.98], ["TopMetal2", 2902.52, 1855.98], ["TopMetal2", 5.80, 1780.38], ["TopMetal2", 2902.52, 1780.38], ["TopMetal2", 5.80, 1704.78], ["TopMetal2", 2902.52, 1704.78], ["TopMetal2", 5.80, 1629.18], ["TopMetal2", 2902.52, 1629.18], ["TopMetal2", 5.80, 1553.58], ["TopMetal2", 2902.52, 1553.58], ["TopMetal2", 5.80, 1477.98], ["TopMetal2", 2902.52, 1477.98], ["TopMetal2", 5.80, 1402.38], ["TopMetal2", 2902.52, 1402.38], ["TopMetal2", 5.80, 1326.78], ["TopMetal2", 2902.52, 1326.78], ["TopMetal2", 5.80, 1251.18], ["TopMetal2", 2902.52, 1251.18], ["TopMetal2", 5.80, 1175.58], ["TopMetal2", 2902.52, 1175.58], ["TopMetal2", 5.80, 1099.98], ["TopMetal2", 2902.52, 1099.98], ["TopMetal2", 5.80, 1024.38], ["TopMetal2", 2902.52, 1024.38], ["TopMetal2", 5.80, 948.78], ["TopMetal2", 2902.52, 948.78], ["TopMetal2", 5.80, 873.18], ["TopMetal2", 2902.52, 873.18], ["TopMetal2", 5.80, 797.58], ["TopMetal2", 2902.52, 797.58], ["TopMetal2", 5.80, 721.98], ["TopMetal2", 2902.52, 721.98], ["TopMetal2", 5.80, 646.38], ["TopMetal2", 2902.52, 646.38], ["TopMetal2", 5.80, 570.78], ["TopMetal2", 2902.52, 570.78], ["TopMetal2", 5.80, 495.18], ["TopMetal2", 2902.52, 495.18], ["TopMetal2", 5.80, 419.58], ["TopMetal2", 2902.52, 419.58], ["TopMetal2", 5.80, 343.98], ["TopMetal2", 2902.52, 343.98], ["TopMetal2", 5.80, 268.38], ["TopMetal2", 2902.52, 268.38], ["TopMetal2", 5.80, 192.78], ["TopMetal2", 2902.52, 192.78], ["TopMetal2", 5.80, 117.18], ["TopMetal2", 2902.52, 117.18], ["TopMetal2", 5.80, 41.58], ["TopMetal2", 2902.52, 41.58]]
