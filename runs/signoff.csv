@@ -61,16 +61,16 @@ sfs_corr-sw,timed_endpoints,24562
 sfs_corr-sw,wire_length_um,1.55882e+06
 sfs_top,bench_strobe_latency_cycles,19
 sfs_top,bench_symbols_per_cycle,1
-sfs_top,cell_area_um2,485914
+sfs_top,cell_area_um2,465270
 sfs_top,core_area_um2,6.46473e+06
 sfs_top,die_area_um2,6.50812e+06
 sfs_top,excepted_endpoints,490
 sfs_top,exceptions,10
-sfs_top,hold_slack_ns,0.082247
+sfs_top,hold_slack_ns,0.127476
 sfs_top,max_delays_ns,26.666
 sfs_top,period_ns,6.666
-sfs_top,power_mw,371.506
-sfs_top,setup_slack_ns,0.436557
+sfs_top,power_mw,361.8
+sfs_top,setup_slack_ns,0.465577
 sfs_top,synth_cells,22057
 sfs_top,timed_endpoints,20980
-sfs_top,wire_length_um,1.63311e+06
+sfs_top,wire_length_um,1.62418e+06
