@@ -35,12 +35,12 @@ The block may be placed in any orientation that keeps the west edge against the 
 Layers
 ~~~~~~
 
-The partitions route their signals on Metal1 to Metal5 and carry their supply straps on TopMetal1. The top routes on Metal2 to TopMetal2, runs the H-tree on TopMetal1 and TopMetal2, and lays supply straps on TopMetal2 over the whole die and on TopMetal1 in the spine and the channel. The top's TopMetal2 wires keep a routing keep-out of 3.0 um along each long edge of the 10 um straps, so that with the layer's 2.0 um spacing they stand at least 5.0 um from a strap, as the kit's wide-line rule (TM2.bR) asks beside a line over 2.5 um wide. The chip may route over the block on no layer, since TopMetal2 is the last metal of the kit. Sign-off of the block assumed nothing above it.
+The partitions route their signals on Metal1 to Metal5 and carry their supply straps on TopMetal1. Each partition's GDS also holds floating TopMetal2 fill, in bands between the lines of the top's straps, because the kit's global TopMetal2 density minimum (25%) is judged on the partition alone: 4,578 pieces of at most 10 x 8.4 um, 33.49% of the partition, 4 um clear of a strap and 4 um inside the partition's outline. The partition's abstract does not show this fill; the top keeps its TopMetal2 wires off it with routing obstructions 1 um wider than each band (84 in all), and the top's fill step stops unless the partitions' fill stands at least 3.0 um from every TopMetal2 shape of the top. The top routes on Metal2 to TopMetal2, runs the H-tree on TopMetal1 and TopMetal2, and lays supply straps on TopMetal2 over the whole die and on TopMetal1 in the spine and the channel. The top's TopMetal2 wires keep a routing keep-out of 3.0 um along each long edge of the 10 um straps, so that with the layer's 2.0 um spacing they stand at least 5.0 um from a strap, as the kit's wide-line rule (TM2.bR) asks beside a line over 2.5 um wide. The chip may route over the block on no layer, since TopMetal2 is the last metal of the kit. Sign-off of the block assumed nothing above it.
 
 Keep-out
 ~~~~~~~~
 
-The layout stays inside its outline on every layer. In the GDS of |run| the top cell's box is the outline, (0, 0; 2,908.32, 2,237.76). On the north, east and south edges the nearest shapes are fill, 1.2 um inside the outline on Activ, 1.0 um on Metal1 to Metal5 and 2.0 um on TopMetal1. On TopMetal2 the strap ends, 4.8 um inside the east edge, come nearest. Each of these distances is at least the kit's minimum space of its layer, of which TopMetal2's 2.0 um is the largest. The fill pieces are at most 7 um long and the straps lie 8.6 um or more from the north and south edges, so TopMetal2's 5.0 um spacing beside long wide lines (TM2.bR) holds across these edges as well.
+The layout stays inside its outline on every layer. In the GDS of |run| the top cell's box is the outline, (0, 0; 2,908.32, 2,237.76). On the north, east and south edges the nearest shapes are fill, 1.2 um inside the outline on Activ, 1.0 um on Metal1 to Metal5 and 2.0 um on TopMetal1. On TopMetal2 the strap ends, 4.8 um inside the east edge, come nearest. Each of these distances is at least the kit's minimum space of its layer, of which TopMetal2's 2.0 um is the largest. The straps lie 36.58 um from the north and south edges, so TopMetal2's 5.0 um spacing beside long wide lines (TM2.bR), which concerns drawn lines only, holds across these edges as well.
 
 We therefore ask for no keep-out. The chip's cells and wires may come up to the north, east and south edges on every layer. On the west edge the front end may abut, and its wires meet the pins at x = 0. A chip strap that joins one of the block's TopMetal2 straps stays on that strap's track (see Power).
 
@@ -195,7 +195,7 @@ The first repeater must therefore sit within about 850 um of the pin. We recomme
 Clocks
 ------
 
-``clk_sym`` (150 MHz) enters at the west edge on Metal3 at y = 1,109.22 um. A buffer beside the pin starts the H-tree's trunk, which runs east on TopMetal2 at y = 1,128.70 um, midway between two supply straps, to the root at the die centre. Two arms take it to x = 717.12 and 2,191.20 um, where stubs on TopMetal1 reach a tap buffer beside each partition's clock pin. A fifth branch beside the root drives the tree of the top's registers, which is delayed to the partitions' latency. The H-tree stage places these buffers by query (``flow/htree.tcl``, part of the hand-off).
+``clk_sym`` (150 MHz) enters at the west edge on Metal3 at y = 1,109.22 um. A buffer beside the pin starts the H-tree's trunk, which runs east on TopMetal2 at y = 1,118.88 um, the die's horizontal centre line and midway between two supply straps, to the root at the die centre. Two arms take it to x = 717.12 and 2,191.20 um, where stubs on TopMetal1 reach a tap buffer beside each partition's clock pin. A fifth branch beside the root drives the tree of the top's registers, which is delayed to the partitions' latency. The H-tree stage places these buffers by query (``flow/htree.tcl``, part of the hand-off).
 
 .. list-table:: H-tree buffers, |run|
    :header-rows: 1
@@ -319,9 +319,11 @@ The supply pins are the top's TopMetal2 straps, ``VDD`` and ``VSS``. They run ea
    * - Pitch of each net
      - 75.6 um, ``VDD`` and ``VSS`` 37.8 um apart
    * - First strap
-     - ``VSS`` centred at y = 13.6 um, then ``VDD`` at y = 51.4 um
+     - ``VSS`` centred at y = 41.58 um, then ``VDD`` at y = 79.38 um
    * - Straps
-     - 29 ``VDD`` (to y = 2,168.2 um), 30 ``VSS`` (to y = 2,206.0 um)
+     - 29 ``VSS`` (to y = 2,158.38 um), 29 ``VDD`` (to y = 2,196.18 um), symmetric about the line y = 1,118.88 um
+   * - Lines in each partition's frame
+     - 26.46 um plus whole multiples of 37.8 um from the partition's spine-facing edge, the same in all four copies
    * - Supply
      - 1.2 V nominal, 1.08 V at the slow corner
 
@@ -449,7 +451,7 @@ Hand-off views
      - a timing session per file on sign-off's parasitics
      - one file each
    * - ``sfs_corr/sfs_corr.gds``
-     - the partition's layout with its cells, memories and fill, TopMetal2 left to the top
+     - the partition's layout with its cells, memories and fill, TopMetal2 fill between the lines of the top's straps
      - GDS merge of the partition, then its fill
      - all
    * - ``sfs_corr/sfs_corr.lef``
