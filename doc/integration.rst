@@ -1,11 +1,11 @@
 Hegemone-SFS integration notes
 ==============================
 
-.. |run| replace:: whole-3 (commit c0e8b8f)
+.. |run| replace:: whole-6 (commit 8169a39)
 
 Hegemone-SFS goes into the demodulator as one hard block, ``sfs_top``, complete down to its GDS. It holds the four correlator partitions, the top's logic and 18 SRAM macros. It has one functional clock at 150 MHz, an APB clock, two resets, a scan interface and one supply pair on TopMetal2, and all of its signal ports lie in one window on the west edge. The function is given in the specification (Hegemone-SFS specification) and the behaviour at the ports in the interface specification (Hegemone-SFS interface). These notes give what the chip needs to place, connect, power, time and test the block.
 
-Unless a table says otherwise, the figures come from run |run|, the whole sign-off from a clean checkout followed by the hand-off, as the run table (Runs) lists it. The partition's sign-off ended OPEN in all four contexts, with only the TopMetal2 density minimum open (see What integration must confirm). The top's ended FAIL, on DRC of the assembled GDS and on LVS, which does not take the partitions as clean while their own runs are open. Run whole-4 (commit 4fc175f) mended the DRC of the top's own wires; its figures are in the run record (Whole sign-off) and differ little from these. Every own check, both simulations and the equivalence of the routed netlists passed, and so did every check of the hand-off. The block is therefore not signed off at this commit.
+Unless a table says otherwise, the figures come from run |run|, the whole sign-off from a clean checkout followed by the hand-off, as the run table (Runs) lists it. Sign-off gave SIGNOFF PASS for the partition in all four contexts and for the top, which took the partition as a clean black box in DRC and LVS and passed its check of the levels. Every own check, both simulations and the equivalence of the routed netlists passed, and so did every check of the hand-off. The project's pending list is empty, so the block is signed off at this commit, which is release 1.0. The release runs of that commit (sign-off with ``--release`` at every level and context) all gave SIGNOFF PASS and are recorded in the release record (Release 1.0).
 
 Outline
 -------
@@ -40,9 +40,9 @@ The partitions route their signals on Metal1 to Metal5 and carry their supply st
 Keep-out
 ~~~~~~~~
 
-The layout stays inside its outline on every layer. In the GDS of |run| the top cell's box is the outline, (0, 0; 2,908.32, 2,237.76). On the north, east and south edges the nearest shapes are fill, 1.2 um inside the outline on Activ, 1.0 um on Metal1 to Metal5 and 2.0 um on TopMetal1. On TopMetal2 the strap ends, 4.8 um inside the east edge, come nearest. Each of these distances is at least the kit's minimum space of its layer, of which TopMetal2's 2.0 um is the largest. The straps lie 36.58 um from the north and south edges, so TopMetal2's 5.0 um spacing beside long wide lines (TM2.bR), which concerns drawn lines only, holds across these edges as well.
+The layout stays inside its outline on every layer. In the GDS of |run| the top cell's box is the outline, (0, 0; 2,908.32, 2,237.76). On the north, east and south edges the nearest shapes are fill, 1.2 um inside the outline on Activ, 1.0 um on Metal1 to Metal5 and 2.0 um on TopMetal1 and TopMetal2. The east edge is also the outer edge of the NE and SE partitions, and there their own wires come nearer, 0.38 um inside the outline on Metal2 and Metal4 and about 0.8 um on Metal3 and Metal5. Each of these distances is at least the kit's minimum space of its layer, of which TopMetal2's 2.0 um is the largest. The straps lie 36.58 um from the north and south edges, so TopMetal2's 5.0 um spacing beside long wide lines (TM2.bR), which concerns drawn lines only, holds across these edges as well.
 
-We therefore ask for no keep-out. The chip's cells and wires may come up to the north, east and south edges on every layer. On the west edge the front end may abut, and its wires meet the pins at x = 0. A chip strap that joins one of the block's TopMetal2 straps stays on that strap's track (see Power).
+We therefore ask for no keep-out. The chip's cells and wires may come up to the north, east and south edges on every layer. The one exception is a chip wire of 10 um or more in width running along the east edge on Metal2 to Metal5, which must stay 0.3 um outside it, because the technology LEF's spacing table asks 0.60 um beside such a wire and the partitions' wires lie 0.38 um inside. On the west edge the front end may abut, and its wires meet the pins at x = 0. A chip strap that joins one of the block's TopMetal2 straps stays on that strap's track (see Power).
 
 Pins
 ----
@@ -158,7 +158,7 @@ The constraints take each input as driven by an ``sg13g2_buf_4`` and load each o
      - 2.0 ns each way, in shift only
      - ``scan_in`` stable until the reference (see Test)
 
-In |run| the ports had 0.667 ns of setup slack from the pin at the slow corner (``sof_strobe`` the worst) and 0.547 / 0.189 ns of hold slack at the slow / fast corner (``s_axis_tdata[30]`` the worst at the fast corner). Records leave their pins at most 2.472 ns after the edge at the slow corner, against 3.466 ns that the budget allows.
+In |run| the ports had 0.560 ns of setup slack from the pin at the slow corner (``sof_strobe`` the worst) and 0.394 / 0.136 ns of hold slack at the slow / fast corner (``s_axis_tdata[23]`` the worst at the fast corner). Records leave their pins at most 2.509 ns after the edge at the slow corner, against 3.466 ns that the budget allows.
 
 Front end and record sink
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,7 +172,7 @@ Carrier loop
 
 ``sof_strobe`` is a one-cycle pulse on ``clk_sym``, and the carrier loop must sample it on ``clk_sym``. A synchronizer to another clock would lose it.
 
-At the slow corner the strobe register is clocked 1.714 ns after the edge at the ``clk_sym`` pin, and the strobe reaches its pin at 2.499 ns (|run|, flat timing from the pin). The 3.3 ns output delay requires it by 3.166 ns, which leaves 0.667 ns. Because that budget was set with 10 fF at the pin, the wire to the first repeater has to come out of those 0.667 ns.
+At the slow corner the strobe register is clocked 1.720 ns after the edge at the ``clk_sym`` pin, and the strobe reaches its pin at 2.606 ns (|run|, flat timing from the pin). The 3.3 ns output delay requires it by 3.166 ns, which leaves 0.560 ns. Because that budget was set with 10 fF at the pin, the wire to the first repeater has to come out of those 0.560 ns.
 
 We estimated that wire at the slow corner with the 5% derate. The pin's port buffer (``sg13g2_buf_2``) drives a wire of 2.1 ohm/um and 0.2 fF/um, which is the kit's average signal wire with 15% added, into an ``sg13g2_buf_8`` repeater. The table gives the delay at the repeater's output over that of a repeater at the pin.
 
@@ -190,7 +190,7 @@ We estimated that wire at the slow corner with the 5% derate. The pin's port buf
    * - 800
      - 0.61
 
-The first repeater must therefore sit within about 850 um of the pin. We recommend 400 um, which keeps half of the margin against the error of the estimate. From that repeater on, the 3.3 ns covers the rest of the route and the carrier loop's setup. With the wire estimate of the constraints (Hegemone-SFS constraints, section Peak chain), 0.25 ns for a repeater plus 0.6 ns/mm, and 0.1 ns of setup, the budget reaches about 4.9 mm. This holds if ``clk_sym`` reaches the carrier loop's register no earlier than it reaches the block's ``clk_sym`` pin. All of these figures are estimates and were not taken from a layout.
+The first repeater must therefore sit within about 730 um of the pin. We recommend 350 um, which keeps about half of the margin against the error of the estimate. From that repeater on, the 3.3 ns covers the rest of the route and the carrier loop's setup. With the wire estimate of the constraints (Hegemone-SFS constraints, section Peak chain), 0.25 ns for a repeater plus 0.6 ns/mm, and 0.1 ns of setup, the budget reaches about 4.9 mm. This holds if ``clk_sym`` reaches the carrier loop's register no earlier than it reaches the block's ``clk_sym`` pin. All of these figures are estimates and were not taken from a layout.
 
 Clocks
 ------
@@ -208,7 +208,7 @@ Clocks
    * - ``htree_trunk``
      - sg13g2_buf_16
      - 14.88
-     - 1,130.22
+     - 1,118.88
      - the root
    * - ``htree_root``
      - sg13g2_buf_16
@@ -217,8 +217,8 @@ Clocks
      - both arms and the top's branch
    * - ``htree_arm_west``, ``htree_arm_east``
      - sg13g2_buf_16
-     - 724.80, 2,191.20
-     - 1,134.00, 1,179.36
+     - 717.12, 2,191.20
+     - 1,118.88, 1,179.36
      - two taps each
    * - ``htree_tap_sw``, ``htree_tap_nw``
      - sg13g2_buf_8
@@ -232,8 +232,8 @@ Clocks
      - one partition's clock pin
    * - ``htree_top``
      - sg13g2_buf_16
-     - 1,457.76
-     - 1,126.44
+     - 1,445.76
+     - 1,115.10
      - the top's tree, 3,872 clock pins
 
 Arrivals after the edge at the ``clk_sym`` pin are given below. The taps come from the tap check on the flat netlists, the port-register mean from sign-off's port skew item, and the other columns from the top's clock report at the finish stage, which takes the partitions' trees from their timing views.
@@ -247,22 +247,22 @@ Arrivals after the edge at the ``clk_sym`` pin are given below. The taps come fr
      - Port-register mean
      - Insertion delay
    * - slow
-     - 0.665 to 0.669
-     - 1.686 to 1.718
-     - 1.660
-     - 1.792
+     - 0.691 to 0.695
+     - 1.661 to 1.747
+     - 1.675
+     - 1.819
    * - typical
-     - 0.420 to 0.423
-     - 1.077 to 1.098
-     - 1.050
-     - 1.139
+     - 0.437 to 0.439
+     - 1.058 to 1.113
+     - 1.051
+     - 1.156
    * - fast
-     - 0.281 to 0.282
-     - 0.727 to 0.741
-     - 0.708
-     - 0.771
+     - 0.290 to 0.292
+     - 0.710 to 0.748
+     - 0.700
+     - 0.782
 
-The insertion check on the flat netlists reads 1.608 to 1.843 ns at the slow corner, against the limit of 5.1 ns and the 2.4 ns that the output registers are held to.
+The insertion check on the flat netlists reads 1.484 to 1.870 ns at the slow corner, against the limit of 5.1 ns and the 2.4 ns that the output registers are held to.
 
 Reference of the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,31 +276,31 @@ The constraints count the port budgets from the mean clock arrival at the port r
      - ``clk_sym``
      - ``clk_apb``
    * - slow
-     - 1.660
+     - 1.675
      - 0.529
    * - typical
-     - 1.050
+     - 1.051
      - 0.328
    * - fast
-     - 0.708
-     - 0.213
+     - 0.700
+     - 0.215
 
 Counted from the ``clk_sym`` pin instead, outputs must leave about 1.7 ns sooner and inputs may change about 1.7 ns sooner after the edge. Only the setup of the inputs becomes easier. We therefore time the symbol clock's ports from the pin as well, with our flat timing script, and their budgets in the port table hold from the pin at the slow and fast corners. The APB and scan ports were timed from the mean reference only.
 
 Hold at the symbol inputs (R15)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Finding R15 of the design review table (Design review) showed that the input registers, clocked well after the edge at the pin, missed hold when the front end's data could change right at the edge. The input paths now carry enough delay to meet hold against the pin's edge with a minimum input delay of 0 ns, at both corners. The front end must keep ``s_axis_tvalid`` and ``s_axis_tdata`` stable until the ``clk_sym`` edge has reached the block's pin. Its minimum clock-to-output and wire delay must cover any lead of its clock over the block's ``clk_sym`` pin. The same applies to the record sink's ``m_axis_tready``. In |run| the block had 0.189 ns to spare at the fast corner and 0.547 ns at the slow corner, and the chip must meet this rule without counting on that margin.
+Finding R15 of the design review table (Design review) showed that the input registers, clocked well after the edge at the pin, missed hold when the front end's data could change right at the edge. The input paths now carry enough delay to meet hold against the pin's edge with a minimum input delay of 0 ns, at both corners. The front end must keep ``s_axis_tvalid`` and ``s_axis_tdata`` stable until the ``clk_sym`` edge has reached the block's pin. Its minimum clock-to-output and wire delay must cover any lead of its clock over the block's ``clk_sym`` pin. The same applies to the record sink's ``m_axis_tready``. In |run| the block had 0.136 ns to spare at the fast corner and 0.394 ns at the slow corner, and the chip must meet this rule without counting on that margin.
 
 APB clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk_apb`` (50 MHz) is asynchronous to ``clk_sym`` and needs no phase relation with it. It enters at y = 1,145.34 um and is buffered by a small tree at the west end (insertion 0.536 to 0.545 ns at the slow corner). All paths between the two clocks belong to the APB handshake or to the symbol reset passed into the APB side. Each crossing has two-stage synchronizers and is bounded inside the block at one period of the capturing clock. The chip's constraints should treat the two clocks as asynchronous at this block.
+``clk_apb`` (50 MHz) is asynchronous to ``clk_sym`` and needs no phase relation with it. It enters at y = 1,145.34 um and is buffered by a small tree at the west end (insertion 0.481 to 0.557 ns at the slow corner). All paths between the two clocks belong to the APB handshake or to the symbol reset passed into the APB side. Each crossing has two-stage synchronizers and is bounded inside the block at one period of the capturing clock. The chip's constraints should treat the two clocks as asynchronous at this block.
 
 Scan shift
 ~~~~~~~~~~
 
-In shift both clocks run at 25 MHz (40 ns) and in phase, as the shift constraints assume. Shift timing had 2.257 ns of setup slack at the slow corner and 0.090 ns of hold slack at the fast corner in sign-off.
+In shift both clocks run at 25 MHz (40 ns) and in phase, as the shift constraints assume. Shift timing had 1.992 ns of setup slack at the slow corner and 0.127 ns of hold slack at the fast corner in sign-off.
 
 Power
 -----
@@ -340,18 +340,18 @@ The IR-drop limit of 3% per rail is shared between the levels, 1.0% for the top 
      - ``VSS``
    * - ``sfs_top``, fed at both ends
      - 1.0%
-     - 0.406% (4.87 mV)
-     - 0.339% (4.07 mV)
+     - 0.404% (4.84 mV)
+     - 0.341% (4.09 mV)
    * - ``sfs_corr``, each context
      - 2.0%
      - 0.171% (2.05 mV)
      - 0.162% (1.94 mV)
    * - Sum
      - 3.0%
-     - 0.577%
-     - 0.501%
+     - 0.574%
+     - 0.502%
 
-The block draws 372 mW at the typical corner on the workload run (each partition 81.0 mW), from activity without cell delays, so glitch power is left out. A feed at one end of the straps only was not analysed.
+The block draws 362 mW at the typical corner on the workload run (each partition 81.0 mW), from activity without cell delays, so glitch power is left out. A feed at one end of the straps only was not analysed.
 
 Resets
 ------
@@ -414,7 +414,7 @@ In shift the tester must hold:
 
 - ``scan_en`` and ``scan_mode`` high. ``scan_en`` is also the test enable of the hypotheses' clock gates and opens them all.
 - ``rst_sym_n`` and ``apb_presetn`` high. With ``scan_mode`` high the reset synchronizers are bypassed, and shift was timed only with both resets released.
-- ``clk_sym`` and ``clk_apb`` at 25 MHz and in phase. ``scan_in`` must be valid at most 2.0 ns after the mean arrival at the port registers (1.660 ns after the pin's edge at the slow corner) and stable until that arrival. ``scan_out`` leaves 2.0 ns of the period to the tester.
+- ``clk_sym`` and ``clk_apb`` at 25 MHz and in phase. ``scan_in`` must be valid at most 2.0 ns after the mean arrival at the port registers (1.675 ns after the pin's edge at the slow corner) and stable until that arrival. ``scan_out`` leaves 2.0 ns of the period to the tester.
 
 One load of the longest chain (1,290 flops) takes 51.6 us at 25 MHz. In functional use ``scan_en`` and ``scan_mode`` must be low. The scan shift simulation of the routed netlists pushed 7,106 bits through all 20 chains with none wrong.
 
@@ -507,9 +507,9 @@ What integration must confirm
 -----------------------------
 
 - The start field's scrambling sequence. The chips are scrambled by the sequence that the specification defines (Hegemone-SFS specification, section Start field), ``sfs_pkg::SOSF_SCRAMBLE``, which we chose to break the repetition of the Walsh-Hadamard rows (R12). It has not been compared with the sequence of the DVB-S2X edition that the demodulator follows. The sequence is fixed in the correlators' logic, so a different one means a change to the package and the reference model and a new build and sign-off of both levels.
-- Density. Both levels carry metal and Activ fill in their GDS, and sign-off checks the kit's density rules at each level. The partition alone passes all of them but the TopMetal2 minimum of 25%, because TopMetal2 over it belongs to the top, and the project's pending list carries that rule. The assembled top passes them, with TopMetal2 at 35.97% over the die (run fill-2, Density rules and fill). Windows that take in both the block and the chip around it are left to the chip's own check. The fill is in the GDS only, so neither extraction nor sign-off timing includes its capacitance.
+- Density. Both levels carry metal and Activ fill in their GDS, and sign-off checks the kit's density rules at each level. Each level passes all of them alone, the partition with its own TopMetal2 fill (see Layers). TopMetal2 stands at 33.49% of the partition and 54.67% of the assembled top in |run|. Windows that take in both the block and the chip around it are left to the chip's own check. The fill is in the GDS only, so neither extraction nor sign-off timing includes its capacitance.
 - The feed at both ends of every TopMetal2 strap (see Power).
-- DRC of the assembled GDS. Sign-off checks the top with the partitions' layouts in place while the partitions are open on TopMetal2 density. In |run| it found 10 markers of TopMetal2's 5.0 um spacing beside wide lines (TM2.bR); the top's routing now keeps a 3.0 um keep-out along the straps' edges, and run whole-4 (commit 4fc175f) found none. Both runs found 8,192 Metal1 pin shapes off the 5 nm grid (metal1_pin_Offgrid), all inside the kit's one-port memories in the partitions, which the sign-off command checks inside at the top while it boxes the top's own memory of the same kind. They are the kit's layout, unchanged (the project's kit-memory check), and are listed on the project's pending list as an item of the sign-off command.
+- DRC of the assembled GDS. In |run| the top's DRC passed with the kit's extra rules (1,584 s), taking the partitions as black boxes on their passing runs and the kit's memories as black boxes. The kit's one-port memory RM_IHPSG13_1P_256x64_c2_bm_bist has Metal1 pin shapes off the 5 nm grid (metal1_pin_Offgrid) in its own layout. Runs whole-3 and whole-4 (Whole sign-off), which checked inside the partitions while their runs were open, found 8,192 of them in the partitions' eight copies. A flat DRC of the chip that enters the kit's memories will report them.
 - Timing of the APB and scan ports from their clock pins, which was not run (see Reference of the port budgets).
 - Capture timing. The constraints have a func and a shift mode. A capture cycle with ``scan_mode`` high and ``scan_en`` low is not a mode of its own, and no test patterns were generated.
-- The items still open in the project's status list (Hegemone-SFS, section Status). The thinnest margins at the top are flat setup of 0.104 ns (from the mean reference, slow corner), sign-off hold of 0.090 ns at the fast corner, and hold cells at 1.10% of the 2% limit.
+- The items still open in the project's status list (Hegemone-SFS, section Status). The thinnest margins of the block are flat setup of 0.295 ns at the slow corner and flat hold of 0.061 ns at the fast corner (``m_axis_tdata[24]``), both from the mean reference, sign-off hold of 0.127 ns at the fast corner, and hold cells at 1.21% of the 2% limit.

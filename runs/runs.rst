@@ -316,6 +316,66 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - n/a
      - 8,192 off-grid pins in the kit's memories inside the partitions (tool item)
      - 487,762 cells
+   * - probe-tm2
+     - 18d204f
+     - sfs_corr (ne)
+     - DRC with density and LVS after the partition's TopMetal2 fill; open only on the stale pending row
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - TM2.c passed (33.49%); no marker
+     - 562,916 cells
+   * - whole-5
+     - 54f093f
+     - sfs_corr (ne, se, sw, nw)
+     - whole sign-off from a clean checkout, partition TopMetal2 fill; SIGNOFF PASS
+     - +0.552
+     - 0
+     - +0.120 (fast)
+     - 0 real
+     - 0
+     - 562,916 cells
+   * - whole-5
+     - 54f093f
+     - sfs_top
+     - whole sign-off from a clean checkout, straps on the partitions' free lines; SIGNOFF PASS
+     - +0.466
+     - 0
+     - +0.127 (fast)
+     - 0 real
+     - 0
+     - 465,270 cells
+   * - release-5
+     - 54f093f
+     - sfs_corr (ne, se, sw, nw), sfs_top
+     - ``--release`` from a clean checkout; partition SIGNOFF PASS, top SIGNOFF FAIL on record alone (figures of whole-4 in runs/signoff.csv)
+     - as whole-5
+     - 0
+     - as whole-5
+     - 0 real
+     - 0
+     - as whole-5
+   * - whole-6
+     - 8169a39
+     - sfs_corr (ne, se, sw, nw), sfs_top
+     - release 1.0: ``make signoff`` and ``make handoff`` from a clean checkout; SIGNOFF PASS at every level and context, hand-off passed
+     - as whole-5
+     - 0
+     - as whole-5
+     - 0 real
+     - 0
+     - as whole-5
+   * - release-6
+     - 8169a39
+     - sfs_corr (ne, se, sw, nw), sfs_top
+     - release 1.0: ``--release`` from a clean checkout; SIGNOFF PASS at every level and context
+     - as whole-5
+     - 0
+     - as whole-5
+     - 0 real
+     - 0
+     - as whole-5
 
 Records
 -------
@@ -327,6 +387,7 @@ Records
 - Partition sign-off (``partition-signoff.rst``): the partition's whole sign-off runs in its four contexts.
 - Top back end (``top-backend.rst``): the H-tree, hold against the pin (R15), and three builds.
 - Whole sign-off (``whole-signoff.rst``): ``make signoff`` from a clean checkout three times (whole-1, whole-2 SIGNOFF PASS at every level; whole-3 open on density and TM2.bR; whole-4 open on density and on the kit's memories checked inside the partitions, with its release runs and the DRC probes drc-5 and drc-6), the top's DRC, the antenna check across the partition edges, and release runs.
+- Release 1.0 (``release-1.0.rst``): the partition's TopMetal2 fill between the lines of the top's straps, the whole sign-off whole-5 (SIGNOFF PASS at every level and context), the hand-off and the release runs of commit 8169a39.
 - Hand-off constraints (``handoff-constraints.rst``): stand-alone SDC for each mode, context and corner, checked in a fresh session against sign-off; sign-off's parasitics in the hand-off; the PDK's newer cell Liberty misses setup.
 - Partition slice regions (``partition-regions.rst``): a placement region per hypothesis, the clock gates at the centre of their slices, and the workarounds that stay.
 - Density rules and fill (``density-fill.rst``): fill at both levels, the density before and after, and the partition's TopMetal2 minimum, which holds the top's DRC and LVS open.

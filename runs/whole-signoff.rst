@@ -261,3 +261,5 @@ Not run
 
 - A whole sign-off of the commits after 4fc175f, which change the top's tree stage (memory lead) and its GDS stream (one copy of each kit cell). The partition is unchanged by them. Of the top's checks only DRC without the extra rules and LVS (drc-6) and the routed groups that CI runs have read the new top.
 - ``make handoff`` on whole-4's build, which stopped on the failed skew check.
+
+Both were done later: run whole-5 (commit 54f093f) ran the whole sign-off of the top with these changes and with the partition's TopMetal2 fill, and run whole-6 (commit 8169a39) the hand-off. They are recorded in the release record (Release 1.0).

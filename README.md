@@ -4,9 +4,9 @@ Hegemone-SFS is the start-of-superframe acquisition subsystem of a wideband DVB-
 
 ![Routed top](doc/images/sfs_top_final.png)
 
-The picture is the routed top of commit 4fc175f (run whole-4): the four partitions around the spine, the H-tree's trunk along the spine, the candidate table near the centre and the header buffer at the east end. Pictures of the placed levels and of the routed partition are in `doc/images/`.
+The picture is the routed top of commit 18d204f, whose layout release 1.0 keeps (run whole-5): the four partitions around the spine, the H-tree's trunk along the spine's centre line, the candidate table near the centre and the header buffer at the east end. The stripes over the partitions are the top's TopMetal2 straps and the routing obstructions over the partitions' TopMetal2 fill. Pictures of the placed levels and of the routed partition are in `doc/images/`.
 
-The design is **not signed off at present**. Runs whole-1 (6ba6333) and whole-2 (8753801) gave SIGNOFF PASS at every level. Since then each partition hypothesis has its own slice, the record output has a skid register and the input register loads every cycle (two RTL changes after the freeze, each with its reason in the specification), the top's TopMetal2 straps are 10 um wide and fed at their ends, and both levels carry fill with the kit's density rules turned on. On a clean checkout of 4fc175f (run whole-4) the partition passed every check in all four contexts but the kit's TopMetal2 density minimum (TM2.c), which it cannot meet because the requirements leave TopMetal2 to the top. The top's TopMetal2 wires now keep 5 um from the wide straps, and the wide-line markers of whole-3 (TM2.bR) are gone. The top ended SIGNOFF OPEN: while the partition is open, sign-off checks inside it from the top, where LVS stops and DRC found 8,192 off-grid Metal1 pins. Those lie inside the kit's memories in the partitions, which the command does not box at the top (a tool item on signoff/pending, with the own kit-memory check standing in). The own skew check failed in whole-4 by 2 ps on the memory clock rule at the fast corner; the tree stage now keeps a 0.03 ns lead (commit c3de384), and every own check passes on that layout. Open items are on signoff/pending and below (runs/whole-signoff.rst). RTL is frozen (see the specification's section on RTL freeze).
+**Release 1.0 is commit 8169a39.** On a clean checkout of 54f093f, which differs from it only in the recorded figures (runs/signoff.csv), `make signoff` gave SIGNOFF PASS for the partition in all four contexts and for the top (run whole-5), and every own check, simulation and equivalence proof passed. On two clean checkouts of 8169a39, `signoff run --release` gave SIGNOFF PASS at every level and context (run release-6), and `make signoff` followed by `make handoff` passed again (run whole-6, see runs/release-1.0.rst). The pending list is empty. The step that closed the last items gives the partition floating TopMetal2 fill in the bands that the top's straps leave free, so that it meets the kit's TopMetal2 density minimum (TM2.c) on its own, and sign-off then takes it as a clean black box at the top (runs/release-1.0.rst). RTL is frozen (see the specification's section on RTL freeze).
 
 ## Targets and results
 
@@ -15,16 +15,16 @@ The design is **not signed off at present**. Runs whole-1 (6ba6333) and whole-2 
 | Cells | about 136,000 | 135,267 logic cells, 140,630 with buffers and ties (`HYP_PER_PART` = 2) | 092a8b8, synth-1 |
 | Outline | at most 7 mm2, 1.3:1 | 2,908.32 x 2,237.76 um, 6.508 mm2, 1.300:1 | 25eb803, place-1 |
 | Partition utilization | 63% at RTL freeze | 62.6% with scan flops before repair; 69.7% after tree, repair and hold cells | 25eb803, place-1; 4b0d42c, regions-2 |
-| Setup, slow corner, sign-off extraction | met | partition +0.552 ns (all four contexts), top +0.437 ns | 4fc175f, whole-4 |
-| Hold, fast corner, sign-off extraction | met | partition +0.120 ns, top +0.082 ns | 4fc175f, whole-4 |
-| DRC and LVS, kit decks with the extra rules and density | no marker | partition: LVS clean, DRC clean but TM2.c (TopMetal2 density 0% of 25%, pending) in every context; top: TM2.bR clean; 8,192 off-grid pins inside the partitions' renamed copies of a kit memory (stream fixed in 3f14029, not yet re-run) and LVS stopped on the open partition | 4fc175f, whole-4 |
-| Flat timing, both modes, slow and fast | met | func setup +0.295 ns, fast hold +0.071 ns, shift met; from the `clk_sym` pin setup +0.687 ns, hold +0.427 / +0.143 ns (slow / fast) | 4fc175f, whole-4 (own checks on the flow's extraction) |
-| H-tree taps | within 150 ps | 4, 3 and 2 ps at slow, typ and fast | 4fc175f, whole-4 |
-| Insertion delay | at most 5.1 ns (2.4 ns at the output registers) | 1.848 ns at most; output registers 1.684 to 1.715 ns | 4fc175f, whole-4 |
-| Skew | 0.6 ns in a partition, 0.8 ns across | 0.213 ns, 0.217 ns (0.323 ns across at c3de384) | 4fc175f, whole-4; c3de384, route-5 |
-| SRAM clocks (R9) | 0 to 0.3 ns ahead of their registers | whole-4: 0.016 to 0.191 ns at slow, but -0.002 to 0.083 ns at fast (two top memories 1 and 2 ps late, a miss); at c3de384: 0.120 to 0.204 ns at slow, 0.031 to 0.083 ns at fast, all 26 clock pins of the 18 macros | 4fc175f, whole-4; c3de384, route-5 |
-| Hold buffers | under 2% of cell area | partition 1.04%, top 1.08% (1.22% at c3de384) | 4fc175f, whole-4; c3de384, route-5 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.17% (on its TopMetal1 pins); top 0.41% / 0.34% with the TopMetal2 straps fed at both ends only | 4fc175f, whole-4 |
+| Setup, slow corner, sign-off extraction | met | partition +0.552 ns (all four contexts), top +0.466 ns | 54f093f, whole-5 |
+| Hold, fast corner, sign-off extraction | met | partition +0.120 ns, top +0.127 ns | 54f093f, whole-5 |
+| DRC and LVS, kit decks with the extra rules and density | no marker | clean at both levels; TopMetal2 density 33.49% in the partition, 54.67% in the top; the partition a clean black box at the top | 54f093f, whole-5 |
+| Flat timing, both modes, slow and fast | met | func setup +0.295 ns, fast hold +0.061 ns, shift met; from the `clk_sym` pin setup +0.560 ns, hold +0.394 / +0.136 ns (slow / fast) | 54f093f, whole-5 (own checks on the flow's extraction) |
+| H-tree taps | within 150 ps | 4, 3 and 2 ps at slow, typ and fast | 54f093f, whole-5 |
+| Insertion delay | at most 5.1 ns (2.4 ns at the output registers) | 1.870 ns at most; output registers 1.661 to 1.747 ns | 54f093f, whole-5 |
+| Skew | 0.6 ns in a partition, 0.8 ns across | 0.213 ns, 0.368 ns | 54f093f, whole-5 |
+| SRAM clocks (R9) | 0 to 0.3 ns ahead of their registers | 0.120 to 0.267 ns at slow, 0.043 to 0.121 ns at fast, all 26 clock pins of the 18 macros | 54f093f, whole-5 |
+| Hold buffers | under 2% of cell area | partition 1.04%, top 1.21% | 54f093f, whole-5 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.17% (on its TopMetal1 pins); top 0.40% / 0.34% (VDD / VSS) with the TopMetal2 straps fed at both ends only | 54f093f, whole-5 |
 | Throughput | at least 1.0 symbol per cycle | 1.0 (bench `workload`) | bench at every landing |
 | Strobe latency | at most 24 cycles | 19 cycles | bench at every landing |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | bench at every landing |
@@ -39,17 +39,16 @@ Closed:
 - Bit-exact reference model and its eighteen generated cases; every start-field row's sidelobes checked (worst 3.8% of the peak).
 - Full RTL of both levels, proved equal to the synthesized netlists and to the routed netlists with their stitched chains.
 - Self-checking top-level testbench, twelve runs, all passing, with coverage and mutants above their bars at both levels.
-- Both levels through the clock trees, routing, fill and GDS; the whole sign-off of every level from a clean checkout at 6ba6333 and 8753801 (runs/whole-signoff.rst), and of the partition at c0e8b8f and 4fc175f with the one open density item.
-- Each hypothesis placed in its own slice (runs/partition-regions.rst); the record output's skid register, the input register and the ladder of input delay cells, which took the top's flat setup from +0.019 to +0.104 ns and the hold from the pin from +0.008 to +0.189 ns (runs/top-ports.rst); the TopMetal2 straps fed at both ends, with a routing keep-out along their edges for the kit's wide-line spacing (TM2.bR clean in whole-4); the GDS inside its outline.
+- Both levels through the clock trees, routing, fill and GDS, and the whole sign-off of every level and context from a clean checkout: SIGNOFF PASS in whole-1 (6ba6333), whole-2 (8753801) and whole-5 (54f093f) (runs/whole-signoff.rst, runs/release-1.0.rst).
+- Each hypothesis placed in its own slice (runs/partition-regions.rst); the record output's skid register, the input register and the ladder of input delay cells (runs/top-ports.rst); the TopMetal2 straps fed at both ends, with a routing keep-out along their edges for the kit's wide-line spacing; the partition's own TopMetal2 fill between the lines of the top's straps; the GDS inside its outline.
 - Own checks: scan shift through all twenty chains of the routed netlists, four-state reset simulation, insertion delay, skew, SRAM clock rule, H-tree taps, utilization, hold-cell share, flat timing, antennas across the partition edges in the assembled GDS, and the kit's memories in both GDS files equal to the kit's layout.
+- Hand-off (`make handoff`, run whole-6 on 8169a39): 72 files, and a fresh timing session that reads only the hand-off reproduced sign-off's worst setup and hold slacks with each of the 30 stand-alone constraint files.
 
 Open:
-- The partition cannot meet the kit's TopMetal2 density minimum (TM2.c, 0.00% against 25%): the requirements have partitions use Metal1 to Metal5 and TopMetal1 and leave TopMetal2 to the top, whose straps and wires run over them; the assembled top reaches 35.97% (run fill-2). While that row is open the sign-off command does not take the partition as a black box at the top: the top's LVS stops on the partition, and its levels check is open (signoff/pending).
-- The top's DRC in whole-4 found 8,192 off-grid Metal1 pins, all inside the partitions' instances of the kit's one-port memory. The top's GDS stream had given those a renamed copy of the memory; commit 907e168 keeps one copy of each kit cell, but a DRC run of the top on the new GDS (without the extra rules, probe drc-6) found the same 8,192 markers: the sign-off command boxes only the memories that the top places itself and checks inside those in the partitions. This is listed as a tool item on signoff/pending, and the own kit-memory check (`make check-kit-cells`), which shows every memory in both GDS files equal to the kit's layout, stands in.
-- No whole sign-off has run on the current commit, whose top differs from whole-4's in its tree stage (memory lead, commit c3de384) and GDS stream; only the top's DRC without the extra rules and its LVS (probe drc-6) and the routed groups of CI have read it. Release runs (`--release`) of whole-4 failed at every level: the partition on TM2.c, the top on the off-grid pins. Release 1.0 has not been made.
-- The fill is not extracted; its capacitance is estimated at up to 11% of the partition's and 16% of the top's wiring capacitance (runs/density-fill.rst), against flat setup +0.295 ns and fast hold +0.068 ns at c3de384.
-- The stand-alone hand-off constraints reproduced sign-off's slacks on the whole-3 layouts (`make handoff` in run whole-3); `make handoff` on whole-4 stopped on the failed skew check and was not repeated. With the PDK's newer cell Liberty, setup is missed by up to 0.12 ns in the partition; sign-off and the flow use the platform's.
+- The fill is not extracted; its capacitance was estimated at up to 11% of the partition's and 16% of the top's wiring capacitance before the partition had TopMetal2 fill (runs/density-fill.rst), against flat setup +0.295 ns and fast hold +0.061 ns (whole-5). The estimate was not repeated for the partition's TopMetal2 fill.
+- With the PDK's newer cell Liberty, setup is missed by up to 0.12 ns in the partition; sign-off and the flow use the platform's (runs/handoff-constraints.rst).
 - The start field's scrambling sequence is the specification's own and has not been compared with that of the DVB-S2X edition the demodulator follows.
+- The lock check is not applicable in a clone outside the project's home, which has no locked copy to compare; `signoff lock` in the project's home gave LOCK PASS.
 
 ## Building and testing
 
