@@ -65,12 +65,15 @@ foreach inst [memory_instances] {
 # one band, and only clk_sym, which also clocks free-running registers of every hypothesis, needs a band
 # buffer. Without it one of its nets took 2,074 um of wire for a 719 um box, and the skew rose from 0.05 to
 # 0.22 ns.
+# A memory on the core's south or north edge has logic on one side only and is no wall.
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set walls {}
 set row_east 0.0
 foreach inst [memory_instances] {
-  regexp {g_hyp\D{0,3}(\d+)} [$inst getName] -> index
   set box [$inst getBBox]
+  if {[$box yMin] <= [$core yMin] || [$box yMax] >= [$core yMax] - [dbu 4.0]} continue
+  regexp {g_hyp\D{0,3}(\d+)} [$inst getName] -> index
   dict set walls $index [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set row_east [expr {max($row_east, [microns [$box xMax]])}]
 }

@@ -18,6 +18,12 @@ set_global_routing_layer_adjustment Metal5 0.1
 foreach inst [memory_instances] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x16_c2_bm_bist"} continue
   set box [$inst getBBox]
+  set neighbours [lmap other [memory_instances] {
+    set other_box [$other getBBox]
+    if {[$other_box xMin] != [$box xMax] + [dbu $macro_gap] || [$other_box yMax] < [$box yMin]} continue
+    set other
+  }]
+  if {![llength $neighbours]} continue
   set gap [list [microns [$box xMax]] [microns [$box yMin]] [expr {[microns [$box xMax]] + $macro_gap}] [microns [$box yMax]]]
   foreach layer {Metal2 Metal3 Metal4 Metal5} {
     set_global_routing_region_adjustment $gap -layer $layer -adjustment 0

@@ -28,19 +28,32 @@ set dont_use_cells {
   sg13g2_dfrbp_2
 }
 
+# OUTLINE
+# wide: release 1.0, each slice's two memories in one row beside a 200 um inner column, and a spine of the
+# height that the aspect ratio leaves. compact: slice 0's delay memory on the spine-facing edge, its sum
+# memory alone in the row between the slices, and the spine that the top needs.
+set outline wide
+
 # FLOORPLAN, BOTH LEVELS
 set utilization 0.63               ;# cells with scan flops over core less macros
 set aspect_ratio 1.3               ;# die width over die height, at the top
 set max_die_area 7.0e6             ;# um2
-set least_spine_rows 69            ;# 260.82 um, for the top's own logic
 set channel_sites 83               ;# 39.84 um, the vertical channel in sites
+# The compact spine is 96 rows (362.88 um), the least that holds the top's cells at 60% and its wires past
+# the candidate table, on the strap lines (specification, Floorplan).
+if {$outline eq "compact"} {
+  set least_spine_rows 96
+} else {
+  set least_spine_rows 69          ;# 260.82 um, for the top's own logic
+}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # FLOORPLAN, PARTITION
 set partition_margin_sites 10      ;# core to die on the east and west edges
 set partition_margin_rows 1        ;# core to die on the north and south edges
-set column_width 200.0             ;# inner column beside the memory rows
+set column_width 200.0             ;# inner column beside the memory rows (wide)
+set least_passage 300.0            ;# east of the row between the slices (compact)
 set macro_gap 20.0                 ;# between the two memories of a slice
 set macro_halo 2.0
 set pin_keepout 10.0               ;# soft blockage below a memory's pin edge

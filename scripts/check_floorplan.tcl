@@ -221,18 +221,33 @@ run_check keepouts {
     set banded 0
     foreach box $soft {
       lassign $box bx1 by1 bx2 by2
-      if {[near $bx1 $x1] && [near $bx2 $x2] && [near $by2 $y1] && [near $by1 [expr {$y1 - $pin_keepout}]]} {
+      if {[$inst getOrient] eq "MX"} {
+        set pin_band [expr {[near $by1 $y2] && [near $by2 [expr {$y2 + $pin_keepout}]]}]
+      } else {
+        set pin_band [expr {[near $by2 $y1] && [near $by1 [expr {$y1 - $pin_keepout}]]}]
+      }
+      if {[near $bx1 $x1] && [near $bx2 $x2] && $pin_band} {
         set banded 1
       }
     }
     if {!$banded} {
-      lappend problems "[$inst getName] has no soft band below its pins"
+      lappend problems "[$inst getName] has no soft band along its pins"
     }
   }
   if {$level eq "sfs_corr"} {
+    set pairs 0
+    foreach first $macros {
+      foreach second $macros {
+        lassign [box_um [$first getBBox]] ax1 ay1 ax2 ay2
+        lassign [box_um [$second getBBox]] bx1 by1 bx2 by2
+        if {[near $bx1 [expr {$ax2 + $macro_gap}]] && $ay1 < $by2 && $by1 < $ay2} {
+          incr pairs
+        }
+      }
+    }
     set gaps [llength $hard]
-    if {$gaps < [llength $macros] / 2} {
-      lappend problems "$gaps hard blockages for [expr {[llength $macros] / 2}] gaps between memories"
+    if {$pairs == 0 || $gaps < $pairs} {
+      lappend problems "$gaps hard blockages for $pairs gaps between memories"
     }
   } else {
     set channel_left [expr {($die_width - $channel) / 2}]
@@ -315,16 +330,23 @@ run_check macros {
     set package [open $project_dir/rtl/sfs_pkg.sv]
     regexp {HYP_PER_PART\s*=\s*(\d+)} [read $package] -> hypotheses
     close $package
+    # A memory's pins are on its south edge in R0 and its north edge in MX. Only a memory on the core's
+    # south edge may face north, and only in the compact outline.
+    set core_south [lindex [box_um [$block getCoreArea]] 1]
     set slices {}
     foreach inst $macros {
-      if {[$inst getOrient] ne "R0"} {
-        lappend problems "[$inst getName] is [$inst getOrient], its pins do not face its logic"
+      lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+      set orient [$inst getOrient]
+      set on_south [near $y1 $core_south]
+      if {$orient eq "MX" && $outline eq "compact" && $on_south} {
+      } elseif {$orient ne "R0" || $on_south} {
+        lappend problems "[$inst getName] is $orient at y = $y1, its pins do not face its logic"
       }
       if {![regexp {g_hyp\D{0,3}(\d+)} [$inst getName] -> index]} {
         lappend problems "[$inst getName] names no hypothesis"
         continue
       }
-      dict lappend slices $index [box_um [$inst getBBox]]
+      dict lappend slices $index [list $x1 $y1 $x2 $y2 [[$inst getMaster] getName]]
     }
     if {[dict size $slices] != $hypotheses} {
       lappend problems "[dict size $slices] slices for HYP_PER_PART = $hypotheses"
@@ -337,13 +359,24 @@ run_check macros {
         continue
       }
       lassign $boxes first second
-      if {abs([lindex $first 3] - [lindex $second 3]) > $row_height} {
-        lappend problems "the memories of slice $index are not in one row"
-      }
-      if {[lindex $first 1] <= $previous} {
+      set lowest [expr {min([lindex $first 1], [lindex $second 1])}]
+      if {$lowest <= $previous} {
         lappend problems "slice $index is not north of slice [expr {$index - 1}]"
       }
-      set previous [lindex $first 1]
+      set previous [expr {max([lindex $first 1], [lindex $second 1])}]
+      if {$outline eq "compact" && $index == 0} {
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2 master
+          if {$master eq "RM_IHPSG13_2P_256x16_c2_bm_bist" && (![near $y1 $core_south] || $x2 > $die_width / 2)} {
+            lappend problems "slice 0's delay memory is not in the outer half of the spine-facing edge"
+          }
+          if {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist" && $die_width - $x2 < $least_passage} {
+            lappend problems "slice 0's sum memory leaves [format %.2f [expr {$die_width - $x2}]] um of passage"
+          }
+        }
+      } elseif {abs([lindex $first 3] - [lindex $second 3]) > $row_height} {
+        lappend problems "the memories of slice $index are not in one row"
+      }
     }
   } else {
     set partition [$db findMaster sfs_corr]
