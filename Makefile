@@ -194,11 +194,13 @@ handoff_sdc_check = mkdir -p $(HANDOFF_CHECKS) && HANDOFF=$(HANDOFF) LEVEL=$(cal
 # HAND-OFF VIEWS
 # Both levels' GDS, netlists, parasitics and constraints with their budgets, the partition's abstract and timing
 # views, the H-tree script with its tap-arrival reports, and the flat timing reports of the own checks, which run
-# first so that they read the layouts handed off. The parasitics are sign-off's extraction at each corner. Each
+# first so that they read the layouts and parasitics handed off. The parasitics are sign-off's extraction at each
+# corner. Each
 # level carries the project's SDC, whose comments give the budgets and the reasons for the exceptions, and in sdc/
 # the stand-alone files, which are then timed against sign-off's figures.
 HANDOFF := build/handoff
-handoff: routed checks $(HANDOFF_SDC)
+handoff: routed $(HANDOFF_SDC)
+	$(MAKE) checks FLAT_FROM=signoff FLAT_TOP_RUN=$(call slack_run,) FLAT_CORR_RUN=$(call slack_run,$(SYNTH_CONTEXT))
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sfs_corr/constraints $(HANDOFF)/sfs_corr/sdc $(HANDOFF)/sfs_top/constraints $(HANDOFF)/sfs_top/sdc \
 	  $(HANDOFF)/clock $(HANDOFF)/flat_timing
@@ -221,6 +223,7 @@ handoff: routed checks $(HANDOFF_SDC)
 # Every level from a clean build to its GDS, one whole sign-off run at a time (the partition in each placed
 # context), then the own checks and simulations.
 # A failure does not stop the later runs, and the target fails at the end if any run failed.
+# The flat checks read the layouts and parasitics that the sign-off runs extracted.
 # SIGNOFF_RECORD=--record writes the runs' main figures to runs/signoff.csv, to be committed after a change
 # that moves them.
 SIGNOFF_RECORD :=
@@ -231,7 +234,7 @@ signoff: routed
 	    --out build/signoff/sfs_corr-$$context || status=1; \
 	done; \
 	$(SIGNOFF) run signoff/sfs_top.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/sfs_top || status=1; \
-	$(MAKE) -k checks check-antennas sim equivalence-final || status=1; \
+	$(MAKE) -k checks check-antennas sim equivalence-final FLAT_FROM=signoff || status=1; \
 	exit $$status
 
 # RELEASE BARS

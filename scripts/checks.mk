@@ -18,12 +18,14 @@ checks: check-area check-hold-buffers check-insertion check-skew check-taps flat
 
 # $(call run_check,SCRIPT,LOG,ENVIRONMENT) keeps the whole output in LOG and prints the verdicts and figures.
 run_check = mkdir -p $(dir $(2)) && LEVEL=sfs_top BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) $(3) \
+  $(if $(FLOW_HOOKS),FLOW_HOOKS=$(FLOW_HOOKS)) \
   $(PNR) scripts/$(1).tcl > $(2) 2>&1; code=$$?; \
   grep -E '^(PASS|FAIL|NOTE|     )' $(2); test $$code -eq 0 && grep -q '^PASS: ' $(2)
 
 # VIEWS FOR FLAT TIMING
 # By default the flat checks read the netlists and parasitics that the flow writes for each level.
-# FLAT_FROM=signoff reads those that whole sign-off runs of both levels extracted. FLAT_FROM=export writes them
+# FLAT_FROM=signoff reads the same netlists with the parasitics that sign-off runs of both levels extracted
+# (FLAT_TOP_RUN, FLAT_CORR_RUN), so that flat timing stands on sign-off's basis. FLAT_FROM=export writes them
 # here from the layouts of CHECK_STAGE, extracted with the kit's one set of rules, or with ESTIMATE=1 estimated
 # from a placement that has no wires yet. No layout is a prerequisite here, so that a check never starts a
 # stage of the flow: a missing file fails the check.
@@ -35,8 +37,8 @@ FLAT_DEPS :=
 else ifeq ($(FLAT_FROM),signoff)
 FLAT_TOP_RUN ?= $(BUILD)/signoff/sfs_top
 FLAT_CORR_RUN ?= $(BUILD)/signoff/sfs_corr-ne
-FLAT_FILES = TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v CORR_NETLIST=$(FLAT_CORR_RUN)/layout/final.v \
-  TOP_SPEF='$(FLAT_TOP_RUN)/parasitics/{corner}.spef' CORR_SPEF='$(FLAT_CORR_RUN)/parasitics/{corner}.spef'
+FLAT_FILES = TOP_NETLIST=$(BUILD)/sfs_top/views/sfs_top.v CORR_NETLIST=$(BUILD)/sfs_corr/final/sfs_corr.v \
+  TOP_SPEF='$(FLAT_TOP_RUN)/parasitics/{corner_name}.spef' CORR_SPEF='$(FLAT_CORR_RUN)/parasitics/{corner_name}.spef'
 FLAT_DEPS :=
 else
 CHECK_VIEWS := $(CHECK_DIR)/views/$(CHECK_STAGE)

@@ -2,9 +2,10 @@ source [file join [file dirname [file normalize [info script]]] check_common.tcl
 
 set partitions {u_corr_nw u_corr_ne u_corr_sw u_corr_se}
 
-# A parasitics path may hold {corner}, for views extracted one corner a file.
+# A parasitics path may hold {corner} or {corner_name} (slow_1p08V_125C), for views extracted one corner a file.
 proc corner_file {variable corner} {
-  set ::env($variable) [string map [list \{corner\} $corner] [setting $variable ""]]
+  set names [list \{corner\} $corner \{corner_name\} [dict get $::corner_names $corner]]
+  set ::env($variable) [string map $names [setting $variable ""]]
   required_file $variable
 }
 
@@ -51,6 +52,7 @@ proc read_flat_design {corner} {
   }
   check_annotation
   check_boundary $top_spef $corr_spef
+  flow_hook flat_design
 }
 
 # Tie cells drive constants, and outputs that drive nothing (the delay memories' A_DOUT) load no wire, so
@@ -76,7 +78,8 @@ proc check_annotation {} {
     }
     incr listed
     if {$pin ne "" && [string match sg13g2_tie* [get_property [get_property $pin instance] ref_name]]} continue
-    if {$pin ne "" && [llength [get_fanout -from $pin -pin_levels 1]] <= 1} {
+    set driver [expr {$pin ne "" ? $pin : [get_ports $line]}]
+    if {[llength [get_fanout -from $driver -pin_levels 1]] <= 1} {
       incr unloaded
       continue
     }
@@ -131,7 +134,9 @@ proc check_boundary {top_spef corr_spef} {
       if {$net eq "" || ![dict exists $top_nets [get_full_name $net]]} {
         dict lappend missing top [get_full_name $pin]
       }
-      if {![dict exists $corr_ports [get_property $pin name]]} {
+      # A partition input that drives nothing inside (scan_mode) has no net there to extract.
+      if {![dict exists $corr_ports [get_property $pin name]]
+          && ([get_property $pin direction] ne "input" || [llength [get_fanout -from $pin -pin_levels 1]] > 1)} {
         dict lappend missing partition [get_full_name $pin]
       }
     }
