@@ -8,6 +8,9 @@ include scripts/checks.mk
 
 SIGNOFF := signoff
 SIGNOFF_JOBS := 4
+# The top's sign-off follows the outline that the flow's settings choose.
+OUTLINE := $(shell sed -n 's/^set outline \([a-z]*\).*/\1/p' flow/settings.tcl)
+TOP_VARS := -D outline=$(OUTLINE)
 CONTEXTS := ne se sw nw
 
 RTL := $(wildcard rtl/*.sv)
@@ -148,7 +151,7 @@ slack_run = build/signoff/$(if $(1),sfs_corr-$(1),sfs_top)-slack
 
 build/signoff/sfs_top-slack/report.json: build/sfs_top/final/sfs_top.def build/sfs_top/final/sfs_top.gds \
   $(CORR_VIEWS) $(call src,signoff/sfs_top.toml) $(TOP_SDC)
-	$(SIGNOFF) run signoff/sfs_top.toml --only slack -j $(SIGNOFF_JOBS) --out $(@D)
+	$(SIGNOFF) run signoff/sfs_top.toml $(TOP_VARS) --only slack -j $(SIGNOFF_JOBS) --out $(@D)
 
 build/signoff/sfs_corr-%-slack/report.json: build/sfs_corr/final/sfs_corr.def build/sfs_corr/final/sfs_corr.gds \
   $(call src,signoff/sfs_corr.toml) $(CORR_SDC)
@@ -233,7 +236,7 @@ signoff: routed
 	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j 8 $(SIGNOFF_RECORD) \
 	    --out build/signoff/sfs_corr-$$context || status=1; \
 	done; \
-	$(SIGNOFF) run signoff/sfs_top.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/sfs_top || status=1; \
+	$(SIGNOFF) run signoff/sfs_top.toml $(TOP_VARS) -j 8 $(SIGNOFF_RECORD) --out build/signoff/sfs_top || status=1; \
 	$(MAKE) -k checks check-antennas sim equivalence-final FLAT_FROM=signoff || status=1; \
 	exit $$status
 
@@ -246,12 +249,12 @@ release: routed
 	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j $(RELEASE_JOBS) --release \
 	    --out build/signoff/sfs_corr-$$context.release || status=1; \
 	done; \
-	$(SIGNOFF) run signoff/sfs_top.toml -j $(RELEASE_JOBS) --release --out build/signoff/sfs_top.release || status=1; \
+	$(SIGNOFF) run signoff/sfs_top.toml $(TOP_VARS) -j $(RELEASE_JOBS) --release --out build/signoff/sfs_top.release || status=1; \
 	exit $$status
 
 # SIGN-OFF CHECKS
 bench:
-	$(SIGNOFF) run signoff/sfs_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sfs_top.bench
+	$(SIGNOFF) run signoff/sfs_top.toml $(TOP_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sfs_top.bench
 	$(SIGNOFF) run signoff/sfs_corr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sfs_corr.bench
 
 early: $(CORR_DEF) $(TOP_DEF)
@@ -259,7 +262,7 @@ early: $(CORR_DEF) $(TOP_DEF)
 	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context --early $(CORR_DEF) \
 	    --out build/signoff/sfs_corr-$$context.early || exit 1; \
 	done
-	$(SIGNOFF) run signoff/sfs_top.toml --early $(TOP_DEF) --out build/signoff/sfs_top.early
+	$(SIGNOFF) run signoff/sfs_top.toml $(TOP_VARS) --early $(TOP_DEF) --out build/signoff/sfs_top.early
 
 check-floorplan: $(CORR_DEF) $(TOP_DEF)
 	$(FLOORPLAN_CHECK)

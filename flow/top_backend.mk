@@ -59,5 +59,5 @@ top-backend: htree-top cts-top route-top finish-top gds-top
 TOP_SIGNOFF_CONFIG := signoff/sfs_top.toml
 
 signoff-top-backend: $(TOP_SIGNOFF_CONFIG) $(TOP)/final/sfs_top.def
-	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) $(TOP_VARS) --only slack,electrical,clocks,placement,macros,grid,routing,antenna \
 	  -j $(TOP_THREADS) --out $(BUILD)/signoff/sfs_top.backend

@@ -1,6 +1,11 @@
-include = ["signoff/sfs_top.limits.toml", "signoff/sfs_top.power.toml"]
+include = ["signoff/sfs_top.limits.toml", "signoff/sfs_top.power.$outline.toml", "signoff/sfs_top.$outline.toml"]
 design = "design.json"
 patience = 4
+
+# The outline that the flow builds (flow/settings.tcl); make passes it on every run of the top. The supply feed
+# points and the outline's own goals follow it.
+[vars]
+outline = "wide"
 
 [files]
 synth = "build/sfs_top/synth/sfs_top.v"
