@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Delay on the input paths sized by the hold check from the pin at both corners.
      - Flat timing script, ports timed from the pin: met at both corners after the hold repair of the inputs (+0.151 ns slow, +0.008 ns fast on the last build), with thin margins on ``m_axis_tready``.
+   * - R16
+     - Compact outline. In release 1.0, 100 um strips of the spine were up to 62% full next to the partitions' pin fields. At 362.88 um the same cells would fill such a strip to 114%, and beside the candidate table, where the crossing wires also take most of the tracks, to 178%.
+     - serious
+     - None to the floorplan. The case assumes that the cells keep their release 1.0 places. A trial placement at 362.88 um spread them along the spine, and no 100 um strip was more than 66% full.
+     - Run compact-1: spine profile by ``scripts/report_spine.tcl`` after placement (largest strip 0.661), top global route with 4 overflow markers against 6 in release 1.0, detailed route without violations.
+   * - R17
+     - Compact outline. Slice 0's region covers the whole pin edge, so the partition's port and chain registers would sit in the passage about 314 um above the pins, and the 0.7 ns register-to-pin estimate of the chain would lose 0.44 ns to the wire.
+     - minor
+     - None. The regions hold only the first placement and are removed before the incremental one, which puts the 37 ``chain_out`` registers 11 to 42 um from the edge. The input registers lie up to about 790 um away, inside their 2.47 ns.
+     - Run compact-1, register places in the routed partition, and the partition's sign-off in its four contexts.
+   * - R18
+     - The chain hops are longer than the constraints' estimates once the pins are placed: pin to pin 523 um across the spine against 410 um, and up to 540 um across the channel against 340 um.
+     - minor
+     - Measured lengths of both outlines added to the constraints' notes. The budgets stay, since the hop has about 2.8 ns to spare.
+     - Flat timing script, every hop from register to register.
+   * - R19
+     - The floorplan section gave the farthest symbol pin as about 2.0 mm from the west edge without saying how it was counted.
+     - minor
+     - Measured and stated: 1,980 um from the ports, along x and y (2,301 um in the wide outline).
+     - Run compact-1, pin places.
+   * - R20
+     - The floorplan section gave the H-tree stubs on TopMetal1 but left out the arms, which must run horizontally on TopMetal2 beside the trunk. It also gave the room beside the top memories and the fill of a 325.08 um spine wrongly.
+     - minor
+     - Section corrected: the trunk and both arms share the TopMetal2 gap at the spine's middle, 111 um below and 123 um above the top memories, about 66% at 325.08 um.
+     - H-tree tap report, each corner.

@@ -289,6 +289,66 @@ Floorplan
 
 The outline is a 1.3:1 rectangle of at most 7 mm2. The partitions sit in a 2x2 array, mirrored, around a cross-shaped spine, with plain channels of at most 40 um between them. NW is placed in R0, NE in MY, SW in MX and SE in R180, so that in R0 the spine-facing edge is south and the inner edge is east.
 
+Two outlines can be built, chosen by the setting ``outline`` of the flow's settings. The compact outline (from release 1.1) recovers the empty rows of release 1.0's spine with the same function, RTL and targets. The wide outline is release 1.0's and is described after it.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The sizes follow from the spine that the top needs and from 63% partition utilization, as the floorplan scripts derive them.
+
+*The spine.* We size it from the top's own needs in the routed top of release 1.0 (run whole-6, profile by ``scripts/report_spine.tcl``), not from the aspect ratio:
+
+- Cells. The top's cells take 465,270 um2 after the clock tree and repair. At 60% of the spine's rows, about 10 points below the partition's final 69.7% because the spine also carries the broadcast, the results and the peak chain, they need about 775,000 um2 of rows. Less the two memories with their pin bands and halos (about 160,000 um2), a die about 2,680 um wide gives this at a spine of 349 um.
+- Wires. The densest cut across the spine is at the candidate table's west end, where 689 signal wires cross on the horizontal layers (Metal3 398, Metal5 291). They pass above and below the table, which with its pin band and halos takes 131 um of the spine's height. At the global router's adjusted capacity on Metal3 and Metal5 (0.7 and 0.85 of a track every 0.42 um, 3.69 tracks per um together) and 85% use, they need 220 um, so the spine needs at least 351 um.
+- Pins. The top's 228 ports at 0.84 um take 191 um of the west edge.
+- H-tree and straps. The trunk and the two arms share one TopMetal2 gap between straps (27.8 um) at the middle of the spine, and TopMetal1 stubs drop from the arms to the taps. The straps must fall on the partitions' strap lines in both rows, which holds when the spine is 22.68 um plus a whole number of 37.8 um steps (see the grid below).
+
+The first strap-line height above 351 um is 362.88 um (96 rows), which we take. The 325.08 um below it would leave the rows about 66% full.
+
+A trial placement of the top at 362.88 um (run compact-1) bore this out. The placer spread the top's logic along the spine, no 100 um strip of it was more than 66% full, and the top routed with no violation.
+
+*The partition.* With the spine fixed, the die follows from the aspect ratio and the partition's core from 63% utilization beside the memories, 1,104,500 um2 for two slices. The height is snapped to rows and the width then taken again from the aspect ratio, rounded down so that the spine stays at 96 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact
+     - Wide (release 1.0)
+   * - Partition
+     - 1,321.44 x 850.50 um (1.124 mm2)
+     - 1,434.24 x 786.24 um (1.128 mm2)
+   * - Partition utilization, scan flops, before repairs
+     - 62.9%
+     - 62.6%
+   * - Channel
+     - 39.84 um
+     - 39.84 um
+   * - Spine
+     - 362.88 um
+     - 665.28 um
+   * - Die
+     - 2,682.72 x 2,063.88 um, 5.537 mm2, 1.300:1
+     - 2,908.32 x 2,237.76 um, 6.508 mm2, 1.300:1
+
+*Memories in the partition.* At 1,321 um the width no longer holds a slice's two memories (419.95 um and 784.48 um with a 20 um gap) beside a 200 um column, and an earlier cut that left only 71 um beside such a row for the 315 nets between the slices overflowed in global routing by up to 202%. The memories are therefore arranged so that the row between the slices holds one memory only:
+
+- Slice 1's delay and sum memories sit in a row along the north (outer) edge, from the west edge, in R0 with their pins down into slice 1. Nothing crosses that edge, so the row needs no column beside it.
+- Slice 0's sum memory stands alone in the row between the slices, against the west edge, in R0 with its pins down into slice 0. East of it a passage 525 um wide carries symbols up and scores down between the slices and the pins.
+- Slice 0's delay memory sits in the outer (west) half of the spine-facing edge, in MX so that its pins face up into slice 0. The partition's pins are in the inner half of that edge, so the two do not meet. Its clock pin, at the middle of the edge, lies 236 um east of the memory.
+- The row between the slices is placed so that both bands hold the same free area, about 350,000 um2 each.
+
+The memories' LEF allows R0, MX, MY and R180 (symmetry X and Y) and the rotations, which would turn the memories' Metal4 supply pins across the partition's grid. We use R0 and MX only. We weighed two other arrangements. Both of slice 0's memories on the spine-facing edge (1,224 um) would cover the pins' half of the edge. Slice 1's delay memory in the middle row instead of slice 0's sum memory would leave a wider passage (about 880 um) but put a memory 420 um from its own slice's logic behind the row.
+
+*Regions.* Each hypothesis is placed in its own slice for the first placement. Slice 0's region is its band less the delay memory and its pin band, slice 1's the band between the middle row and the north row. A region is cut back from its inner end where the band holds more than the slice's cells at the partition's utilization. At 62.9% each slice needs about 353,000 um2 and its band has about 350,000 um2, so neither is cut back, and the shared logic (about 61,600 um2) takes the passage and the strip east of the north row, beside the pins.
+
+*The top.* The candidate table sits in the spine next to the channel and the header buffer at the spine's east end, both in the spine's middle rows with their pins down, which leaves 111 um of the spine below the pin band and 123 um above the memory. The top's ports span 191 um of the west edge at the spine's centre.
+
+The spine's hops shrink with the spine. Pin to pin, a peak-chain crossing of the spine is 523 um (826 um in the wide outline), the channel hop 228 to 540 um (341 to 652 um), and the farthest symbol pin lies 1,980 um from the ports at the middle of the west edge, counted along x and y (2,301 um). The constraints' budgets assume shorter hops (Hegemone-SFS constraints, Peak chain), and the flat timing judges the difference.
+
+Wide outline (release 1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The sizes follow from the first synthesis at two hypotheses (see the run record of the first synthesis), as the floorplan scripts derive them:
 
 - The partition's width is set by one slice's memory row (the delay memory, 419.95 um, then the sum memory, 784.48 um, with their gaps) and the 200 um inner column, which gives 1,434.24 um. Its height is set by 63% utilization of the area left beside the memories, which gives 786.24 um for two slices.
@@ -299,12 +359,16 @@ An earlier cut that sized the partitions for 1.3:1 at the plan's 260 um spine le
 
 - Inside a partition each hypothesis has a horizontal slice, slice 0 next to the spine. The slice's sum memory and delay memory sit in a row along its outer side, pins facing the slice's logic. An inner column about 200 um wide carries symbols up and scores down.
 - Each hypothesis is placed in its own slice. Its region is the band below its memory row and, for the cells that the band cannot hold at the partition's 62.6% utilization, a stretch of the inner column beside it. A hypothesis has about 222,100 um2 of cells with scan flops and its band about 318,400 um2, so each region takes 185.22 um of the column: slice 0 from the pin edge up, slice 1 from the top of its memory row down. The 408 um of column between the stretches hold the shared logic (configuration, local peak, chain hop and the port registers, about 61,600 um2).
+
+Both outlines
+~~~~~~~~~~~~~
+
 - Each hypothesis' clock gate stands at the centre of the registers that it clocks.
 - The partition's pins lie on its spine-facing edge, in the inner half. The clock pin is at the middle of that edge, where the H-tree tap lands.
 - The top's west end holds the ports, the input, record and strobe registers and the APB logic. The candidate table, the lock state machine, the decision and the H-tree root are near the centre. The header buffer and the format decoder sit in the east half on the broadcast bus.
 - Every wide interface leaves by the west edge in the front end's bit order.
 
-The partitions route on Metal1 to Metal5 and have their supply straps on TopMetal1. Their grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and the TopMetal1 straps (2.2 um wide, 75.6 um pitch). The top adds TopMetal2 straps over the whole die, 10 um wide at the same pitch, VDD and VSS in turn 37.8 um apart. Their centres lie 41.58 um and then every 37.8 um from the south edge, a pattern symmetric about the die's horizontal centre line, so that in every partition's own frame, whichever way the copy is mirrored, they fall on the same lines: 26.46 um plus whole multiples of 37.8 um from the partition's spine-facing edge. No metal lies above TopMetal2, so the chip can meet these straps only at the west and east edges. Fed from both ends over 2.9 mm, 2.2 um straps would drop about 1.2% at the partitions' power, above the top's 1.0% share, and 10 um straps drop about 0.45%. Sign-off feeds the top at both ends of each strap. ``clk_sym`` runs on TopMetal2 along the spine to the H-tree root at the die centre, and on TopMetal1 for the stubs to the four taps, in tracks that the top's grid leaves free.
+The partitions route on Metal1 to Metal5 and have their supply straps on TopMetal1. Their grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and the TopMetal1 straps (2.2 um wide, 75.6 um pitch). The top adds TopMetal2 straps over the whole die, 10 um wide at the same pitch, VDD and VSS in turn 37.8 um apart. In every partition's own frame, whichever way the copy is mirrored, they fall on the same lines: 26.46 um plus whole multiples of 37.8 um from the partition's spine-facing edge. The lines of the south and north rows meet one pattern across the spine when the spine is 2 x 26.46 um short of a whole number of 37.8 um steps, that is 22.68 um plus whole steps (665.28 um and 362.88 um both are). The pattern is then symmetric about the die's horizontal centre line, with the centre line midway between two straps, and its first strap lies 41.58 um (wide) or 30.24 um (compact) above the south edge. No metal lies above TopMetal2, so the chip can meet these straps only at the west and east edges. Fed from both ends over 2.9 mm (the wide die), 2.2 um straps would drop about 1.2% at the partitions' power, above the top's 1.0% share, and 10 um straps drop about 0.45%. Sign-off feeds the top at both ends of each strap. ``clk_sym`` runs on TopMetal2 along the spine to the H-tree root at the die centre, the two arms run on TopMetal2 in the same gap between straps, and TopMetal1 stubs drop from the arms to the four taps, in tracks that the top's grid leaves free.
 
 Each level's GDS carries metal and Activ fill in its top cell, added after the merge, so the routed database and its extraction hold no fill. The partition fills Activ and Metal1 to TopMetal1 inside its outline. It also carries floating TopMetal2 fill, in bands between the lines of the top's straps, 4 um clear of a strap's edge and 4 um inside its outline, because the kit's global TopMetal2 density minimum (25%, TM2.c) is judged on each hardened block as well as on the assembled top. That fill is no routing and no grid: the partition's wires and supplies still end at Metal5 and TopMetal1, and TopMetal2's straps and wires remain the top's. The top keeps its TopMetal2 wires off the partition's fill with routing obstructions 1 um wider than each band, and its power-grid stage stops unless every strap lies on the lines in each partition's frame. The top fills its spine and channel on every layer, TopMetal2 included. Fill keeps off the memories on Metal1 to Metal4, and Activ fill keeps off every cell. GatPoly needs no fill, because the cells alone reach 19.6% in the partition and 22.5% in the assembled top against the kit's 15%.
 
