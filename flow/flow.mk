@@ -120,7 +120,8 @@ report-area: $(CORR)/place/sfs_corr.def $(TOP)/place/sfs_top.def
 	LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit scripts/report_area.tcl
 	LEVEL=sfs_top BUILD_DIR=$(BUILD) $(OPENROAD) -no_init -exit scripts/report_area.tcl
 
-images: doc/images/sfs_corr_place.png doc/images/sfs_top_place.png doc/images/sfs_corr_final.png doc/images/sfs_top_final.png
+images: doc/images/sfs_corr_place.png doc/images/sfs_top_place.png doc/images/sfs_corr_final.png doc/images/sfs_top_final.png \
+  doc/images/sfs_corr_congestion.png doc/images/sfs_top_congestion.png
 
 # $(call picture,LEVEL,WIDTH): the top's cells are drawn only at about 3 um a pixel.
 picture = LEVEL=$(1) BUILD_DIR=$(BUILD) IMAGE=$(abspath $@) IMAGE_WIDTH=$(2) QT_QPA_PLATFORM=offscreen \
@@ -137,3 +138,9 @@ doc/images/sfs_corr_final.png: $(CORR)/final/sfs_corr.def $(call src,flow/images
 
 doc/images/sfs_top_final.png: $(TOP)/final/sfs_top.def $(CORR)/abstract/sfs_corr.lef $(call src,flow/images.tcl)
 	STAGE=final $(call picture,sfs_top,960)
+
+doc/images/sfs_corr_congestion.png: $(CORR)/place/sfs_corr.def $(call src,flow/images.tcl)
+	CONGESTION=1 $(call picture,sfs_corr,480)
+
+doc/images/sfs_top_congestion.png: $(TOP)/place/sfs_top.def $(CORR)/abstract/sfs_corr.lef $(call src,flow/images.tcl)
+	CONGESTION=1 $(call picture,sfs_top,960)

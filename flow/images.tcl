@@ -18,6 +18,12 @@ proc draw_layout {} {
   }
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(CONGESTION)]} {
+    # The placer's estimate of routing demand (RUDY) over the cells' own shapes.
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_heatmap RUDY ShowLegend 1
+    gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  }
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 }
 gui::show draw_layout false
