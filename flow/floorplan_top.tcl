@@ -79,6 +79,37 @@ foreach inst [memory_instances] {
 }
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# A flipped row's n-well reaches 0.39 um below the row, and the kit wants 1.8 um of p-well between it and the
+# n-well at a memory's top edge (NW.b1). A flipped row that starts within 2.2 um above a memory is therefore cut
+# back to the memory's halo on either side. The compact spine puts such a row 2.18 um above both top memories.
+set well_gap [dbu 2.2]
+foreach inst [memory_instances] {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - [dbu $partition_halo]}]
+  set right [expr {[$box xMax] + [dbu $partition_halo]}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row getOrient] ne "MX" || [$row_box yMin] < [$box yMax] || [$row_box yMin] > [$box yMax] + $well_gap} continue
+    if {[$row_box xMax] <= $left || [$row_box xMin] >= $right} continue
+    set site [$row getSite]
+    set site_step [$site getWidth]
+    set name [$row getName]
+    set row_left [$row_box xMin]
+    set row_right [$row_box xMax]
+    set y [$row_box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($left - $row_left) / $site_step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_left $y MX HORIZONTAL $west_sites $site_step
+    }
+    set east_start [expr {$row_left + (($right - $row_left + $site_step - 1) / $site_step) * $site_step}]
+    set east_sites [expr {($row_right - $east_start) / $site_step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $y MX HORIZONTAL $east_sites $site_step
+    }
+  }
+}
+
 # The channel's rows run to the north and south edges, where the rails and the vias on them would reach past
 # the outline, so the first and last row of the channel are taken out.
 foreach row [$block getRows] {
