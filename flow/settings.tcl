@@ -32,7 +32,7 @@ set dont_use_cells {
 # wide: release 1.0, each slice's two memories in one row beside a 200 um inner column, and a spine of the
 # height that the aspect ratio leaves. compact: slice 0's delay memory on the spine-facing edge, its sum
 # memory alone in the row between the slices, and the spine that the top needs.
-set outline wide
+set outline compact
 
 # FLOORPLAN, BOTH LEVELS
 set utilization 0.63               ;# cells with scan flops over core less macros

@@ -5,7 +5,7 @@ patience = 4
 # The outline that the flow builds (flow/settings.tcl); make passes it on every run of the top. The supply feed
 # points and the outline's own goals follow it.
 [vars]
-outline = "wide"
+outline = "compact"
 
 [files]
 synth = "build/sfs_top/synth/sfs_top.v"
