@@ -156,7 +156,10 @@ read_built_constraints func
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 hold_port_buffers
-repair_design
+# Loads keep 15% in hand, as in the partition, because sign-off extracts the slow corner with 1.12 times the
+# capacitance of these estimates. Without it the candidate table's A_DOUT[28] drove 65.3 fF at sign-off
+# against the memory's 64 fF.
+repair_design -cap_margin 15
 repair_timing -setup
 repair_ports_from_pin func
 repair_timing -hold -hold_margin 0.1
