@@ -61,16 +61,16 @@ sfs_corr-sw,timed_endpoints,24562
 sfs_corr-sw,wire_length_um,1.41755e+06
 sfs_top,bench_strobe_latency_cycles,19
 sfs_top,bench_symbols_per_cycle,1
-sfs_top,cell_area_um2,468119
+sfs_top,cell_area_um2,466827
 sfs_top,core_area_um2,5.49679e+06
 sfs_top,die_area_um2,5.53681e+06
 sfs_top,excepted_endpoints,490
 sfs_top,exceptions,10
-sfs_top,hold_slack_ns,0.107736
+sfs_top,hold_slack_ns,0.080505
 sfs_top,max_delays_ns,26.666
 sfs_top,period_ns,6.666
-sfs_top,power_mw,360.949
-sfs_top,setup_slack_ns,0.271202
+sfs_top,power_mw,359.361
+sfs_top,setup_slack_ns,0.408265
 sfs_top,synth_cells,22057
 sfs_top,timed_endpoints,20980
-sfs_top,wire_length_um,1.68007e+06
+sfs_top,wire_length_um,1.68721e+06
