@@ -90,8 +90,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R16
      - Compact outline. In release 1.0, 100 um strips of the spine were up to 62% full next to the partitions' pin fields. At 362.88 um the same cells would fill such a strip to 114%, and beside the candidate table, where the crossing wires also take most of the tracks, to 178%.
      - serious
-     - None to the floorplan. The case assumes that the cells keep their release 1.0 places. A trial placement at 362.88 um spread them along the spine, and no 100 um strip was more than 66% full.
-     - Run compact-1: spine profile by ``scripts/report_spine.tcl`` after placement (largest strip 0.661), top global route with 4 overflow markers against 6 in release 1.0, detailed route without violations.
+     - None to the floorplan. The case assumes that the cells keep their release 1.0 places. A placement at 362.88 um spread them along the spine, and no 100 um strip was more than 66% full (65% in the final build, 68% after the tree and repairs).
+     - Runs compact-1 and whole-7: spine profile by ``scripts/report_spine.tcl`` after placement (largest strip 0.654) and routing (0.684), global routing within the raw capacity everywhere, detailed route without violations.
    * - R17
      - Compact outline. Slice 0's region covers the whole pin edge, so the partition's port and chain registers would sit in the passage about 314 um above the pins, and the 0.7 ns register-to-pin estimate of the chain would lose 0.44 ns to the wire.
      - minor

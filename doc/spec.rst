@@ -305,7 +305,7 @@ The sizes follow from the spine that the top needs and from 63% partition utiliz
 
 The first strap-line height above 351 um is 362.88 um (96 rows), which we take. The 325.08 um below it would leave the rows about 66% full.
 
-A trial placement of the top at 362.88 um (run compact-1) bore this out. The placer spread the top's logic along the spine, no 100 um strip of it was more than 66% full, and the top routed with no violation.
+The first placements of the top at 362.88 um (runs compact-1 and whole-7) bore this out. The placer spread the top's logic along the spine, no 100 um strip of it was more than 65% full (68% after the tree and repairs), and the top routed with no violation.
 
 *The partition.* With the spine fixed, the die follows from the aspect ratio and the partition's core from 63% utilization beside the memories, 1,104,500 um2 for two slices. The height is snapped to rows and the width then taken again from the aspect ratio, rounded down so that the spine stays at 96 rows.
 
@@ -397,7 +397,7 @@ The outline that 63% partition utilization gives, at two hypotheses per partitio
    * - Die
      - 2,908.32 x 2,237.76 um, 6.508 mm2, 1.300:1
 
-At the end of the partition's back end, with the clock tree, timing repair and hold cells, the partition's cells fill 69.7% of its area outside the memories.
+At the end of the partition's back end, with the clock tree, timing repair and hold cells, the partition's cells fill 69.7% of its area outside the memories. The compact outline of release 1.1 keeps the partition's area (1,321.44 x 850.50 um, 62.9% with scan flops before repairs, 69.4% at the end, see Floorplan).
 
 Budgets
 -------
