@@ -1,11 +1,11 @@
 Hegemone-SFS integration notes
 ==============================
 
-.. |run| replace:: whole-6 (commit 8169a39)
+.. |run| replace:: whole-9 (commit 7416b31)
 
 Hegemone-SFS goes into the demodulator as one hard block, ``sfs_top``, complete down to its GDS. It holds the four correlator partitions, the top's logic and 18 SRAM macros. It has one functional clock at 150 MHz, an APB clock, two resets, a scan interface and one supply pair on TopMetal2, and all of its signal ports lie in one window on the west edge. The function is given in the specification (Hegemone-SFS specification) and the behaviour at the ports in the interface specification (Hegemone-SFS interface). These notes give what the chip needs to place, connect, power, time and test the block.
 
-Unless a table says otherwise, the figures come from run |run|, the whole sign-off from a clean checkout followed by the hand-off, as the run table (Runs) lists it. Sign-off gave SIGNOFF PASS for the partition in all four contexts and for the top, which took the partition as a clean black box in DRC and LVS and passed its check of the levels. Every own check, both simulations and the equivalence of the routed netlists passed, and so did every check of the hand-off. The project's pending list is empty, so the block is signed off at this commit, which is release 1.0. The release runs of that commit (sign-off with ``--release`` at every level and context) all gave SIGNOFF PASS and are recorded in the release record (Release 1.0).
+Unless a table says otherwise, the figures come from run |run|, the whole sign-off of release 1.1's layout from a clean checkout, as the run table (Runs) lists it. Sign-off gave SIGNOFF PASS for the top, which took the partition as a clean black box in DRC and LVS and passed its check of the levels, and for the partition in context ne there and in all four contexts in run whole-8, on the same partition layout. Every own check, both simulations and the equivalence of the routed netlists passed. The project's pending list is empty, and the block is signed off at release 1.1 (commit 5db9456, which records |run|'s figures), whose release runs and hand-off are recorded in the release record (Release 1.1). Release 1.0 (commit 8169a39) built a wider outline (Hegemone-SFS specification, section Floorplan), and these notes no longer describe it.
 
 Outline
 -------
@@ -16,15 +16,15 @@ Outline
    * - Item
      - Value
    * - Outline
-     - 2,908.32 x 2,237.76 um (6.508 mm2, 1.300:1), the layout's boundary
+     - 2,682.72 x 2,063.88 um (5.537 mm2, 1.300:1), the layout's boundary
    * - Origin
      - lower left corner at (0, 0) in both the DEF and the GDS
    * - Orientation as delivered
      - R0, signal ports on the west edge
-   * - Partitions, 1,434.24 x 786.24 um each
-     - NW in R0 at (0, 1,451.52), NE in MY at (1,474.08, 1,451.52), SW in MX at (0, 0), SE in R180 at (1,474.08, 0)
+   * - Partitions, 1,321.44 x 850.50 um each
+     - NW in R0 at (0, 1,213.38), NE in MY at (1,361.28, 1,213.38), SW in MX at (0, 0), SE in R180 at (1,361.28, 0)
    * - Spine and channel
-     - spine from y = 786.24 to 1,451.52 um, channel from x = 1,434.24 to 1,474.08 um
+     - spine from y = 850.50 to 1,213.38 um, channel from x = 1,321.44 to 1,361.28 um
    * - SRAM macros
      - 18 in all, a delay memory (RM_IHPSG13_2P_256x16_c2_bm_bist) and a sum memory (RM_IHPSG13_1P_256x64_c2_bm_bist) for each of the eight hypotheses, the header buffer (RM_IHPSG13_1P_256x64_c2_bm_bist) and the candidate table (RM_IHPSG13_1P_256x32_c2_bm_bist)
    * - Metal layers
@@ -35,19 +35,19 @@ The block may be placed in any orientation that keeps the west edge against the 
 Layers
 ~~~~~~
 
-The partitions route their signals on Metal1 to Metal5 and carry their supply straps on TopMetal1. Each partition's GDS also holds floating TopMetal2 fill, in bands between the lines of the top's straps, because the kit's global TopMetal2 density minimum (25%) is judged on the partition alone: 4,578 pieces of at most 10 x 8.4 um, 33.49% of the partition, 4 um clear of a strap and 4 um inside the partition's outline. The partition's abstract does not show this fill; the top keeps its TopMetal2 wires off it with routing obstructions 1 um wider than each band (84 in all), and the top's fill step stops unless the partitions' fill stands at least 3.0 um from every TopMetal2 shape of the top. The top routes on Metal2 to TopMetal2, runs the H-tree on TopMetal1 and TopMetal2, and lays supply straps on TopMetal2 over the whole die and on TopMetal1 in the spine and the channel. The top's TopMetal2 wires keep a routing keep-out of 3.0 um along each long edge of the 10 um straps, so that with the layer's 2.0 um spacing they stand at least 5.0 um from a strap, as the kit's wide-line rule (TM2.bR) asks beside a line over 2.5 um wide. The chip may route over the block on no layer, since TopMetal2 is the last metal of the kit. Sign-off of the block assumed nothing above it.
+The partitions route their signals on Metal1 to Metal5 and carry their supply straps on TopMetal1. Each partition's GDS also holds floating TopMetal2 fill, in bands between the lines of the top's straps, because the kit's global TopMetal2 density minimum (25%) is judged on the partition alone: 4,646 pieces of at most 10 x 8.4 um, 33.92% of the partition, 4 um clear of a strap and 4 um inside the partition's outline. The partition's abstract does not show this fill; the top keeps its TopMetal2 wires off it with routing obstructions 1 um wider than each band (92 in all), and the top's fill step stops unless the partitions' fill stands at least 3.0 um from every TopMetal2 shape of the top. The top routes on Metal2 to TopMetal2, runs the H-tree on TopMetal1 and TopMetal2, and lays supply straps on TopMetal2 over the whole die and on TopMetal1 in the spine and the channel. The top's TopMetal2 wires keep a routing keep-out of 3.0 um along each long edge of the 10 um straps, so that with the layer's 2.0 um spacing they stand at least 5.0 um from a strap, as the kit's wide-line rule (TM2.bR) asks beside a line over 2.5 um wide. The chip may route over the block on no layer, since TopMetal2 is the last metal of the kit. Sign-off of the block assumed nothing above it.
 
 Keep-out
 ~~~~~~~~
 
-The layout stays inside its outline on every layer. In the GDS of |run| the top cell's box is the outline, (0, 0; 2,908.32, 2,237.76). On the north, east and south edges the nearest shapes are fill, 1.2 um inside the outline on Activ, 1.0 um on Metal1 to Metal5 and 2.0 um on TopMetal1 and TopMetal2. The east edge is also the outer edge of the NE and SE partitions, and there their own wires come nearer, 0.38 um inside the outline on Metal2 and Metal4 and about 0.8 um on Metal3 and Metal5. Each of these distances is at least the kit's minimum space of its layer, of which TopMetal2's 2.0 um is the largest. The straps lie 36.58 um from the north and south edges, so TopMetal2's 5.0 um spacing beside long wide lines (TM2.bR), which concerns drawn lines only, holds across these edges as well.
+The layout stays inside its outline on every layer. In the GDS of |run| the top cell's box is the outline, (0, 0; 2,682.72, 2,063.88). On the north, east and south edges the nearest shapes are fill, 1.2 um inside the outline on Activ, 1.0 um on Metal1 to Metal5 and 2.0 um on TopMetal1 and TopMetal2. The east edge is also the outer edge of the NE and SE partitions, and there their own wires come nearer, 0.38 um inside the outline on Metal4, 1.34 um on Metal2 and about 0.8 um on Metal3 and Metal5. Each of these distances is at least the kit's minimum space of its layer, of which TopMetal2's 2.0 um is the largest. The straps lie 25.24 um from the north and south edges, so TopMetal2's 5.0 um spacing beside long wide lines (TM2.bR), which concerns drawn lines only, holds across these edges as well.
 
-We therefore ask for no keep-out. The chip's cells and wires may come up to the north, east and south edges on every layer. The one exception is a chip wire of 10 um or more in width running along the east edge on Metal2 to Metal5, which must stay 0.3 um outside it, because the technology LEF's spacing table asks 0.60 um beside such a wire and the partitions' wires lie 0.38 um inside. On the west edge the front end may abut, and its wires meet the pins at x = 0. A chip strap that joins one of the block's TopMetal2 straps stays on that strap's track (see Power).
+We therefore ask for no keep-out. The chip's cells and wires may come up to the north, east and south edges on every layer. The one exception is a chip wire of 10 um or more in width running along the east edge on Metal2 to Metal5, which must stay 0.3 um outside it, because the technology LEF's spacing table asks 0.60 um beside such a wire and the partitions' wires lie 0.38 um inside on Metal4. On the west edge the front end may abut, and its wires meet the pins at x = 0. A chip strap that joins one of the block's TopMetal2 straps stays on that strap's track (see Power).
 
 Pins
 ----
 
-All signal ports lie on the west edge in one window from y = 1,023.4 to 1,214.3 um, inside the spine. The pins are 0.72 um deep and 0.20 um wide, at x = 0 to 0.72 um, on a pitch of 0.84 um. They alternate between Metal3 and Metal5, starting with Metal3 at the south, which gives each layer a pitch of 1.68 um. Buses run from bit 0 at the south, in the front end's bit order. The order is that of the layout's pin list (``flow/sfs_top.pins``).
+All signal ports lie on the west edge in one window from y = 936.5 to 1,127.4 um, inside the spine. The pins are 0.72 um deep and 0.20 um wide, at x = 0 to 0.72 um, on a pitch of 0.84 um. They alternate between Metal3 and Metal5, starting with Metal3 at the south, which gives each layer a pitch of 1.68 um. Buses run from bit 0 at the south, in the front end's bit order. The order is that of the layout's pin list (``flow/sfs_top.pins``).
 
 .. list-table::
    :header-rows: 1
@@ -57,73 +57,73 @@ All signal ports lie on the west edge in one window from y = 1,023.4 to 1,214.3 
      - Centre of the first pin, y (um)
    * - ``s_axis_tdata[0:31]``
      - 32
-     - 1,023.54
+     - 936.60
    * - ``s_axis_tvalid``
      - 1
-     - 1,050.42
+     - 963.48
    * - ``s_axis_tready``
      - 1
-     - 1,051.26
+     - 964.32
    * - ``m_axis_tdata[0:63]``
      - 64
-     - 1,052.10
+     - 965.16
    * - ``m_axis_tvalid``
      - 1
-     - 1,105.86
+     - 1,018.92
    * - ``m_axis_tready``
      - 1
-     - 1,106.70
+     - 1,019.76
    * - ``sof_strobe``
      - 1
-     - 1,107.54
+     - 1,020.60
    * - ``rst_sym_n``
      - 1
-     - 1,108.38
+     - 1,021.44
    * - ``clk_sym``
      - 1
-     - 1,109.22
+     - 1,022.28
    * - ``scan_en``
      - 1
-     - 1,110.06
+     - 1,023.12
    * - ``scan_mode``
      - 1
-     - 1,110.90
+     - 1,023.96
    * - ``scan_in[0:19]``
      - 20
-     - 1,111.74
+     - 1,024.80
    * - ``scan_out[0:19]``
      - 20
-     - 1,128.54
+     - 1,041.60
    * - ``clk_apb``
      - 1
-     - 1,145.34
+     - 1,058.40
    * - ``apb_presetn``
      - 1
-     - 1,146.18
+     - 1,059.24
    * - ``apb_psel``
      - 1
-     - 1,147.02
+     - 1,060.08
    * - ``apb_penable``
      - 1
-     - 1,147.86
+     - 1,060.92
    * - ``apb_pwrite``
      - 1
-     - 1,148.70
+     - 1,061.76
    * - ``apb_paddr[0:11]``
      - 12
-     - 1,149.54
+     - 1,062.60
    * - ``apb_pwdata[0:31]``
      - 32
-     - 1,159.62
+     - 1,072.68
    * - ``apb_prdata[0:31]``
      - 32
-     - 1,186.50
+     - 1,099.56
    * - ``apb_pready``
      - 1
-     - 1,213.38
+     - 1,126.44
    * - ``apb_pslverr``
      - 1
-     - 1,214.22
+     - 1,127.28
 
 Port budgets
 ~~~~~~~~~~~~
@@ -158,7 +158,7 @@ The constraints take each input as driven by an ``sg13g2_buf_4`` and load each o
      - 2.0 ns each way, in shift only
      - ``scan_in`` stable until the reference (see Test)
 
-In |run| the ports had 0.560 ns of setup slack from the pin at the slow corner (``sof_strobe`` the worst) and 0.394 / 0.136 ns of hold slack at the slow / fast corner (``s_axis_tdata[23]`` the worst at the fast corner). Records leave their pins at most 2.509 ns after the edge at the slow corner, against 3.466 ns that the budget allows.
+In |run| the ports had 0.570 ns of setup slack from the pin at the slow corner (``sof_strobe`` the worst) and 0.584 / 0.206 ns of hold slack at the slow / fast corner (``m_axis_tready`` the worst at the fast corner). Records leave their pins at most 2.449 ns after the edge at the slow corner, against 3.466 ns that the budget allows.
 
 Front end and record sink
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,9 +172,9 @@ Carrier loop
 
 ``sof_strobe`` is a one-cycle pulse on ``clk_sym``, and the carrier loop must sample it on ``clk_sym``. A synchronizer to another clock would lose it.
 
-At the slow corner the strobe register is clocked 1.720 ns after the edge at the ``clk_sym`` pin, and the strobe reaches its pin at 2.606 ns (|run|, flat timing from the pin). The 3.3 ns output delay requires it by 3.166 ns, which leaves 0.560 ns. Because that budget was set with 10 fF at the pin, the wire to the first repeater has to come out of those 0.560 ns.
+At the slow corner the strobe register is clocked 1.732 ns after the edge at the ``clk_sym`` pin, and the strobe reaches its pin at 2.596 ns (|run|, flat timing from the pin). The 3.3 ns output delay requires it by 3.166 ns, which leaves 0.570 ns. Because that budget was set with 10 fF at the pin, the wire to the first repeater has to come out of those 0.570 ns.
 
-We estimated that wire at the slow corner with the 5% derate. The pin's port buffer (``sg13g2_buf_2``) drives a wire of 2.1 ohm/um and 0.2 fF/um, which is the kit's average signal wire with 15% added, into an ``sg13g2_buf_8`` repeater. The table gives the delay at the repeater's output over that of a repeater at the pin.
+We estimated that wire for release 1.0's layout at the slow corner with the 5% derate. The pin's port buffer there (``sg13g2_buf_2``) drives a wire of 2.1 ohm/um and 0.2 fF/um, which is the kit's average signal wire with 15% added, into an ``sg13g2_buf_8`` repeater. The table gives the delay at the repeater's output over that of a repeater at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -190,12 +190,12 @@ We estimated that wire at the slow corner with the 5% derate. The pin's port buf
    * - 800
      - 0.61
 
-The first repeater must therefore sit within about 730 um of the pin. We recommend 350 um, which keeps about half of the margin against the error of the estimate. From that repeater on, the 3.3 ns covers the rest of the route and the carrier loop's setup. With the wire estimate of the constraints (Hegemone-SFS constraints, section Peak chain), 0.25 ns for a repeater plus 0.6 ns/mm, and 0.1 ns of setup, the budget reaches about 4.9 mm. This holds if ``clk_sym`` reaches the carrier loop's register no earlier than it reaches the block's ``clk_sym`` pin. All of these figures are estimates and were not taken from a layout.
+With a port buffer of that size the first repeater would have to sit within about 740 um of the pin. In release 1.1 the port buffer is an ``sg13g2_buf_1``, which adds more delay on the same wire, and the estimate was not repeated for it. We recommend 350 um, which kept about half of the margin in the estimate, and the chip's timing must confirm it. From that repeater on, the 3.3 ns covers the rest of the route and the carrier loop's setup. With the wire estimate of the constraints (Hegemone-SFS constraints, section Peak chain), 0.25 ns for a repeater plus 0.6 ns/mm, and 0.1 ns of setup, the budget reaches about 4.9 mm. This holds if ``clk_sym`` reaches the carrier loop's register no earlier than it reaches the block's ``clk_sym`` pin. All of these figures are estimates and were not taken from a layout.
 
 Clocks
 ------
 
-``clk_sym`` (150 MHz) enters at the west edge on Metal3 at y = 1,109.22 um. A buffer beside the pin starts the H-tree's trunk, which runs east on TopMetal2 at y = 1,118.88 um, the die's horizontal centre line and midway between two supply straps, to the root at the die centre. Two arms take it to x = 717.12 and 2,191.20 um, where stubs on TopMetal1 reach a tap buffer beside each partition's clock pin. A fifth branch beside the root drives the tree of the top's registers, which is delayed to the partitions' latency. The H-tree stage places these buffers by query (``flow/htree.tcl``, part of the hand-off).
+``clk_sym`` (150 MHz) enters at the west edge on Metal3 at y = 1,022.28 um. A buffer beside the pin starts the H-tree's trunk, which runs east on TopMetal2 at y = 1,031.94 um, the die's horizontal centre line and midway between two supply straps, to the root at the die centre. Two arms on TopMetal2 in the same gap take it to x = 660.48 and 2,022.24 um, where stubs on TopMetal1 reach a tap buffer beside each partition's clock pin. A fifth branch beside the root, behind two delay buffers, drives the tree of the top's registers, which is thereby delayed to the partitions' latency. The H-tree stage places these buffers by query (``flow/htree.tcl``, part of the hand-off).
 
 .. list-table:: H-tree buffers, |run|
    :header-rows: 1
@@ -207,34 +207,46 @@ Clocks
      - Drives
    * - ``htree_trunk``
      - sg13g2_buf_16
-     - 14.88
-     - 1,118.88
+     - 15.84
+     - 1,035.72
      - the root
    * - ``htree_root``
      - sg13g2_buf_16
-     - 1,457.28
-     - 1,122.66
-     - both arms and the top's branch
+     - 1,341.60
+     - 1,031.94
+     - both arms and the first delay buffer
    * - ``htree_arm_west``, ``htree_arm_east``
      - sg13g2_buf_16
-     - 717.12, 2,191.20
-     - 1,118.88, 1,179.36
+     - 660.00, 2,022.24
+     - 1,031.94, 1,096.20
      - two taps each
    * - ``htree_tap_sw``, ``htree_tap_nw``
      - sg13g2_buf_8
-     - 717.12
-     - 790.02, 1,443.96
+     - 660.48
+     - 854.28, 1,205.82
      - one partition's clock pin
    * - ``htree_tap_se``, ``htree_tap_ne``
      - sg13g2_buf_8
-     - 2,191.20
-     - 790.02, 1,443.96
+     - 2,022.24
+     - 854.28, 1,202.04
      - one partition's clock pin
+   * - ``htree_top_delay5777``
+     - sg13g2_buf_8
+     - 1,357.44
+     - 1,031.94
+     - the second delay buffer
+   * - ``htree_top_delay5778``
+     - sg13g2_buf_8
+     - 1,354.08
+     - 1,016.82
+     - ``htree_top``
    * - ``htree_top``
      - sg13g2_buf_16
-     - 1,445.76
-     - 1,115.10
+     - 1,348.32
+     - 1,024.38
      - the top's tree, 3,872 clock pins
+
+The H-tree stage names the two delay buffers with a number that follows the netlist, so a rebuild after a netlist change may number them differently.
 
 Arrivals after the edge at the ``clk_sym`` pin are given below. The taps come from the tap check on the flat netlists, the port-register mean from sign-off's port skew item, and the other columns from the top's clock report at the finish stage, which takes the partitions' trees from their timing views.
 
@@ -247,22 +259,22 @@ Arrivals after the edge at the ``clk_sym`` pin are given below. The taps come fr
      - Port-register mean
      - Insertion delay
    * - slow
-     - 0.691 to 0.695
-     - 1.661 to 1.747
-     - 1.675
-     - 1.819
+     - 0.713 to 0.714
+     - 1.622 to 1.671
+     - 1.639
+     - 1.729
    * - typical
-     - 0.437 to 0.439
-     - 1.058 to 1.113
-     - 1.051
-     - 1.156
+     - 0.446 to 0.447
+     - 1.034 to 1.065
+     - 1.034
+     - 1.107
    * - fast
-     - 0.290 to 0.292
-     - 0.710 to 0.748
-     - 0.700
-     - 0.782
+     - 0.297 to 0.298
+     - 0.698 to 0.719
+     - 0.698
+     - 0.748
 
-The insertion check on the flat netlists reads 1.484 to 1.870 ns at the slow corner, against the limit of 5.1 ns and the 2.4 ns that the output registers are held to.
+The insertion check on the flat netlists reads 1.575 to 1.891 ns at the slow corner, against the limit of 5.1 ns and the 2.4 ns that the output registers are held to.
 
 Reference of the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,13 +288,13 @@ The constraints count the port budgets from the mean clock arrival at the port r
      - ``clk_sym``
      - ``clk_apb``
    * - slow
-     - 1.675
-     - 0.529
+     - 1.639
+     - 0.509
    * - typical
-     - 1.051
-     - 0.328
+     - 1.034
+     - 0.320
    * - fast
-     - 0.700
+     - 0.698
      - 0.215
 
 Counted from the ``clk_sym`` pin instead, outputs must leave about 1.7 ns sooner and inputs may change about 1.7 ns sooner after the edge. Only the setup of the inputs becomes easier. We therefore time the symbol clock's ports from the pin as well, with our flat timing script, and their budgets in the port table hold from the pin at the slow and fast corners. The APB and scan ports were timed from the mean reference only.
@@ -290,22 +302,22 @@ Counted from the ``clk_sym`` pin instead, outputs must leave about 1.7 ns sooner
 Hold at the symbol inputs (R15)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Finding R15 of the design review table (Design review) showed that the input registers, clocked well after the edge at the pin, missed hold when the front end's data could change right at the edge. The input paths now carry enough delay to meet hold against the pin's edge with a minimum input delay of 0 ns, at both corners. The front end must keep ``s_axis_tvalid`` and ``s_axis_tdata`` stable until the ``clk_sym`` edge has reached the block's pin. Its minimum clock-to-output and wire delay must cover any lead of its clock over the block's ``clk_sym`` pin. The same applies to the record sink's ``m_axis_tready``. In |run| the block had 0.136 ns to spare at the fast corner and 0.394 ns at the slow corner, and the chip must meet this rule without counting on that margin.
+Finding R15 of the design review table (Design review) showed that the input registers, clocked well after the edge at the pin, missed hold when the front end's data could change right at the edge. The input paths now carry enough delay to meet hold against the pin's edge with a minimum input delay of 0 ns, at both corners. The front end must keep ``s_axis_tvalid`` and ``s_axis_tdata`` stable until the ``clk_sym`` edge has reached the block's pin. Its minimum clock-to-output and wire delay must cover any lead of its clock over the block's ``clk_sym`` pin. The same applies to the record sink's ``m_axis_tready``. In |run| the block had 0.206 ns to spare at the fast corner and 0.584 ns at the slow corner, and the chip must meet this rule without counting on that margin.
 
 APB clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk_apb`` (50 MHz) is asynchronous to ``clk_sym`` and needs no phase relation with it. It enters at y = 1,145.34 um and is buffered by a small tree at the west end (insertion 0.481 to 0.557 ns at the slow corner). All paths between the two clocks belong to the APB handshake or to the symbol reset passed into the APB side. Each crossing has two-stage synchronizers and is bounded inside the block at one period of the capturing clock. The chip's constraints should treat the two clocks as asynchronous at this block.
+``clk_apb`` (50 MHz) is asynchronous to ``clk_sym`` and needs no phase relation with it. It enters at y = 1,058.40 um and is buffered by a small tree at the west end (insertion 0.515 to 0.565 ns at the slow corner). All paths between the two clocks belong to the APB handshake or to the symbol reset passed into the APB side. Each crossing has two-stage synchronizers and is bounded inside the block at one period of the capturing clock. The chip's constraints should treat the two clocks as asynchronous at this block.
 
 Scan shift
 ~~~~~~~~~~
 
-In shift both clocks run at 25 MHz (40 ns) and in phase, as the shift constraints assume. Shift timing had 1.992 ns of setup slack at the slow corner and 0.127 ns of hold slack at the fast corner in sign-off.
+In shift both clocks run at 25 MHz (40 ns) and in phase, as the shift constraints assume. Shift timing had 2.087 ns of setup slack at the slow corner and 0.081 ns of hold slack at the fast corner in sign-off.
 
 Power
 -----
 
-The supply pins are the top's TopMetal2 straps, ``VDD`` and ``VSS``. They run east to west from x = 4.8 to 2,903.52 um and come from the top's power-grid script and its settings.
+The supply pins are the top's TopMetal2 straps, ``VDD`` and ``VSS``. They run east to west from x = 4.8 to 2,677.92 um and come from the top's power-grid script and its settings.
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +331,9 @@ The supply pins are the top's TopMetal2 straps, ``VDD`` and ``VSS``. They run ea
    * - Pitch of each net
      - 75.6 um, ``VDD`` and ``VSS`` 37.8 um apart
    * - First strap
-     - ``VSS`` centred at y = 41.58 um, then ``VDD`` at y = 79.38 um
+     - ``VSS`` centred at y = 30.24 um, then ``VDD`` at y = 68.04 um
    * - Straps
-     - 29 ``VSS`` (to y = 2,158.38 um), 29 ``VDD`` (to y = 2,196.18 um), symmetric about the line y = 1,118.88 um
+     - 27 ``VSS`` (to y = 1,995.84 um), 27 ``VDD`` (to y = 2,033.64 um), symmetric about the line y = 1,031.94 um
    * - Lines in each partition's frame
      - 26.46 um plus whole multiples of 37.8 um from the partition's spine-facing edge, the same in all four copies
    * - Supply
@@ -340,18 +352,18 @@ The IR-drop limit of 3% per rail is shared between the levels, 1.0% for the top 
      - ``VSS``
    * - ``sfs_top``, fed at both ends
      - 1.0%
-     - 0.404% (4.84 mV)
-     - 0.341% (4.09 mV)
+     - 0.385% (4.62 mV)
+     - 0.334% (4.01 mV)
    * - ``sfs_corr``, each context
      - 2.0%
-     - 0.171% (2.05 mV)
-     - 0.162% (1.94 mV)
+     - 0.142% (1.71 mV)
+     - 0.131% (1.57 mV)
    * - Sum
      - 3.0%
-     - 0.574%
-     - 0.502%
+     - 0.527%
+     - 0.465%
 
-The block draws 362 mW at the typical corner on the workload run (each partition 81.0 mW), from activity without cell delays, so glitch power is left out. A feed at one end of the straps only was not analysed.
+The block draws 359 mW at the typical corner on the workload run (each partition 80.0 mW), from activity without cell delays, so glitch power is left out. A feed at one end of the straps only was not analysed.
 
 Resets
 ------
@@ -414,14 +426,14 @@ In shift the tester must hold:
 
 - ``scan_en`` and ``scan_mode`` high. ``scan_en`` is also the test enable of the hypotheses' clock gates and opens them all.
 - ``rst_sym_n`` and ``apb_presetn`` high. With ``scan_mode`` high the reset synchronizers are bypassed, and shift was timed only with both resets released.
-- ``clk_sym`` and ``clk_apb`` at 25 MHz and in phase. ``scan_in`` must be valid at most 2.0 ns after the mean arrival at the port registers (1.675 ns after the pin's edge at the slow corner) and stable until that arrival. ``scan_out`` leaves 2.0 ns of the period to the tester.
+- ``clk_sym`` and ``clk_apb`` at 25 MHz and in phase. ``scan_in`` must be valid at most 2.0 ns after the mean arrival at the port registers (1.639 ns after the pin's edge at the slow corner) and stable until that arrival. ``scan_out`` leaves 2.0 ns of the period to the tester.
 
 One load of the longest chain (1,290 flops) takes 51.6 us at 25 MHz. In functional use ``scan_en`` and ``scan_mode`` must be low. The scan shift simulation of the routed netlists pushed 7,106 bits through all 20 chains with none wrong.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views in ``build/handoff/``, 72 files in |run|. Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the memories' fast views at -55 C).
+``make handoff`` collects the views in ``build/handoff/``, 72 files in run handoff-9 (commit 5db9456, the same layout as |run|). Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the memories' fast views at -55 C).
 
 .. list-table::
    :header-rows: 1
@@ -489,27 +501,27 @@ Hand-off views
    * - ``clock/taps_{slow,typ,fast}.log``
      - H-tree tap arrivals against the 150 ps window
      - tap check on the flat netlists
-     - one file each, nominal parasitics
+     - one file each, sign-off's parasitics
    * - ``flat_timing/flat_{func,shift}-{slow,fast}-mean.{rpt,log}``
      - flat timing of the top and the four partitions from the mean reference
      - flat timing check
-     - slow and fast, nominal parasitics (estimate)
+     - slow and fast, sign-off's parasitics
    * - ``flat_timing/flat_func-{slow,fast}-pin.{rpt,log}``
      - flat timing of the ports from the ``clk_sym`` pin
      - flat timing check
-     - slow and fast, nominal parasitics (estimate)
+     - slow and fast, sign-off's parasitics
 
-The project's SDC reads the sign-off command's helper for the mean-arrival reference and cannot be read without it. It is handed off because only it carries the derivation of the budgets and the reasons for the exceptions. The stand-alone files name only ports, pins, clocks and the input driver cell, and any timer can read them. ``make handoff`` fails unless a fresh timing session that reads only the hand-off reproduces sign-off's worst setup and hold slacks with each of them, within 1 ps (Hegemone-SFS constraints, section Hand-off constraints). In |run| all 30 files passed. That session reads the flow platform's cell Liberty, as the flow and sign-off do. The PDK's newer copy of it gives less setup slack at the slow corner.
+The project's SDC reads the sign-off command's helper for the mean-arrival reference and cannot be read without it. It is handed off because only it carries the derivation of the budgets and the reasons for the exceptions. The stand-alone files name only ports, pins, clocks and the input driver cell, and any timer can read them. ``make handoff`` fails unless a fresh timing session that reads only the hand-off reproduces sign-off's worst setup and hold slacks with each of them, within 1 ps (Hegemone-SFS constraints, section Hand-off constraints). In handoff-9 all 30 files passed. That session reads the flow platform's cell Liberty, as the flow and sign-off do. The PDK's newer copy of it gives less setup slack at the slow corner.
 
-Sign-off extracts each layout itself, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, and the SPEF files are that extraction. The partition's timing models, the clock reports and the flat timing read the flow's single nominal extraction at every corner, so their figures are estimates beside sign-off's. Neither extraction sees the fill, which is in the GDS only. The hand-off has no abstract or timing model of ``sfs_top`` itself.
+Sign-off extracts each layout itself, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, and the SPEF files are that extraction. The partition's timing models and the clock reports read the flow's single nominal extraction at every corner, so their figures are estimates beside sign-off's. The flat timing reads sign-off's parasitics of both levels and times cells by their tables alone, as sign-off does (run record Flat path inside a partition). Neither extraction sees the fill, which is in the GDS only. The hand-off has no abstract or timing model of ``sfs_top`` itself.
 
 What integration must confirm
 -----------------------------
 
 - The start field's scrambling sequence. The chips are scrambled by the sequence that the specification defines (Hegemone-SFS specification, section Start field), ``sfs_pkg::SOSF_SCRAMBLE``, which we chose to break the repetition of the Walsh-Hadamard rows (R12). It has not been compared with the sequence of the DVB-S2X edition that the demodulator follows. The sequence is fixed in the correlators' logic, so a different one means a change to the package and the reference model and a new build and sign-off of both levels.
-- Density. Both levels carry metal and Activ fill in their GDS, and sign-off checks the kit's density rules at each level. Each level passes all of them alone, the partition with its own TopMetal2 fill (see Layers). TopMetal2 stands at 33.49% of the partition and 54.67% of the assembled top in |run|. Windows that take in both the block and the chip around it are left to the chip's own check. The fill is in the GDS only, so neither extraction nor sign-off timing includes its capacitance.
+- Density. Both levels carry metal and Activ fill in their GDS, and sign-off checks the kit's density rules at each level. Each level passes all of them alone, the partition with its own TopMetal2 fill (see Layers). TopMetal2 stands at 33.92% of the partition and 56.78% of the assembled top in |run|. Windows that take in both the block and the chip around it are left to the chip's own check. The fill is in the GDS only, so neither extraction nor sign-off timing includes its capacitance.
 - The feed at both ends of every TopMetal2 strap (see Power).
-- DRC of the assembled GDS. In |run| the top's DRC passed with the kit's extra rules (1,584 s), taking the partitions as black boxes on their passing runs and the kit's memories as black boxes. The kit's one-port memory RM_IHPSG13_1P_256x64_c2_bm_bist has Metal1 pin shapes off the 5 nm grid (metal1_pin_Offgrid) in its own layout. Runs whole-3 and whole-4 (Whole sign-off), which checked inside the partitions while their runs were open, found 8,192 of them in the partitions' eight copies. A flat DRC of the chip that enters the kit's memories will report them.
+- DRC of the assembled GDS. In |run| the top's DRC passed with the kit's extra rules (1,260 s), taking the partitions as black boxes on their passing runs and the kit's memories as black boxes. The kit's one-port memory RM_IHPSG13_1P_256x64_c2_bm_bist has Metal1 pin shapes off the 5 nm grid (metal1_pin_Offgrid) in its own layout. Runs whole-3 and whole-4 (Whole sign-off), which checked inside the partitions while their runs were open, found 8,192 of them in the partitions' eight copies. A flat DRC of the chip that enters the kit's memories will report them.
 - Timing of the APB and scan ports from their clock pins, which was not run (see Reference of the port budgets).
 - Capture timing. The constraints have a func and a shift mode. A capture cycle with ``scan_mode`` high and ``scan_en`` low is not a mode of its own, and no test patterns were generated.
-- The items still open in the project's status list (Hegemone-SFS, section Status). The thinnest margins of the block are flat setup of 0.295 ns at the slow corner and flat hold of 0.061 ns at the fast corner (``m_axis_tdata[24]``), both from the mean reference, sign-off hold of 0.127 ns at the fast corner, and hold cells at 1.21% of the 2% limit.
+- The items still open in the project's status list (Hegemone-SFS, section Status). The thinnest margins of the block are flat setup of 0.305 ns at the slow corner (``m_axis_tready``) and flat hold of 0.053 ns at the fast corner (``m_axis_tdata[35]``), both from the mean reference on sign-off's parasitics, sign-off hold of 0.081 ns at the fast corner (``scan_in[16]`` into the input register in the functional mode), and hold cells at 1.10% of the 2% limit in the partition.

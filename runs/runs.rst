@@ -376,6 +376,136 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - 0 real
      - 0
      - as whole-5
+   * - compact-1
+     - 905510a (outline compact)
+     - sfs_corr
+     - compact outline, floorplan to GDS
+     - +0.465 (flow's extraction)
+     - 0
+     - +0.128 (fast)
+     - 3 edges over the adjusted capacity, none over the raw
+     - 0
+     - 558,318 cells
+   * - compact-1
+     - 905510a (outline compact)
+     - sfs_top
+     - compact outline, floorplan to GDS, first against the partition's tree-stage abstract
+     - +0.334 (flow's extraction)
+     - 0
+     - +0.110 (fast)
+     - 16 edges over the adjusted capacity, none over the raw
+     - 0
+     - 468,119 cells
+   * - w1
+     - 905510a (outline wide)
+     - both
+     - wide outline through the new scripts, floorplan to GDS; DEF and GDS byte-identical to whole-6
+     - as whole-5
+     - 0
+     - as whole-5
+     - as whole-6
+     - 0
+     - as whole-5
+   * - flat-1
+     - 8169a39 (layout of whole-6)
+     - flat
+     - flat path in ``u_corr_sw`` taken apart; flat check moved to sign-off's parasitics, switching term off
+     - +0.325 (was +0.295)
+     - 0
+     - +0.034 (fast, was +0.061)
+     - n/a
+     - n/a
+     - n/a
+   * - whole-7
+     - 595e709 (outline compact)
+     - sfs_corr (ne, se, sw, nw)
+     - whole sign-off of the compact outline, ``--record``; SIGNOFF PASS
+     - +0.434
+     - 0
+     - +0.124 (fast)
+     - 0 real
+     - 0
+     - 558,318 cells
+   * - whole-7
+     - 595e709 (outline compact)
+     - sfs_top
+     - whole sign-off of the compact outline, ``--record``; SIGNOFF FAIL on DRC alone
+     - +0.271
+     - 0
+     - +0.108 (fast)
+     - 0 real
+     - NW.b1 392 (flipped row 2.18 um above the top memories)
+     - 468,119 cells
+   * - compact-2
+     - d20fcbb
+     - sfs_top
+     - rows cut above the top memories; the kit's well rules on the assembled GDS
+     - +0.286 (flow's extraction)
+     - 0
+     - +0.093 (fast)
+     - n/a
+     - NW.b1 0
+     - 467,308 cells
+   * - whole-8
+     - f4eaf70
+     - sfs_corr (ne, se, sw, nw)
+     - whole sign-off, compact outline by default; SIGNOFF PASS with the record check
+     - +0.434
+     - 0
+     - +0.124 (fast)
+     - 0 real
+     - 0
+     - 558,318 cells
+   * - whole-8
+     - f4eaf70
+     - sfs_top
+     - whole sign-off; SIGNOFF FAIL on electrical alone (``A_DOUT[28]`` 65.34 fF against 64 fF)
+     - +0.227
+     - 0
+     - +0.082 (fast)
+     - 0 real
+     - 0
+     - 467,308 cells
+   * - compact-3
+     - 7416b31
+     - sfs_top
+     - 15% capacitance margin at the top's tree stage; sign-off's electrical and slack groups passed
+     - +0.408
+     - 0
+     - +0.081 (fast)
+     - n/a
+     - n/a
+     - 466,827 cells
+   * - whole-9
+     - 7416b31
+     - sfs_corr (ne), sfs_top
+     - whole sign-off with ``--record`` in context ne and at the top; SIGNOFF PASS at both, every own check passed
+     - +0.434 / +0.408
+     - 0
+     - +0.124 / +0.081 (fast)
+     - 3 / 18 edges over the adjusted capacity, none over the raw
+     - 0
+     - 558,318 / 466,827 cells
+   * - release-8
+     - 7416b31, 5db9456
+     - sfs_corr (ne, se, sw, nw), sfs_top
+     - release 1.1: ``--release``; SIGNOFF PASS at every level and context, nothing open
+     - as whole-9
+     - 0
+     - as whole-9
+     - as whole-9
+     - 0
+     - as whole-9
+   * - handoff-9
+     - 5db9456
+     - both
+     - release 1.1: ``make handoff`` from a clean checkout; 72 files, all 30 stand-alone constraint files reproduced sign-off's slacks
+     - as whole-9
+     - 0
+     - as whole-9
+     - as whole-9
+     - 0
+     - as whole-9
 
 Records
 -------
@@ -392,3 +522,5 @@ Records
 - Partition slice regions (``partition-regions.rst``): a placement region per hypothesis, the clock gates at the centre of their slices, and the workarounds that stay.
 - Density rules and fill (``density-fill.rst``): fill at both levels, the density before and after, and the partition's TopMetal2 minimum, which holds the top's DRC and LVS open.
 - Top ports and supply straps (``top-ports.rst``): the skid register, the input register, the ladder of input delay cells and the end-fed TopMetal2 straps.
+- Flat path inside a partition (``flat-path.rst``): the flat session's switching term and the choice of path make the 0.26 ns between the flat figure and the partition's sign-off; the flat check on sign-off's basis.
+- Compact outline (``compact-outline.rst``): the spine sized from the top's needs, the partition's memories arranged afresh, the review, run compact-1 and the whole sign-off whole-7, against release 1.0.
