@@ -33,7 +33,7 @@ Run compact-1 was the first build of the compact outline, on the working tree of
 - The floorplan check, whose macro and keep-out tests follow the outline now, passed at both levels. On a copy of the placed partition with the south delay memory turned back to R0 it failed both tests.
 - The wide outline, built by the same scripts in run w1, gave DEF and GDS files byte-identical to those of release 1.0 (whole-6) at every stage from the floorplan to the final top. Of the later changes, the rows cut above the top memories leave the wide floorplan unchanged (checked), and the top's capacitance margin at its tree stage changes the wide top too, which was not rebuilt.
 
-The congestion maps are the placer's estimate of routing demand over the placed layouts of whole-7 (``doc/images/sfs_corr_congestion.png``, ``doc/images/sfs_top_congestion.png``). The partition stays under about 60% outside the memories. In the top the partitions read as full, because their abstract blocks Metal1 to Metal5. The spine is hottest along its south edge next to the channel, where the chain and the broadcast meet the SW and SE pin fields, and east of the channel beside the decision logic, at about 70%.
+The congestion maps are the placer's estimate of routing demand over the placed layouts of whole-9 (``doc/images/sfs_corr_congestion.png``, ``doc/images/sfs_top_congestion.png``). The partition stays under about 60% outside the memories. In the top the partitions read as full, because their abstract blocks Metal1 to Metal5. The spine is hottest along its south edge next to the channel, where the chain and the broadcast meet the SW and SE pin fields, and east of the channel beside the decision logic, at about 70%.
 
 .. image:: ../doc/images/sfs_top_congestion.png
    :width: 480
@@ -57,7 +57,7 @@ The top's DRC found 392 markers of one rule:
 
 Every marker lies between the top edge of the candidate table or the header buffer (y = 1,090.24 um) and y = 1,092.03 um. The first row above those memories starts 2.18 um above them and is a flipped row, whose n-well reaches 0.39 um below it, which leaves 1.79 um of p-well against the memory's n-well at its edge. In the wide outline the same row was not flipped, so its n-well lay at its far side. The partition met this rule before (Partition back end) and cuts every row within 2.2 um of a memory at its tree stage. The top now cuts back, in its floorplan, each flipped row that starts within 2.2 um above a memory (commit d20fcbb). The wide outline has no such row, and its top floorplan stayed byte-identical.
 
-Run compact-2 rebuilt the top with that change (the partition is unchanged). The kit's well rules (tables nwell and nbulay of its deck, run on the whole assembled GDS with the partitions inside) found no marker. The top's flow read setup +0.286 ns (was +0.334 ns), fast hold +0.093 ns and 467,308 um2 of cells (was 468,119 um2), well inside the 2% to which the record check holds the recorded figures of whole-7.
+Run compact-2 rebuilt the top with that change (the partition is unchanged). The kit's well rules (tables nwell and nbulay of its deck, run on the whole assembled GDS with the partitions inside) found no marker. The top's flow read setup +0.286 ns (was +0.334 ns) and fast hold +0.093 ns, and its cell area (467,308 um2, was 468,119 um2) lay well inside the 2% to which the record check holds whole-7's recorded figures.
 
 Run whole-8
 -----------
