@@ -9,6 +9,15 @@ proc corner_file {variable corner} {
   required_file $variable
 }
 
+# CELL_LIB_DIR names another folder of the cell Liberty, such as the PDK's own copy, in place of the platform's.
+proc cell_liberty {corner} {
+  set path [setting CELL_LIB_DIR $::platform_dir/lib]/sg13g2_stdcell_[dict get $::corner_names $corner].lib
+  if {![file exists $path]} {
+    cannot_run "no cell Liberty $path"
+  }
+  return $path
+}
+
 # FLAT DESIGN
 # The top's netlist holds the partitions as instances of sfs_corr, which the partition's netlist defines, so no
 # timing view of the partition is read. Each instance takes the partition's own parasitics.
@@ -18,7 +27,7 @@ proc read_flat_design {corner} {
   set top_spef [corner_file TOP_SPEF $corner]
   set corr_spef [corner_file CORR_SPEF $corner]
 
-  read_liberty $::platform_dir/lib/sg13g2_stdcell_[dict get $::corner_names $corner].lib
+  read_liberty [cell_liberty $corner]
   foreach master $::sram_masters {
     read_liberty [kit_view $master lib $corner]
   }
