@@ -174,23 +174,65 @@ Carrier loop
 
 At the slow corner the strobe register is clocked 1.732 ns after the edge at the ``clk_sym`` pin, and the strobe reaches its pin at 2.596 ns (|run|, flat timing from the pin). The 3.3 ns output delay requires it by 3.166 ns, which leaves 0.570 ns. Because that budget was set with 10 fF at the pin, the wire to the first repeater has to come out of those 0.570 ns.
 
-We estimated that wire for release 1.0's layout at the slow corner with the 5% derate. The pin's port buffer there (``sg13g2_buf_2``) drives a wire of 2.1 ohm/um and 0.2 fF/um, which is the kit's average signal wire with 15% added, into an ``sg13g2_buf_8`` repeater. The table gives the delay at the repeater's output over that of a repeater at the pin.
+We estimate that wire with ``make strobe-repeater`` (``scripts/strobe_repeater.tcl``). It finds the cell that drives ``sof_strobe`` by query, which in |run| is ``output5983``, an ``sg13g2_buf_1`` 18 um from the pin. It times the strobe in the flat design on sign-off's parasitics, with the input of an ``sg13g2_buf_8`` repeater at the pin in place of the 10 fF, which leaves 0.580 ns. Between the pin and the repeater it then adds a wire of 2.38 ohm/um and 0.199 fF/um, the kit's fitted signal wire (2.07 ohm/um and 0.173 fF/um) with 15% added to both. The 15% covers the 12% that sign-off's extraction adds to capacitance at the slow corner (run record Compact outline). The block's own wire from the buffer to the pin is kept as extracted (50.8 ohm, 3.3 fF). Every delay is taken at the slow corner with the 5% derate.
 
-.. list-table::
+Run strobe-1 (commit 67ea6c4, on the layout of |run|) gave the following. The added delay is taken at the repeater's output over that of a repeater at the pin, for the worse of the two edges.
+
+.. list-table:: First repeater on ``sof_strobe``, port buffer ``sg13g2_buf_1``, run strobe-1 (estimate)
    :header-rows: 1
 
    * - Wire to the first repeater (um)
      - Added delay (ns)
+     - Margin left (ns)
+   * - 0
+     - 0
+     - 0.580
+   * - 100
+     - 0.148
+     - 0.432
    * - 200
-     - 0.16
+     - 0.287
+     - 0.293
+   * - 300
+     - 0.415
+     - 0.165
    * - 400
-     - 0.31
+     - 0.546
+     - 0.034
+   * - 500
+     - 0.673
+     - -0.093
    * - 600
-     - 0.46
-   * - 800
-     - 0.61
+     - 0.799
+     - -0.219
 
-With a port buffer of that size the first repeater would have to sit within about 740 um of the pin. In release 1.1 the port buffer is an ``sg13g2_buf_1``, which adds more delay on the same wire, and the estimate was not repeated for it. We recommend 350 um, which kept about half of the margin in the estimate, and the chip's timing must confirm it. From that repeater on, the 3.3 ns covers the rest of the route and the carrier loop's setup. With the wire estimate of the constraints (Hegemone-SFS constraints, section Peak chain), 0.25 ns for a repeater plus 0.6 ns/mm, and 0.1 ns of setup, the budget reaches about 4.9 mm. This holds if ``clk_sym`` reaches the carrier loop's register no earlier than it reaches the block's ``clk_sym`` pin. All of these figures are estimates and were not taken from a layout.
+The margin stays non-negative up to 426 um, and the first 202 um use half of it. We therefore recommend that the first repeater sit within 200 um of the pin, which replaces the 350 um recommended for release 1.0. At 350 um the ``sg13g2_buf_1`` would leave only about 0.10 ns. These distances are estimates, because the chip's route and its layers are not known here, and the chip's timing must confirm them.
+
+The release 1.0 estimate of 740 um was made for an ``sg13g2_buf_2``. To compare, the same run swapped the port buffer in the timing session alone. These are what-ifs, and no such layout was built.
+
+.. list-table:: Port buffer what-if, run strobe-1 (estimate)
+   :header-rows: 1
+
+   * - Port buffer
+     - Slack with a repeater at the pin (ns)
+     - Largest distance (um)
+     - Distance keeping half the margin (um)
+   * - ``sg13g2_buf_1`` (layout)
+     - 0.580
+     - 426
+     - 202
+   * - ``sg13g2_buf_2`` (what-if)
+     - 0.576
+     - 735
+     - 359
+   * - ``sg13g2_buf_4`` (what-if)
+     - 0.536
+     - 983
+     - 538
+
+With an ``sg13g2_buf_2`` the first 359 um would use half the margin, as 350 um did in release 1.0's estimate. A larger buffer costs time at the pin, because the strobe register sits 272 um east of the port buffer and its output already carries 57 fF. Release 1.0's wire had 2.1 ohm/um, the kit's resistance without the 15%. With the kit's wire as it is (2.07 ohm/um, 0.173 fF/um), run strobe-2 (same commit and layout) gave 489 um for the layout's buffer and 233 um at half the margin.
+
+From the first repeater on, the 3.3 ns covers the rest of the route and the carrier loop's setup. With the wire estimate of the constraints (Hegemone-SFS constraints, section Peak chain), 0.25 ns for a repeater plus 0.6 ns/mm, and 0.1 ns of setup, the budget reaches about 4.9 mm. This holds if ``clk_sym`` reaches the carrier loop's register no earlier than it reaches the block's ``clk_sym`` pin. That figure is an estimate and was not taken from a layout.
 
 Clocks
 ------
