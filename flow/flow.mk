@@ -24,13 +24,13 @@ stage = mkdir -p $(dir $@) && $(call pnr,$(1),$(2),$(dir $@)$(3).log,$(4))
 $(CORR)/floorplan/sfs_corr.odb $(CORR)/floorplan/sfs_corr.def &: $(CORR)/synth/sfs_corr.v $(call src,flow/floorplan_corr.tcl) $(FLOW_COMMON)
 	$(call stage,sfs_corr,floorplan_corr,floorplan)
 
-$(CORR)/scan/sfs_corr.odb $(CORR)/scan/sfs_corr.def &: $(CORR)/floorplan/sfs_corr.odb $(call src,flow/scan.tcl) $(call src,flow/dft.tcl) $(FLOW_COMMON)
+$(CORR)/scan/sfs_corr.odb $(CORR)/scan/sfs_corr.def &: $(CORR)/floorplan/sfs_corr.odb $(call src,flow/scan.tcl) $(call src,flow/dft.tcl) $(call src,flow/spares.tcl) $(FLOW_COMMON)
 	$(call stage,sfs_corr,scan,scan)
 
 $(CORR)/pdn/sfs_corr.odb $(CORR)/pdn/sfs_corr.def &: $(CORR)/scan/sfs_corr.odb $(call src,flow/pdn.tcl) $(FLOW_COMMON)
 	$(call stage,sfs_corr,pdn,pdn)
 
-$(CORR)/place/sfs_corr.odb $(CORR)/place/sfs_corr.def &: $(CORR)/pdn/sfs_corr.odb $(call src,flow/place.tcl) $(call src,flow/dft.tcl) $(FLOW_COMMON) $(PLACE_CORR_SDC)
+$(CORR)/place/sfs_corr.odb $(CORR)/place/sfs_corr.def &: $(CORR)/pdn/sfs_corr.odb $(call src,flow/place.tcl) $(call src,flow/dft.tcl) $(call src,flow/spares.tcl) $(FLOW_COMMON) $(PLACE_CORR_SDC)
 	$(call stage,sfs_corr,place,place)
 
 # PARTITION BACK END
@@ -84,13 +84,13 @@ corr-views: $(CORR)/views/stamp
 $(TOP)/floorplan/sfs_top.odb $(TOP)/floorplan/sfs_top.def &: $(TOP)/synth/sfs_top.v $(CORR_VIEWS) $(call src,flow/floorplan_top.tcl) $(call src,flow/sfs_top.pins) $(FLOW_COMMON)
 	$(call stage,sfs_top,floorplan_top,floorplan)
 
-$(TOP)/scan/sfs_top.odb $(TOP)/scan/sfs_top.def &: $(TOP)/floorplan/sfs_top.odb $(call src,flow/scan.tcl) $(call src,flow/dft.tcl) $(FLOW_COMMON)
+$(TOP)/scan/sfs_top.odb $(TOP)/scan/sfs_top.def &: $(TOP)/floorplan/sfs_top.odb $(call src,flow/scan.tcl) $(call src,flow/dft.tcl) $(call src,flow/spares.tcl) $(FLOW_COMMON)
 	$(call stage,sfs_top,scan,scan)
 
 $(TOP)/pdn/sfs_top.odb $(TOP)/pdn/sfs_top.def &: $(TOP)/scan/sfs_top.odb $(call src,flow/pdn.tcl) $(FLOW_COMMON)
 	$(call stage,sfs_top,pdn,pdn)
 
-$(TOP)/place/sfs_top.odb $(TOP)/place/sfs_top.def &: $(TOP)/pdn/sfs_top.odb $(call src,flow/place.tcl) $(call src,flow/dft.tcl) $(FLOW_COMMON) $(PLACE_TOP_SDC)
+$(TOP)/place/sfs_top.odb $(TOP)/place/sfs_top.def &: $(TOP)/pdn/sfs_top.odb $(call src,flow/place.tcl) $(call src,flow/dft.tcl) $(call src,flow/spares.tcl) $(FLOW_COMMON) $(PLACE_TOP_SDC)
 	$(call stage,sfs_top,place,place)
 
 # TIMING AT PLACEMENT

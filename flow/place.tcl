@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/dft.tcl
+source $flow_dir/spares.tcl
 
 load_stage pdn slow
 
@@ -35,6 +36,9 @@ if {$level eq "sfs_corr"} {
 } else {
   stitch_scan_chains $scan_ports west [stage_dir place]/chains.rpt
 }
+
+# ECO RESERVE
+connect_spare_clocks [stage_dir place]/spare_clocks.rpt
 
 # REPAIR
 estimate_parasitics -placement

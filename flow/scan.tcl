@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/dft.tcl
+source $flow_dir/spares.tcl
 
 load_stage floorplan slow
 flow_hook scan_start
@@ -15,5 +16,9 @@ if {$count == 0} {
 set report [open [stage_dir scan]/swap.rpt w]
 puts $report "scan flops $count"
 close $report
+
+# ECO RESERVE
+# The spare clusters go in with the netlist that RTL freeze judges, so that its utilization counts them.
+insert_spares [spare_sites] [stage_dir scan]/spares.rpt
 flow_hook scan_end
 save_stage scan

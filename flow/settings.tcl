@@ -131,6 +131,25 @@ set clock_ports {clk_sym clk_apb}
 set first_stage_pattern {(^|[./])stage1(\$.*)?$}  ;# the synchronizers' first register
 set scan_row_band 15.12            ;# four rows per serpentine pass
 
+# ECO RESERVE
+# One cluster of spare cells in each tile of a grid over the partition's core and over the top's spine, sized in
+# the specification's Floorplan section. Every spare cell and its tie cells carry the prefix.
+set spare_prefix spare_
+set spare_pitch 180.0              ;# target tile edge, both levels
+set spare_mix {
+  sg13g2_sdfrbpq_1 2
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    2
+  sg13g2_inv_1     2
+  sg13g2_xor2_1    1
+  sg13g2_xnor2_1   1
+  sg13g2_mux2_1    1
+  sg13g2_a21o_1    1
+  sg13g2_buf_2     1
+  sg13g2_buf_8     1
+}
+set spare_tie_fanout 7             ;# the kit's fanout limit of 8, less one
+
 # PLACEMENT
 set signal_layers Metal2-Metal5
 # The top's spine needs about 0.87, to which the placer raises this. Asking for 0.86 or 0.95 there cost the

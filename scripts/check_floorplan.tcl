@@ -461,6 +461,7 @@ run_check scan {
     if {[dict exists $scan_twins $master]} {
       lappend problems "[$inst getName] is still a plain flop"
     }
+    if {[string match $spare_prefix* [$inst getName]]} continue
     if {$master in $scan_masters} {
       dict set flops [$inst getName] 0
       if {[source_port [$inst findITerm SCE]] ne "scan_en"} {
@@ -528,6 +529,119 @@ run_check scan {
   set loose [llength [lmap {name seen} $flops {if {$seen} continue; set name}]]
   if {$loose > 0} {
     lappend problems "$loose scan flops are on no chain"
+  }
+  set problems
+}
+
+# ECO RESERVE
+# The clusters of the specification's Floorplan section: their count and mix, inputs on their own tie cells,
+# flops on a clock port's tree and off the chains, outputs open, and no register farther from a cluster than
+# the bound.
+set spare_clusters {sfs_corr 35 sfs_top 30}
+set spare_reach 200.0
+run_check spares {
+  set problems {}
+  set clusters {}
+  set registers {}
+  foreach inst $cells {
+    if {[regexp "^${spare_prefix}(r\\d+c\\d+)_(.*)_\\d+$" [$inst getName] -> label kind]} {
+      dict lappend clusters $label $inst
+      continue
+    }
+    if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
+      set box [$inst getBBox]
+      lappend registers [list [microns [$box xCenter]] [microns [$box yCenter]] [$inst getName]]
+    }
+  }
+  if {[dict size $clusters] != [dict get $spare_clusters $level]} {
+    lappend problems "[dict size $clusters] spare clusters, not [dict get $spare_clusters $level]"
+  }
+  set expected {}
+  dict for {master count} $spare_mix {
+    dict set expected $master $count
+  }
+  set centres {}
+  dict for {label insts} $clusters {
+    set found {}
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      set master [[$inst getMaster] getName]
+      set box [$inst getBBox]
+      set x [expr {$x + [microns [$box xCenter]] / [llength $insts]}]
+      set y [expr {$y + [microns [$box yCenter]] / [llength $insts]}]
+      if {[string match sg13g2_tie* $master]} {
+        set output [lindex [lmap iterm [$inst getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}] 0]
+        set loads [lmap iterm [[$output getNet] getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+        if {[llength $loads] > $spare_tie_fanout} {
+          lappend problems "[$inst getName] drives [llength $loads] pins"
+        }
+        foreach load $loads {
+          if {![string match $spare_prefix${label}_* [[$load getInst] getName]]} {
+            lappend problems "[$inst getName] drives [[$load getInst] getName], outside its cluster"
+          }
+        }
+        continue
+      }
+      dict incr found $master
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend problems "the output of [$inst getName] is not open"
+          }
+          continue
+        }
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend problems "[$inst getName]/$pin is open"
+          continue
+        }
+        if {$pin eq "CLK"} {
+          if {[source_port $iterm] ni $clock_ports} {
+            lappend problems "[$inst getName] is clocked from [source_port $iterm]"
+          }
+          continue
+        }
+        set tie ""
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            set tie [[$driver getInst] getMaster]
+          }
+        }
+        set want [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+        if {$tie eq "" || [$tie getName] ne $want} {
+          lappend problems "[$inst getName]/$pin is not on an $want"
+        }
+      }
+    }
+    if {[lsort -stride 2 -index 0 $found] ne [lsort -stride 2 -index 0 $expected]} {
+      lappend problems "cluster $label holds $found"
+    }
+    lappend centres [list $x $y]
+  }
+  set reach 0.0
+  set farthest ""
+  foreach register $registers {
+    lassign $register rx ry name
+    set nearest ""
+    foreach centre $centres {
+      lassign $centre x y
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest > $reach} {
+      set reach $nearest
+      set farthest $name
+    }
+  }
+  puts [format "     %d clusters, farthest register %s at %.1f um" [dict size $clusters] $farthest $reach]
+  if {$reach > $spare_reach} {
+    lappend problems [format "%s is %.1f um from the nearest spare cluster, over %.0f um" $farthest $reach $spare_reach]
   }
   set problems
 }

@@ -24,10 +24,15 @@ set cell_area 0.0
 set flop_count 0
 set macro_count 0
 set macro_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+  } elseif {[$master isBlock]} {
     set box [$inst getBBox]
     set width [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
     set height [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
@@ -58,8 +63,12 @@ puts [format "%-34s %.2f x %.2f um" "core" [microns [$core dx]] [microns [$core 
 puts [format "%-34s %d" "standard cells" $cell_count]
 puts [format "%-34s %d" "scan flops" $flop_count]
 puts [format "%-34s %.0f um2" "standard-cell area" $cell_area]
+puts [format "%-34s %d cells, %.0f um2, %.2f%% of the cell area" "ECO reserve" $spare_count $spare_area \
+  [expr {100 * $spare_area / $cell_area}]]
 puts [format "%-34s %d, %.0f um2 in the core" "macros" $macro_count $macro_area]
 puts [format "%-34s %.3f" "utilization (cells / core less macros)" [expr {$cell_area / ($core_area - $macro_area)}]]
+puts [format "%-34s %.3f" "utilization with the ECO reserve" \
+  [expr {($cell_area + $spare_area) / ($core_area - $macro_area)}]]
 puts [format "%-34s %.2f x %.2f um, %.3f mm2, %.3f:1" "top outline" \
   $top_width $top_height [expr {$top_width * $top_height / 1e6}] [expr {$top_width / $top_height}]]
 
@@ -70,6 +79,9 @@ if {![info exists ::env(CHECK)] || !$::env(CHECK)} {
   exit 0
 }
 set problems {}
+if {$spare_count == 0} {
+  lappend problems "the layout holds no ECO reserve"
+}
 if {$level eq "sfs_corr"} {
   set used [expr {round(100 * $cell_area / ($core_area - $macro_area))}]
   if {$used != 63} {

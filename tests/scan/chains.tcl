@@ -193,7 +193,10 @@ proc scan_bits {prefix} {
   lsort -integer $bits
 }
 
-# Every chain must end at the scan_out bit of its own scan_in, and every scan flop must be on a chain.
+# Every chain must end at the scan_out bit of its own scan_in, and every scan flop must be on a chain, but for
+# the spare flops of the ECO reserve, which stay off the chains.
+set spare_pattern {^spare_r\d+c\d+_}
+
 proc trace_level {prefix} {
   upvar #0 ${prefix}_master master
   set chains {}
@@ -209,14 +212,25 @@ proc trace_level {prefix} {
   }
 
   set missed {}
+  set spares 0
   foreach inst [array names master] {
-    if {[scan_flop $master($inst)] && ![info exists ::on_chain($prefix,$inst)]} {
+    if {![scan_flop $master($inst)]} continue
+    if {[regexp $::spare_pattern $inst]} {
+      if {[info exists ::on_chain($prefix,$inst)]} {
+        error "$::module_of($prefix): the spare flop $inst is on a chain"
+      }
+      incr spares
+    } elseif {![info exists ::on_chain($prefix,$inst)]} {
       lappend missed $inst
     }
   }
   if {[llength $missed] > 0} {
     error "$::module_of($prefix): [llength $missed] scan flops on no chain, such as [lrange [lsort $missed] 0 4]"
   }
+  if {$spares == 0} {
+    error "$::module_of($prefix): no spare flop found"
+  }
+  puts "$prefix: $spares spare flops off the chains"
   return $chains
 }
 
