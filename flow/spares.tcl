@@ -243,7 +243,7 @@ proc connect_spare_clocks {report_path} {
     }
     if {[[$inst getMaster] getName] ni $scan_masters} continue
     set box [$inst getBBox]
-    lappend registers [list [microns [$box xCenter]] [microns [$box yCenter]] $inst]
+    lappend registers [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $inst]
   }
   if {[dict size $clusters] == 0} {
     error "no spare clusters"
@@ -256,8 +256,8 @@ proc connect_spare_clocks {report_path} {
     set y 0.0
     foreach inst $cells {
       set box [$inst getBBox]
-      set x [expr {$x + [microns [$box xCenter]] / [llength $cells]}]
-      set y [expr {$y + [microns [$box yCenter]] / [llength $cells]}]
+      set x [expr {$x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]] / [llength $cells]}]
+      set y [expr {$y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]] / [llength $cells]}]
     }
     set nearest ""
     foreach register $registers {

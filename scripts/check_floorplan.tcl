@@ -550,7 +550,7 @@ run_check spares {
     }
     if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
       set box [$inst getBBox]
-      lappend registers [list [microns [$box xCenter]] [microns [$box yCenter]] [$inst getName]]
+      lappend registers [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [$inst getName]]
     }
   }
   if {[dict size $clusters] != [dict get $spare_clusters $level]} {
@@ -568,8 +568,8 @@ run_check spares {
     foreach inst $insts {
       set master [[$inst getMaster] getName]
       set box [$inst getBBox]
-      set x [expr {$x + [microns [$box xCenter]] / [llength $insts]}]
-      set y [expr {$y + [microns [$box yCenter]] / [llength $insts]}]
+      set x [expr {$x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]] / [llength $insts]}]
+      set y [expr {$y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]] / [llength $insts]}]
       if {[string match sg13g2_tie* $master]} {
         set output [lindex [lmap iterm [$inst getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}] 0]
         set loads [lmap iterm [[$output getNet] getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
