@@ -1,9 +1,11 @@
 set context [sdc_setting CONTEXT ""]
 
 # CHAIN BUDGETS BY CONTEXT
-# Each pair follows from the hop into that instance and the hop out of it (Hegemone-SFS constraints, Peak chain).
-set chain_in_budget [dict create ne 2.63 se 2.63 sw 2.61 nw 2.63]
-set chain_out_budget [dict create ne 4.33 se 4.31 sw 4.33 nw 4.30]
+# Each pair follows from the hop into that instance and the hop out of it, at the longer of its compact and wide
+# lengths (Hegemone-SFS constraints, Peak chain). Both spine crossings take the budget of the longer one, which the
+# router takes round a detour in the compact outline, so that one set serves both outlines.
+set chain_in_budget [dict create ne 2.81 se 2.81 sw 2.71 nw 2.81]
+set chain_out_budget [dict create ne 4.51 se 4.41 sw 4.51 nw 4.41]
 if {![dict exists $chain_in_budget $context]} {
   error "CONTEXT must be one of ne, se, sw or nw, not '$context'"
 }
