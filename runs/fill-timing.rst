@@ -1,0 +1,370 @@
+Timing with the metal fill
+==========================
+
+The GDS step adds metal fill to the stream of each level after the merge, so the routed database and sign-off's extraction never see it. Sign-off's timing therefore leaves out the capacitance between the signal wires and the fill, which the outline's estimate put at 10.6% of the net capacitance in the partition and 16.1% in the top. We now extract it. ``make fill-timing`` extracts each level again with its fill, and times both levels and the flat design with and without it. Run fill-1 ran the check at commit 32ecb8e on the layout of 7416b31 (release 1.1), from the build of run whole-9 and its sign-off runs of the top and of the partition in context NE.
+
+Method
+------
+
+The fill is taken from the streamed GDS, not from a model of it:
+
+- Every shape on the fill datatype (x/22) of Metal1 to Metal5, TopMetal1 and TopMetal2 is read flat, so the top also sees the fill that each copy of the partition carries. Pieces that are not rectangles are cut into rectangles. The partition gives 213,432 rectangles and the top 1,044,992.
+- The level's final DEF is read over the technology, cell, memory and partition LEF, as sign-off reads it, and each rectangle is added as a stripe of VSS.
+- The kit's OpenRCX rules extract the level with the cut resistances of the technology LEF (Cont 22, Via1 to Via4 20, TopVia1 4, TopVia2 2.2 ohm), which are the ones sign-off uses. OpenRCX counts a wire's capacitance to a supply stripe as ground capacitance, so each net's coupling to the fill lands in its ground capacitance.
+- The kit's rules have one corner. Sign-off writes its slow, typical and fast files from one extraction with a capacitance unit of 1.12, 1 and 0.88 pF. The check copies that unit from sign-off's file of each corner, so both sets of files scale alike.
+
+We chose the extraction over adding a per-net figure to sign-off's files, because the extractor then applies its own rules to the fill, with the fringe and the shielding of the neighbors that a separate figure would have to model again.
+
+The router's own extraction gave 4.01% more net capacitance than sign-off's on the same partition layout (240.6 pF against 231.3 pF at the slow corner, and one more net), so OpenROAD extracts in the check. The timing runs in the router's session, with the Liberty tables alone, as the flat checks do.
+
+Known answers
+-------------
+
+Every run of the check first shows that its basis is sign-off's.
+
+- **Repeat without fill.** The same extraction without the fill must give sign-off's parasitics net by net, within 0.1%. In fill-1 all 34,239 partition nets and 26,868 top nets were equal to the last digit, with the same totals (206,560.8 fF and 265,664.3 fF, typical corner).
+- **Constructed case.** A 100 um Metal2 wire of 0.2 um width between two ports is extracted three times: alone, beside a 1 um wide signal wire at the fill's 0.42 um space, and beside a VSS stripe of the same shape. The stripe must add what the signal neighbor adds, within 1%, and between half and twice the parallel-plate figure (Metal2 0.49 um thick in an oxide of relative permittivity 4.1, as the kit's typical interconnect stack gives them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Victim wire, 100 um of Metal2
+     - Capacitance (fF)
+   * - alone
+     - 8.171
+   * - beside a signal wire at 0.42 um
+     - 12.532
+   * - beside a grounded stripe at 0.42 um
+     - 12.523
+   * - added by the stripe
+     - 4.352
+   * - parallel-plate figure
+     - 4.235
+
+The same case at other spaces (not part of the check) gives 2.270 fF added at 0.70 um and 1.264 fF at 1.00 um, so the coupling falls faster than the plate term. At 1.5 um the case adds 0.564 fF, under half the plate figure, so the band is meant for the fill's own space only.
+
+Capacitance added
+-----------------
+
+Typical corner, from the check's comparison of each level's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nets
+     - Without fill (pF)
+     - With fill (pF)
+     - Change
+     - Clock nets
+   * - sfs_corr
+     - 34,239
+     - 206.6
+     - 232.8
+     - +12.7%
+     - +20.1% (617 nets)
+   * - sfs_top
+     - 26,868
+     - 265.7
+     - 288.9
+     - +8.8%
+     - +14.7% (893 nets)
+
+The clock nets gain more than the others because their long runs on Metal3, Metal5 and TopMetal1 face fill along most of their length. The largest single gains are about 30 to 43 fF on long data nets of the partition (``net2627`` 215.0 to 257.7 fF) and of the top (``net348`` 106.4 to 141.6 fF). Both gains are below the outline's estimate, which was a parallel-plate bound on an earlier layout.
+
+Slack
+-----
+
+Worst slack in ns, without the fill (sign-off's parasitics) and with it. The partition's four contexts give the same figures but for functional setup at the fast corner, where the port budgets differ (NE and SW 1.730 to 1.700, SE 1.750 to 1.720, NW 1.760 to 1.730). The flat figures count port delays from the mean register arrival, and the two rows marked "ports" from the clk_sym pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup
+     - Setup, fill
+     - Change
+     - Hold
+     - Hold, fill
+     - Change
+   * - sfs_corr (NE)
+     - func
+     - slow
+     - 0.434
+     - 0.346
+     - -0.088
+     - 0.343
+     - 0.345
+     - +0.002
+   * - sfs_corr (NE)
+     - func
+     - fast
+     - 1.730
+     - 1.700
+     - -0.030
+     - 0.124
+     - 0.120
+     - -0.004
+   * - sfs_corr (NE)
+     - shift
+     - slow
+     - 1.242
+     - 1.120
+     - -0.122
+     - 0.343
+     - 0.345
+     - +0.002
+   * - sfs_corr (NE)
+     - shift
+     - fast
+     - 2.915
+     - 2.877
+     - -0.038
+     - 0.124
+     - 0.120
+     - -0.004
+   * - sfs_top
+     - func
+     - slow
+     - 0.408
+     - 0.237
+     - -0.171
+     - 0.324
+     - 0.335
+     - +0.011
+   * - sfs_top
+     - func
+     - fast
+     - 2.218
+     - 2.206
+     - -0.012
+     - 0.081
+     - 0.084
+     - +0.003
+   * - sfs_top
+     - shift
+     - slow
+     - 2.086
+     - 1.993
+     - -0.093
+     - 0.324
+     - 0.335
+     - +0.011
+   * - sfs_top
+     - shift
+     - fast
+     - 3.800
+     - 3.771
+     - -0.029
+     - 0.081
+     - 0.084
+     - +0.003
+   * - flat
+     - func
+     - slow
+     - 0.305
+     - 0.237
+     - -0.068
+     - 0.212
+     - 0.187
+     - -0.025
+   * - flat
+     - func
+     - fast
+     - 2.171
+     - 2.152
+     - -0.019
+     - 0.053
+     - 0.044
+     - -0.009
+   * - flat
+     - shift
+     - slow
+     - 1.116
+     - 0.982
+     - -0.134
+     - 0.212
+     - 0.187
+     - -0.025
+   * - flat
+     - shift
+     - fast
+     - 3.400
+     - 3.357
+     - -0.043
+     - 0.053
+     - 0.044
+     - -0.009
+   * - flat, ports
+     - func
+     - slow
+     - 0.570
+     - 0.479
+     - -0.091
+     - 0.584
+     - 0.544
+     - -0.040
+   * - flat, ports
+     - func
+     - fast
+     - 2.099
+     - 2.067
+     - -0.032
+     - 0.206
+     - 0.194
+     - -0.012
+
+Every figure stays positive, so fill-1 passes. Total negative slack is zero in every run.
+
+Clock tree
+----------
+
+The fill slows the whole tree by about the same amount, so its balance holds. Figures in ns, flat, without and with the fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Without fill
+     - With fill
+     - Limit
+   * - H-tree taps (four partitions)
+     - slow
+     - 0.713 to 0.714
+     - 0.744 to 0.745
+     - within 0.150
+   * - H-tree taps
+     - typ
+     - 0.446 to 0.447
+     - 0.466
+     - within 0.150
+   * - H-tree taps
+     - fast
+     - 0.297 to 0.298
+     - 0.309
+     - within 0.150
+   * - Skew in each partition
+     - slow
+     - 0.225
+     - 0.215
+     - 0.6
+   * - Skew in each partition
+     - fast
+     - 0.135
+     - 0.135
+     - 0.6
+   * - Skew of clk_sym across the subsystem
+     - slow
+     - 0.301
+     - 0.321
+     - 0.8
+   * - Skew of clk_sym across the subsystem
+     - fast
+     - 0.148
+     - 0.158
+     - 0.8
+   * - Insertion delay of clk_sym, latest pin
+     - slow
+     - 1.891
+     - 1.970
+     - 5.1
+   * - Output registers' insertion delay
+     - slow
+     - 1.696 to 1.743
+     - 1.749 to 1.797
+     - 2.4
+
+Where the fill costs slack
+--------------------------
+
+The top's functional setup at the slow corner loses the most, 0.171 ns. Without the fill its worst path runs from ``m_axis_tready`` through the input's delay cells (0.408 ns, 0.373 ns with the fill). With the fill a format decoder path takes over, ``u_fmt_decoder.s3_yi[1]`` to ``u_fmt_decoder.acc_i[14][14]``, whose slack falls from 0.485 to 0.237 ns. The clock arrives 0.067 ns later at the launch register and 0.062 ns later at the capture register, so nearly all of the 0.248 ns is data delay. The 26 nets of the path gain 26.2 fF at the slow corner (167.0 to 193.2 fF), most of it on a few long wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Routing (um)
+     - Without fill (fF)
+     - With fill (fF)
+   * - ``u_fmt_decoder.s3_yi[1]``
+     - Metal3 156, Metal5 42, Metal2 22
+     - 30.39
+     - 37.69
+   * - ``_08778_``
+     - TopMetal1 143, Metal4 29, Metal5 27
+     - 33.25
+     - 39.84
+   * - ``_11310_``
+     - Metal3 99, Metal2 14
+     - 15.87
+     - 19.32
+   * - ``_11309_``
+     - Metal3 84, Metal2 10
+     - 14.72
+     - 17.34
+   * - ``_02008_``
+     - Metal3 110, Metal2 8
+     - 18.00
+     - 20.11
+
+The cause is Metal3 fill at the kit's minimum space of 0.42 um along these long wires. On ``_08778_`` the fill beside its TopMetal1 run keeps 4 um away, so most of its gain is likely the Metal5 and TopMetal2 fill below and above it. The check does not split the gain by layer. The top still meets setup with 0.237 ns, but the fill is now the largest single term on its worst path, and the flow's setup margin of 0.1 ns at the top does not cover it.
+
+The flat hold at the fast corner falls from 0.053 to 0.044 ns. It is the thinnest figure of the design with the fill.
+
+Proposed fix
+------------
+
+Keep the fill further from the nets that set the margins, instead of from every wire. ``flow/fill.py`` already treats shapes on datatype 23 of a layer as a keep-out and grows it by the larger of the layer's space to drawn shapes and its space to the outline, which is 1.0 um on Metal1 to Metal5 and 4.0 um on the top metals. We propose that the GDS step write the routed shapes of the clock nets, and of every net on a path with less than 0.3 ns of setup slack in this check, onto datatype 23 of their layers before the fill runs. The constructed case gives an estimate of the gain. At 1.0 um the grounded stripe adds 1.264 fF per 100 um against 4.352 fF at 0.42 um, about 70% less, so the format decoder path would lose an estimated 0.07 ns instead of 0.248 ns. The marked nets cover a small part of each layer, but Metal2 and Metal3 need the minimum space to reach the 35% global density (see the run record Density rules and fill), so the density rules must be run again on both levels after the change. For nets like ``_08778_`` the keep-out would also have to reach the layers above and below the wire. Neither the change nor its density has been tried.
+
+Run time
+--------
+
+Wall time of fill-1, four threads per job, on a machine shared with other runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - sfs_corr
+     - sfs_top
+   * - fill rectangles from the GDS
+     - 2 s
+     - 8 s
+   * - extraction without fill (repeat)
+     - 10 s
+     - 11 s
+   * - extraction with fill
+     - 21 s
+     - 51 s
+
+The whole check, with 40 level runs, 12 flat runs and 12 clock checks, took 223 s, and its largest process (the top's extraction with fill) peaked at 0.97 GB. The partition's extraction with fill peaked at 0.53 GB in a trial before fill-1. The Makefile does not include the check yet, so fill-1 ran as ``make -f Makefile -f scripts/fill_timing.mk fill-timing`` in a build folder that holds copies of whole-9's final views and sign-off parasitics.
+
+Failure on bad input
+--------------------
+
+Each part of the check was seen to fail:
+
+- A stream whose TopMetal2 fill was removed from the partition's top cell: ``FAIL: cannot run: ... has no fill of sfs_corr's own on TopMetal2``. A missing stream fails in the same way.
+- A missing fill file (the check's first run, in which the folder of the fill rectangles was not made): ``FAIL: cannot run: no fill shapes at build/checks/fill/shapes/sfs_corr.fill``, and every run that needed the files failed after it.
+- The repeat against sign-off, on the router's own extraction of the partition: ``FAIL _23218_ differs by 223.226%, more than 0.100%``.
+- The constructed case with the stripe moved to Metal4: ``grounded fill gives 8.171 fF, the signal neighbor 12.532 fF``.
+- Negative slack, on a copy of the top's slow file with a capacitance unit of 9 pF: ``FAIL setup, sfs_top, mode func, slow corner``, worst slack -28.134 ns.
+- A net without parasitics, on a copy of the top's fast file without ``_08778_``: ``FAIL: cannot run: 1 drivers have no parasitics, first _26873_/Y``.
+- The table, given a run with no logs: ``FAIL level/sfs_top_func_warm: no log ...``.
+
+What it leaves out
+------------------
+
+- The fill is floating in silicon and grounded here. Grounded fill overstates a net's own capacitance to the fill, which in silicon couples in series through the piece to its other neighbors. It also hides the coupling between two switching nets through a shared piece, which sign-off's timing does not count for any wire.
+- Activ fill is left out, since it carries no net and lies under Metal1.
+- Each level sees only its own wires. The top's wires over a partition see the partition's fill but not its wires, and the partition's extraction sees neither the top's TopMetal2 wires and straps above it nor the top's fill in the channels.
+- At the top, the level runs time the partitions through their timing views, which were written without fill. The flat runs read both levels' new files and cover this.
+- The kit's rules run without a density model, as in sign-off.
+- In the constructed case OpenRCX books the signal neighbor's coupling as ground capacitance, so the case compares totals only.
+- The level runs give sign-off's figures to within 0.001 ns in every case but one. The partition's functional setup at the fast corner reads 0.041 ns below sign-off's in each context (NE 1.730 against 1.771 in whole-9, SE 1.750 against 1.791 and NW 1.760 against 1.801 in whole-8), on the port ``chain_out_valid``, whose budget counts from the mean register arrival. The cause was not found. Both of our columns come from the same session, so the change stands, but that absolute figure is 0.041 ns pessimistic.
+- The partition's four contexts read the parasitics of sign-off's NE run, since all four share one layout.
+- The typical corner is timed for the H-tree taps only.
+- ``make signoff`` does not yet call the check, and the fix above is not made.
