@@ -4,6 +4,10 @@ include flow/flow.mk
 include flow/top_backend.mk
 include tests/sim.mk
 include scripts/checks.mk
+include scripts/liberty_timing.mk
+include scripts/strobe_repeater.mk
+include scripts/fill_timing.mk
+include scripts/chain_hops.mk
 .DEFAULT_GOAL := all
 
 SIGNOFF := signoff
@@ -223,33 +227,45 @@ handoff: routed $(HANDOFF_SDC)
 	status=0; $(foreach label,$(SDC_LABELS),{ $(call handoff_sdc_check,$(label)); } || status=1;) exit $$status
 
 # WHOLE SIGN-OFF
-# Every level from a clean build to its GDS, one whole sign-off run at a time (the partition in each placed
-# context), then the own checks and simulations.
+# Every level from a clean build to its GDS, then the whole sign-off: the partition in its four placed contexts
+# side by side, with the simulations, the equivalence of the routed netlists and the antenna check beside them,
+# then the top, whose levels check reads the partition's runs, then the own checks on the parasitics that those
+# runs extracted. Each run's output goes to a log beside its folder, and its verdict line is printed at the end.
 # A failure does not stop the later runs, and the target fails at the end if any run failed.
-# The flat checks read the layouts and parasitics that the sign-off runs extracted.
 # SIGNOFF_RECORD=--record writes the runs' main figures to runs/signoff.csv, to be committed after a change
-# that moves them.
+# that moves them. The contexts start a minute apart, so that no two runs write the record at once.
 SIGNOFF_RECORD :=
-signoff: routed
-	status=0; \
+CONTEXT_JOBS := 3
+TOP_JOBS := 8
+OWN_SIGNOFF_CHECKS := checks fill-timing liberty-timing chain-hops strobe-repeater
+
+# $(call signoff_runs,EXTRA FLAGS,SUFFIX) runs the partition in each context side by side, then the top.
+define signoff_runs
+	mkdir -p build/signoff; status=0; pids=""; \
 	for context in $(CONTEXTS); do \
-	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j 8 $(SIGNOFF_RECORD) \
-	    --out build/signoff/sfs_corr-$$context || status=1; \
+	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j $(CONTEXT_JOBS) $(1) \
+	    --out build/signoff/sfs_corr-$$context$(2) > build/signoff/sfs_corr-$$context$(2).log 2>&1 & pids="$$pids $$!"; \
+	  sleep 60; \
 	done; \
-	$(SIGNOFF) run signoff/sfs_top.toml $(TOP_VARS) -j 8 $(SIGNOFF_RECORD) --out build/signoff/sfs_top || status=1; \
-	$(MAKE) -k checks check-antennas sim equivalence-final FLAT_FROM=signoff || status=1; \
+	$(3) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(SIGNOFF) run signoff/sfs_top.toml $(TOP_VARS) -j $(TOP_JOBS) $(1) --out build/signoff/sfs_top$(2) \
+	  > build/signoff/sfs_top$(2).log 2>&1 || status=1; \
+	for log in $(foreach context,$(CONTEXTS),build/signoff/sfs_corr-$(context)$(2).log) build/signoff/sfs_top$(2).log; do \
+	  echo "$$log: $$(grep -E '^SIGNOFF ' $$log | tail -n 1)"; \
+	done;
+endef
+
+signoff: routed
+	$(call signoff_runs,$(SIGNOFF_RECORD),,{ $(MAKE) -k sim equivalence-final check-antennas > build/signoff/own_layout_checks.log 2>&1 || status=1; };) \
+	tail -n 5 build/signoff/own_layout_checks.log; \
+	$(MAKE) -k $(OWN_SIGNOFF_CHECKS) FLAT_FROM=signoff || status=1; \
 	exit $$status
 
 # RELEASE BARS
 # The release runs of every level and context, after the whole sign-off.
-RELEASE_JOBS := 4
 release: routed
-	status=0; \
-	for context in $(CONTEXTS); do \
-	  $(SIGNOFF) run signoff/sfs_corr.toml -D context=$$context -j $(RELEASE_JOBS) --release \
-	    --out build/signoff/sfs_corr-$$context.release || status=1; \
-	done; \
-	$(SIGNOFF) run signoff/sfs_top.toml $(TOP_VARS) -j $(RELEASE_JOBS) --release --out build/signoff/sfs_top.release || status=1; \
+	$(call signoff_runs,--release,.release,) \
 	exit $$status
 
 # SIGN-OFF CHECKS

@@ -100,8 +100,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R18
      - The chain hops are longer than the constraints' estimates once the pins are placed: pin to pin 523 um across the spine against 410 um, and up to 540 um across the channel against 340 um.
      - minor
-     - Measured lengths of both outlines added to the constraints' notes. The budgets stay, since the hop has about 2.8 ns to spare.
-     - Flat timing script, every hop from register to register.
+     - Measured lengths of both outlines added to the constraints' notes. The budgets were first kept, and in release 1.2 derived again from the routed hops of both outlines, since the old ones proved kinder than the layout on the hop from SW to NW.
+     - Flat timing script, every hop from register to register. ``make chain-hops`` compares each hop's flat slack with the partition's boundary slacks (run chain-1 on whole-9's layout).
    * - R19
      - The floorplan section gave the farthest symbol pin as about 2.0 mm from the west edge without saying how it was counted.
      - minor

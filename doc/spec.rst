@@ -344,7 +344,7 @@ The memories' LEF allows R0, MX, MY and R180 (symmetry X and Y) and the rotation
 
 *The top.* The candidate table sits in the spine next to the channel and the header buffer at the spine's east end, both in the spine's middle rows with their pins down, which leaves 111 um of the spine below the pin band and 123 um above the memory. The top's ports span 191 um of the west edge at the spine's centre.
 
-The spine's hops shrink with the spine. Pin to pin, a peak-chain crossing of the spine is 523 um (826 um in the wide outline), the channel hop 228 to 540 um (341 to 652 um), and the farthest symbol pin lies 1,980 um from the ports at the middle of the west edge, counted along x and y (2,301 um). The constraints' budgets assume shorter hops (Hegemone-SFS constraints, Peak chain), and the flat timing judges the difference.
+The spine's hops shrink with the spine. Pin to pin, a peak-chain crossing of the spine is 523 um (826 um in the wide outline), the channel hop 228 to 540 um (341 to 652 um), and the farthest symbol pin lies 1,980 um from the ports at the middle of the west edge, counted along x and y (2,301 um). The constraints' chain budgets are derived from the routed lengths of these hops, at the longer of the two outlines (Hegemone-SFS constraints, Peak chain).
 
 Wide outline (release 1.0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,6 +371,78 @@ Both outlines
 The partitions route on Metal1 to Metal5 and have their supply straps on TopMetal1. Their grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and the TopMetal1 straps (2.2 um wide, 75.6 um pitch). The top adds TopMetal2 straps over the whole die, 10 um wide at the same pitch, VDD and VSS in turn 37.8 um apart. In every partition's own frame, whichever way the copy is mirrored, they fall on the same lines: 26.46 um plus whole multiples of 37.8 um from the partition's spine-facing edge. The lines of the south and north rows meet one pattern across the spine when the spine is 2 x 26.46 um short of a whole number of 37.8 um steps, that is 22.68 um plus whole steps (665.28 um and 362.88 um both are). The pattern is then symmetric about the die's horizontal centre line, with the centre line midway between two straps, and its first strap lies 41.58 um (wide) or 30.24 um (compact) above the south edge. No metal lies above TopMetal2, so the chip can meet these straps only at the west and east edges. Fed from both ends over 2.9 mm (the wide die), 2.2 um straps would drop about 1.2% at the partitions' power, above the top's 1.0% share, and 10 um straps drop about 0.45%. Sign-off feeds the top at both ends of each strap. ``clk_sym`` runs on TopMetal2 along the spine to the H-tree root at the die centre, the two arms run on TopMetal2 in the same gap between straps, and TopMetal1 stubs drop from the arms to the four taps, in tracks that the top's grid leaves free.
 
 Each level's GDS carries metal and Activ fill in its top cell, added after the merge, so the routed database and its extraction hold no fill. The partition fills Activ and Metal1 to TopMetal1 inside its outline. It also carries floating TopMetal2 fill, in bands between the lines of the top's straps, 4 um clear of a strap's edge and 4 um inside its outline, because the kit's global TopMetal2 density minimum (25%, TM2.c) is judged on each hardened block as well as on the assembled top. That fill is no routing and no grid: the partition's wires and supplies still end at Metal5 and TopMetal1, and TopMetal2's straps and wires remain the top's. The top keeps its TopMetal2 wires off the partition's fill with routing obstructions 1 um wider than each band, and its power-grid stage stops unless every strap lies on the lines in each partition's frame. The top fills its spine and channel on every layer, TopMetal2 included. Fill keeps off the memories on Metal1 to Metal4, and Activ fill keeps off every cell. GatPoly needs no fill, because the cells alone reach 19.6% in the partition and 22.5% in the assembled top against the kit's 15%.
+
+ECO reserve
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a late functional change can be made in the metal layers alone. We size the reserve from the changes that this design is likely to need after tape-out:
+
+- A status bit with its APB read path: one flop to hold it, an AND-OR gate into the read-data path and a NAND or NOR for the address decode.
+- A changed compare, such as a threshold or a field test: an XOR or XNOR per changed bit and a NAND or NOR to merge them.
+- A retimed strobe or a changed select: one or two flops, a 2:1 mux, and a buffer to drive the wire.
+
+A cluster holds one such change with inverters for the polarity. A larger change takes the cells of two neighbouring clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - scan flop with asynchronous reset, the design's only register
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - decode, merge
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - compare
+   * - ``sg13g2_mux2_1``
+     - 1
+     - select
+   * - ``sg13g2_a21o_1``
+     - 1
+     - AND-OR into a read path
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1 each
+     - local and long wires
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 and 4
+     - ties, at most 7 loads each against the kit's fanout limit of 8
+
+The clusters lie on a grid of tiles about 180 um square: the partition's core in 7 x 5 tiles of 187.4 x 168.6 um, and the top's spine, between the partitions' halos, in 15 x 2 tiles of 178.2 x 179.4 um. Each cluster stands at its tile's centre, or at the nearest spot in the tile clear of the memories, their halos and the keep-outs. The pitch keeps every register within 200 um of a cluster, measured as Manhattan distance to the cluster's centre. At the constraints' wire estimate of 0.6 ns/mm, 200 um of new wire costs about 0.12 ns at the slow corner, which is small against the 6.666 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+     - Share of the level's cell area
+     - Farthest register
+   * - Partition
+     - 35: 14 in slice 0, 13 in slice 1, 8 in the shared logic
+     - 665
+     - 10,351 um2
+     - 2.05%
+     - 175.4 um
+   * - Top
+     - 30, along the whole spine
+     - 570
+     - 8,872 um2
+     - 2.11%
+     - 176.1 um
+
+The shares are of the cell area at RTL freeze, the scan stage's layout. The partition's utilization is 62.9% without the reserve and 64.2% with it. The port registers lie on the partition's spine-facing edge, in the bottom row of tiles. At the top the clusters run from the ports and the APB logic at the west end, past the decision and the candidate table, to the header buffer and the format decoder at the east end, so the chain, strobe and decision logic is covered.
+
+The flow fixes the clusters in the scan stage, ahead of the power grid and placement, so that the placer spreads the logic round them and RTL freeze counts them. Every spare cell, tie cell and tie net is named ``spare_r<row>c<column>_...`` after its tile, and the checks find them by that prefix. Every input is tied through the cluster's own tie cells, and every output is left open. A spare flop has its reset (``RESET_B``) on the tie-high cell, and its data, scan data and scan enable on tie-low cells. Its clock pin is connected to the clock port of the nearest register (``clk_sym`` for every cluster of this layout) before the clock tree is built, so the tree drives it as one of its sinks and a change needs no clock routing. A change that needs the reset moves ``RESET_B`` to the reset net of a neighbouring register. The spare flops are not on the scan chains, so a flop that a change puts to use is not tested by scan unless the chain is edited as well.
+
+The floorplan check counts the clusters in the placed layout of each level and fails unless there are 35 in the partition and 30 at the top, each with exactly this mix, every input on a tie cell of its own cluster (a clock pin on a clock port's tree), every output open and no register farther than 200 um from a cluster.
 
 RTL freeze
 ----------

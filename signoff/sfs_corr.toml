@@ -18,11 +18,11 @@ input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "chain_in_*"
-input_ns = [0.0, 2.61]
+input_ns = [0.0, 2.71]
 
 [[timing.port]]
 name = "chain_out_*"
-output_ns = [0.0, 4.30]
+output_ns = [0.0, 4.41]
 
 [[timing.port]]
 name = "scan_*"

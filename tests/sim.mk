@@ -8,7 +8,7 @@ CELL_MODELS = $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
   $(addprefix $(SRAM_VERILOG)/,RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
-.PHONY: sim scan-shift reset-check reset-check-rtl reset-check-netlist sim-faults
+.PHONY: sim scan-shift reset-check reset-check-rtl reset-check-netlist reset-check-final sim-faults
 
 sim: scan-shift reset-check
 
@@ -44,9 +44,10 @@ RESET_CASE := tests/cases/part_ne
 RESET_RTL = rtl/sfs_pkg.sv $(filter-out rtl/sfs_pkg.sv,$(wildcard rtl/*.sv))
 RESET_NETLISTS := build/sfs_corr/synth/sfs_corr.v build/sfs_top/synth/sfs_top.v
 
-reset-check: reset-check-rtl reset-check-netlist
+reset-check: reset-check-rtl reset-check-netlist reset-check-final
 reset-check-rtl: $(RESET_DIR)/rtl.pass
 reset-check-netlist: $(RESET_DIR)/netlist.pass
+reset-check-final: $(RESET_DIR)/final.pass
 
 # $(call reset_run,NAME,FILES)
 define reset_run
@@ -62,6 +63,12 @@ $(RESET_DIR)/rtl.pass: $(call src,$(RESET_RTL)) $(call src,tests/reset/reset_tb.
 
 $(RESET_DIR)/netlist.pass: $(RESET_NETLISTS) $(call src,tests/reset/reset_tb.sv)
 	$(call reset_run,netlist,$(RESET_NETLISTS))
+
+# The routed netlists hold the clock trees, the repairs and the spare cells as well.
+RESET_FINAL_NETLISTS := build/sfs_corr/final/sfs_corr.v build/sfs_top/views/sfs_top.v
+
+$(RESET_DIR)/final.pass: $(RESET_FINAL_NETLISTS) $(call src,tests/reset/reset_tb.sv)
+	$(call reset_run,final,$(RESET_FINAL_NETLISTS))
 
 # BAD INPUTS
 # Each check must fail on a broken copy: two chain elements swapped, a scan enable tied low, and a register
