@@ -440,7 +440,7 @@ The clusters lie on a grid of tiles about 180 um square: the partition's core in
 
 The shares are of the cell area at RTL freeze, the scan stage's layout. The partition's utilization is 62.9% without the reserve and 64.2% with it. The port registers lie on the partition's spine-facing edge, in the bottom row of tiles. At the top the clusters run from the ports and the APB logic at the west end, past the decision and the candidate table, to the header buffer and the format decoder at the east end, so the chain, strobe and decision logic is covered.
 
-The flow fixes the clusters in the scan stage, ahead of the power grid and placement, so that the placer spreads the logic round them and RTL freeze counts them. Every spare cell, tie cell and tie net is named ``spare_r<row>c<column>_...`` after its tile, and the checks find them by that prefix. Every input is tied through the cluster's own tie cells, and every output is left open. A spare flop has its reset (``RESET_B``) on the tie-high cell, and its data, scan data and scan enable on tie-low cells. Its clock pin is connected to the clock port of the nearest register (``clk_sym`` for every cluster of this layout) before the clock tree is built, so the tree drives it as one of its sinks and a change needs no clock routing. A change that needs the reset moves ``RESET_B`` to the reset net of a neighbouring register. The spare flops are not on the scan chains, so a flop that a change puts to use is not tested by scan unless the chain is edited as well.
+The flow fixes the clusters in the scan stage, ahead of the power grid and placement, so that the placer spreads the logic round them and RTL freeze counts them. Every spare cell, tie cell and tie net is named ``spare_r<row>c<column>_...`` after its tile, and the checks find them by that prefix. Every input is tied through the cluster's own tie cells, and every output is left open. A spare flop has its reset (``RESET_B``) on the tie-high cell, and its data, scan data and scan enable on tie-low cells. Its clock pin is connected before the clock tree is built, so the tree drives it as one of its sinks and a change needs no clock routing. A cluster's first flop takes the clock port of the nearest register, and its second the port of the nearest register of another clock within 200 um, or the first one's. In the partition every flop is on ``clk_sym``. At the top the ten clusters near the APB logic at the west end have one flop on ``clk_apb``, so that a change to the APB registers finds a flop on their clock. A change that needs the reset moves ``RESET_B`` to the reset net of a neighbouring register. The spare flops are not on the scan chains, so a flop that a change puts to use is not tested by scan unless the chain is edited as well.
 
 The floorplan check counts the clusters in the placed layout of each level and fails unless there are 35 in the partition and 30 at the top, each with exactly this mix, every input on a tie cell of its own cluster (a clock pin on a clock port's tree), every output open and no register farther than 200 um from a cluster.
 

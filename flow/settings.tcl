@@ -149,6 +149,7 @@ set spare_mix {
   sg13g2_buf_8     1
 }
 set spare_tie_fanout 7             ;# the kit's fanout limit of 8, less one
+set spare_reach 200.0              ;# a second clock's register within this of a cluster gets a spare flop
 
 # PLACEMENT
 set signal_layers Metal2-Metal5

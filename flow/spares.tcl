@@ -229,8 +229,9 @@ proc insert_spares {sites report_path} {
 }
 
 # SPARE CLOCKS
-# Once the logic is placed, each cluster's flops hang on the clock port of the nearest register, ahead of the
-# tree, so that a change needs no clock routing.
+# Once the logic is placed, a cluster's first flop hangs on the clock port of the nearest register, and its second
+# on that of the nearest register of another clock within reach, or on the first one's. The tree then drives
+# them as sinks, so that a change needs no clock routing, and the APB logic on its own clock has spares too.
 proc connect_spare_clocks {report_path} {
   set block [ord::get_db_block]
   set scan_masters [dict values $::scan_twins]
@@ -242,15 +243,20 @@ proc connect_spare_clocks {report_path} {
       continue
     }
     if {[[$inst getMaster] getName] ni $scan_masters} continue
+    set port [clock_source [$inst findITerm CLK]]
+    if {$port eq ""} {
+      error "no clock port reaches [$inst getName]"
+    }
     set box [$inst getBBox]
-    lappend registers [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $inst]
+    lappend registers [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $port]
   }
   if {[dict size $clusters] == 0} {
     error "no spare clusters"
   }
 
   set report [open $report_path w]
-  puts $report [format "%-8s %9s %9s  %-8s %s" site x y clock flops]
+  puts $report [format "%-8s %9s %9s  %s" site x y clocks]
   dict for {label cells} $clusters {
     set x 0.0
     set y 0.0
@@ -259,28 +265,30 @@ proc connect_spare_clocks {report_path} {
       set x [expr {$x + [microns [expr {([$box xMin] + [$box xMax]) / 2}]] / [llength $cells]}]
       set y [expr {$y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]] / [llength $cells]}]
     }
-    set nearest ""
+    set nearest {}
     foreach register $registers {
-      lassign $register rx ry inst
+      lassign $register rx ry port
       set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $inst]
+      if {![dict exists $nearest $port] || $distance < [dict get $nearest $port]} {
+        dict set nearest $port $distance
       }
     }
-    set port [clock_source [[lindex $nearest 1] findITerm CLK]]
-    if {$port eq ""} {
-      error "no clock port reaches [[lindex $nearest 1] getName]"
+    set ranked [lsort -real -stride 2 -index 1 $nearest]
+    set ports [list [lindex $ranked 0] [lindex $ranked 0]]
+    if {[llength $ranked] > 2 && [lindex $ranked 3] <= $::spare_reach} {
+      lset ports 1 [lindex $ranked 2]
     }
-    set clock [[$block findBTerm $port] getNet]
-    set flops 0
-    foreach inst $cells {
-      set pin [$inst findITerm CLK]
-      if {$pin ne "NULL"} {
-        $pin connect $clock
-        incr flops
+    set flops [lsort [lmap inst $cells {
+      if {[$inst findITerm CLK] eq "NULL"} continue
+      $inst getName
+    }]]
+    foreach name $flops port $ports {
+      if {$port eq ""} {
+        set port [lindex $ports 0]
       }
+      [[$block findInst $name] findITerm CLK] connect [[$block findBTerm $port] getNet]
     }
-    puts $report [format "%-8s %9.2f %9.2f  %-8s %d" $label $x $y $port $flops]
+    puts $report [format "%-8s %9.2f %9.2f  %s" $label $x $y [join $ports " "]]
   }
   close $report
 }
