@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. For release 1.2 the ECO reserve (specification, section ECO reserve) and the method of the timing check with the metal fill (run record Timing with the metal fill) were reviewed from the requirements and those two sections alone, before the first full build, which added R21 to R35. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,49 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - Section corrected: the trunk and both arms share the TopMetal2 gap at the spine's middle, 111 um below and 123 um above the top memories, about 66% at 325.08 um.
      - H-tree tap report, each corner.
+
+   * - R21
+     - ECO reserve. Every spare flop was to hang on ``clk_sym``, so a status bit read over APB, whose registers run on the asynchronous ``clk_apb``, had no flop on its clock, and moving a spare flop to that tree would need new clock routing.
+     - serious
+     - A cluster's second flop takes the clock of the nearest register of another clock within 200 um. The top clusters near the APB logic (nine in run spare-2) each hold a flop on ``clk_apb``, and a two-flop synchronizer takes two neighbouring clusters. A change that needs a new partition port is stated to be beyond a metal-only change at the top.
+     - Spare clock report of the placement stage and the floorplan check's clock test, runs spare-2 and whole-10.
+   * - R22
+     - ECO reserve. The spare flops sit ahead of the hypotheses' clock gates, so a flop used in a slice keeps clocking while its hypothesis is gated off, and 340 ungated sinks join the trees.
+     - minor
+     - Kept, so that a spare flop can serve any slice. A change that needs a gated register takes the cluster's mux as its enable. The trees balance the spare flops with the gated sinks, and their clock power is part of the power figure.
+     - Sign-off's clock and power checks at both levels, and the own skew check, run whole-10. The cost against release 1.1 is in its run record.
+   * - R23
+     - ECO reserve. With scan enable and scan data tied low and the flops off the chains, any flop that a change puts to use could not be tested by scan.
+     - serious
+     - The spare flops join the chains of their clocks by place. A change cuts the data pin from its tie and takes the output, and the chain stays intact.
+     - Floorplan check, scan section, on the placed and routed layouts, and the scan shift simulation through all twenty chains, which counts the spare flops on the chains (runs spare-2 and whole-10).
+   * - R24
+     - ECO reserve. A change of a 10-bit equality compare needs 10 XOR or XNOR and 9 merging gates, five clusters, where the plan allowed two. A magnitude compare is no XOR per bit at all.
+     - minor
+     - The specification states the reserve's capacity: five clusters for such a compare, and a magnitude compare beyond the reserve.
+     - Not covered: no trial change was made.
+   * - R25
+     - ECO reserve. A change runs from a register through a cluster to another, up to 400 um plus detours, and the plan offered no delay cell for the hold of a new short path.
+     - minor
+     - Each cluster holds an ``sg13g2_dlygate4sd3_1``, the flow's hold cell, and the specification gives the reach of a whole change (400 um, about 0.24 ns at the slow corner) and asks that every new path be timed at both corners.
+     - Floorplan check (mix and reach). Not covered: no trial change was timed.
+   * - R26
+     - ECO reserve. With the reserve the partition's cells fill 64.2% at RTL freeze, against the required 63%.
+     - minor
+     - Kept. The 63% target applies to the design's own cells at RTL freeze (62.9%), and the reserve, which the RTL does not hold, is reported beside it. The outline stays.
+     - ``make check-area``, which prints the utilization without and with the reserve.
+   * - R27
+     - ECO reserve. A check that accepts any tie could pass a flop held in reset, a tie with too many loads, or a reserve that later repair has buffered.
+     - serious
+     - The check requires the reset on the tie-high cell and at most 7 loads on a tie, and runs on the routed layout as well as on the placed one. A change that uses spare cells must update the counts with it.
+     - ``make check-floorplan`` and ``make check-spares``; seen to fail on a spare cell of the wrong kind (run spare-1) and on a reset moved to a tie-low cell (run spare-2).
+   * - R28
+     - ECO reserve. A tie net that the router chains from pin to pin can leave later pins floating when a change cuts one of them.
+     - minor
+     - None in the layout. A change must cut a tie at its own pin and keep the other pins on the tie.
+     - Not covered.
+   * - R29
+     - ECO reserve. The plan did not say whether the grid covers all of the top's logic in a cross-shaped spine, or why each partition holds two slices.
+     - minor
+     - The specification states that the top's cells lie only in the spine's horizontal band, since the channels are blocked for cells. The two slices follow from two hypotheses per partition (Sizes).
+     - Floorplan check, reach of every register of each level.

@@ -377,11 +377,11 @@ ECO reserve
 
 Both levels carry clusters of spare cells, so that a late functional change can be made in the metal layers alone. We size the reserve from the changes that this design is likely to need after tape-out:
 
-- A status bit with its APB read path: one flop to hold it, an AND-OR gate into the read-data path and a NAND or NOR for the address decode.
-- A changed compare, such as a threshold or a field test: an XOR or XNOR per changed bit and a NAND or NOR to merge them.
+- A status bit with its APB read path: one flop to hold it, an AND-OR gate into the read-data path and a NAND or NOR for the address decode. If the bit comes from the symbol clock, two more flops on ``clk_apb`` synchronize it.
+- A changed compare of a few bits, such as a field test: an XOR or XNOR per changed bit and a NAND or NOR to merge them.
 - A retimed strobe or a changed select: one or two flops, a 2:1 mux, and a buffer to drive the wire.
 
-A cluster holds one such change with inverters for the polarity. A larger change takes the cells of two neighbouring clusters.
+A cluster holds one such change with inverters for the polarity, and a delay cell for hold on a new short path. A larger change takes the cells of neighbouring clusters. A new equality compare of all 10 bits of a field needs 10 XOR or XNOR gates and 9 merging gates, which is five clusters, and a new magnitude compare is beyond the reserve. A change that needs a new partition port is not a metal-only change at the top, because the four copies share one layout.
 
 .. list-table::
    :header-rows: 1
@@ -403,18 +403,21 @@ A cluster holds one such change with inverters for the polarity. A larger change
      - compare
    * - ``sg13g2_mux2_1``
      - 1
-     - select
+     - select, or an enable for a flop
    * - ``sg13g2_a21o_1``
      - 1
      - AND-OR into a read path
    * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
      - 1 each
      - local and long wires
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold on a new short path, the hold cell of the flow
    * - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - 1 and 4
      - ties, at most 7 loads each against the kit's fanout limit of 8
 
-The clusters lie on a grid of tiles about 180 um square: the partition's core in 7 x 5 tiles of 187.4 x 168.6 um, and the top's spine, between the partitions' halos, in 15 x 2 tiles of 178.2 x 179.4 um. Each cluster stands at its tile's centre, or at the nearest spot in the tile clear of the memories, their halos and the keep-outs. The pitch keeps every register within 200 um of a cluster, measured as Manhattan distance to the cluster's centre. At the constraints' wire estimate of 0.6 ns/mm, 200 um of new wire costs about 0.12 ns at the slow corner, which is small against the 6.666 ns period.
+The clusters lie on a grid of tiles about 180 um square: the partition's core in 7 x 5 tiles of 187.4 x 168.6 um, and the top's spine, between the partitions' halos, in 15 x 2 tiles of 178.2 x 179.4 um. The top's cells all lie in the spine's horizontal band, because the channels between the partitions are blocked for cells. Each cluster stands at its tile's centre, or at the nearest spot in the tile clear of the memories, their halos and the keep-outs. The pitch keeps every register within 200 um of a cluster, measured as Manhattan distance to the cluster's centre. A change that runs from a register through a cluster to another register may then need up to 400 um of new wire, or 0.24 ns at the slow corner at the constraints' wire estimate of 0.6 ns/mm, plus the drive of the spare gate. That is small against the 6.666 ns period, and each new path must still be timed at both corners after the change.
 
 .. list-table::
    :header-rows: 1
@@ -427,22 +430,24 @@ The clusters lie on a grid of tiles about 180 um square: the partition's core in
      - Farthest register
    * - Partition
      - 35: 14 in slice 0, 13 in slice 1, 8 in the shared logic
-     - 665
-     - 10,351 um2
-     - 2.05%
-     - 175.4 um
+     - 700
+     - 10,923 um2
+     - 2.16%
+     - 178.8 um
    * - Top
      - 30, along the whole spine
-     - 570
-     - 8,872 um2
-     - 2.11%
-     - 176.1 um
+     - 600
+     - 9,362 um2
+     - 2.23%
+     - 178.2 um
 
-The shares are of the cell area at RTL freeze, the scan stage's layout. The partition's utilization is 62.9% without the reserve and 64.2% with it. The port registers lie on the partition's spine-facing edge, in the bottom row of tiles. At the top the clusters run from the ports and the APB logic at the west end, past the decision and the candidate table, to the header buffer and the format decoder at the east end, so the chain, strobe and decision logic is covered.
+The figures come from run spare-2, a build of both levels with the reserve. The shares are of the cell area at RTL freeze, the scan stage's layout, and the farthest register is measured in the placed layout. The partition's utilization target of 63% applies to the design's own cells, which fill 62.9% of the partition. With the reserve they fill 64.3%, and the outline stays as it is. The port registers lie on the partition's spine-facing edge, in the bottom row of tiles. At the top the clusters run from the ports and the APB logic at the west end, past the decision and the candidate table, to the header buffer and the format decoder at the east end, so the chain, strobe and decision logic is covered.
 
-The flow fixes the clusters in the scan stage, ahead of the power grid and placement, so that the placer spreads the logic round them and RTL freeze counts them. Every spare cell, tie cell and tie net is named ``spare_r<row>c<column>_...`` after its tile, and the checks find them by that prefix. Every input is tied through the cluster's own tie cells, and every output is left open. A spare flop has its reset (``RESET_B``) on the tie-high cell, and its data, scan data and scan enable on tie-low cells. Its clock pin is connected before the clock tree is built, so the tree drives it as one of its sinks and a change needs no clock routing. A cluster's first flop takes the clock port of the nearest register, and its second the port of the nearest register of another clock within 200 um, or the first one's. In the partition every flop is on ``clk_sym``. At the top the ten clusters near the APB logic at the west end have one flop on ``clk_apb``, so that a change to the APB registers finds a flop on their clock. A change that needs the reset moves ``RESET_B`` to the reset net of a neighbouring register. The spare flops are not on the scan chains, so a flop that a change puts to use is not tested by scan unless the chain is edited as well.
+The flow fixes the clusters in the scan stage, ahead of the power grid and placement, so that the placer spreads the logic round them and RTL freeze counts them. Every spare cell, tie cell and tie net is named ``spare_r<row>c<column>_...`` after its tile, and the checks find them by that prefix. Every gate input is tied through the cluster's own tie cells, and every gate output is left open. A spare flop has its reset (``RESET_B``) on the tie-high cell and its data on a tie-low cell.
 
-The floorplan check counts the clusters in the placed layout of each level and fails unless there are 35 in the partition and 30 at the top, each with exactly this mix, every input on a tie cell of its own cluster (a clock pin on a clock port's tree), every output open and no register farther than 200 um from a cluster.
+The spare flops are clocked and scanned like the design's own. In the placement stage each flop's clock pin is connected to a clock port's net before the trees are built, so the tree drives it as one of its sinks and a change needs no clock routing. A cluster's first flop takes the clock port of the nearest register, and its second the port of the nearest register of another clock within 200 um, or the first one's. In the partition every flop is on ``clk_sym``, ahead of the hypotheses' clock gates, so that it can serve any slice. A change that needs a gated register uses the mux as its enable. At the top the clusters near the APB logic at the west end (nine in run spare-2) have one flop on ``clk_apb``. The flops then join the scan chains of their clocks by place, like every other register, so a flop that a change puts to use remains testable: the change cuts its data pin from the tie and takes its output, and the chain stays as it is. A change that needs the reset moves ``RESET_B`` to the reset net of a neighbouring register.
+
+The floorplan check counts the clusters in the placed and in the routed layout of each level, and fails unless there are 35 in the partition and 30 at the top, each with exactly this mix, every gate input and flop data and reset pin on a tie cell of its own cluster (the reset on the tie-high cell), at most 7 loads on a tie, each flop on a clock port's tree and on a chain, every other output open, and no register farther than 200 um from a cluster. A metal-only change that uses spare cells must update these figures with it.
 
 RTL freeze
 ----------

@@ -266,9 +266,13 @@ proc clock_tree_buffers {} {
 # ROUTING COUNTS
 # Tracks over the adjusted capacity, summed over the gcell edges of a congestion report. They eat into the
 # reserve that the layer adjustments keep and stay within the tracks that the edges have.
+# The router writes the report only where some gcell edge eats into the adjustments' reserve, and stops with
+# an error where an edge has too few tracks. A route that returned and left no report therefore has no such
+# edge, so the caller removes any old report before routing.
 proc congestion_overflow {path} {
   if {![file exists $path]} {
-    error "the global router wrote no congestion report: $path"
+    puts "no gcell edge over the reserve: the router wrote no $path"
+    return 0
   }
   set file [open $path]
   set total 0

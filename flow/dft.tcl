@@ -200,7 +200,7 @@ proc stitch_scan_chains {ports pin_edge report_path} {
 
   set domains {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_masters || [string match $::spare_prefix* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
     set clock [clock_source [$inst findITerm CLK]]
     if {$clock eq ""} {
       error "no clock port reaches [$inst getName]"

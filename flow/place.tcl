@@ -31,14 +31,14 @@ if {[llength [$block getRegions]]} {
 }
 
 # SCAN CHAINS
+# The spare flops take their clocks first, so that they join the chains of their clocks. A flop that a change
+# puts to use then stays testable.
+connect_spare_clocks [stage_dir place]/spare_clocks.rpt
 if {$level eq "sfs_corr"} {
   stitch_scan_chains $scan_ports south [stage_dir place]/chains.rpt
 } else {
   stitch_scan_chains $scan_ports west [stage_dir place]/chains.rpt
 }
-
-# ECO RESERVE
-connect_spare_clocks [stage_dir place]/spare_clocks.rpt
 
 # REPAIR
 estimate_parasitics -placement

@@ -31,6 +31,7 @@ foreach inst [memory_instances] {
 }
 # Global routing stops with an error where wires would need more tracks than a gcell edge has. Edges that
 # only eat into the reserve of the adjustments are counted in the report.
+file delete -force $folder/congestion_first.rpt $folder/congestion.rpt
 global_route -congestion_report_file $folder/congestion_first.rpt
 
 # REPAIR ON GLOBAL ROUTES

@@ -68,6 +68,7 @@ set fill_keep_outs [keep_out_partition_fill]
 puts "keep-outs over the partitions' TopMetal2 fill: $fill_keep_outs"
 
 # GLOBAL ROUTE
+file delete -force $folder/congestion.rpt
 global_route -congestion_report_file $folder/congestion.rpt
 set category [$block findMarkerCategory "Global route"]
 set overflow [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]

@@ -147,6 +147,7 @@ set spare_mix {
   sg13g2_a21o_1    1
   sg13g2_buf_2     1
   sg13g2_buf_8     1
+  sg13g2_dlygate4sd3_1 1
 }
 set spare_tie_fanout 7             ;# the kit's fanout limit of 8, less one
 set spare_reach 200.0              ;# a second clock's register within this of a cluster gets a spare flop

@@ -115,8 +115,9 @@ proc spare_sites {} {
 
 # CLUSTERS
 # The clusters are fixed in place ahead of global placement, so that the placer spreads the logic round them.
-# Reset is tied inactive, and data, scan data and scan enable low. The flops stay off the scan chains. Every
-# other input is tied low, and every output is left open.
+# A flop's reset is tied inactive and its data low. Its clock, scan data and scan enable are connected in the
+# placement stage, with the clock trees and the scan chains. Every other input is tied low, and every other
+# output is left open.
 proc spare_tie {block site kind count} {
   set db [ord::get_db]
   set master [$db findMaster sg13g2_tie$kind]
@@ -178,7 +179,7 @@ proc insert_spares {sites report_path} {
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
-        if {$pin eq "CLK"} continue
+        if {$pin in {CLK SCD SCE}} continue
         if {$pin eq "RESET_B"} {
           $iterm connect $high_net
           continue
@@ -193,9 +194,9 @@ proc insert_spares {sites report_path} {
       }
     }
 
-    # Flops and the high tie on one row, gates and low ties on the row above.
+    # Flops and ties on one row, gates on the row above.
     set base [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
-    foreach line [list [concat $flops [list $high]] [concat $gates $lows]] offset {0 1} {
+    foreach line [list [concat $flops [list $high] $lows] $gates] offset {0 1} {
       set row_y [dbu [expr {$base + $offset * $row_height}]]
       set row [spare_row $row_y]
       if {$row eq ""} {

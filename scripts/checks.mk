@@ -9,12 +9,12 @@ CHECK_THREADS := 4
 CHECK_CORNERS := slow typ fast
 ESTIMATE ?= 0
 
-CHECK_TARGETS := checks check-kit-cells check-antennas check-views check-area check-hold-buffers check-insertion check-skew check-taps flat-timing
+CHECK_TARGETS := checks check-spares check-kit-cells check-antennas check-views check-area check-hold-buffers check-insertion check-skew check-taps flat-timing
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS): PNR_THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS): THREADS := $(CHECK_THREADS)
 
-checks: check-area check-hold-buffers check-insertion check-skew check-taps flat-timing check-kit-cells
+checks: check-area check-hold-buffers check-insertion check-skew check-taps flat-timing check-kit-cells check-spares
 
 # $(call run_check,SCRIPT,LOG,ENVIRONMENT) keeps the whole output in LOG and prints the verdicts and figures.
 run_check = mkdir -p $(dir $(2)) && LEVEL=sfs_top BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) $(3) \
@@ -65,6 +65,16 @@ area_check = mkdir -p $(CHECK_DIR) && LEVEL=$(1) BUILD_DIR=$(BUILD) THREADS=$(CH
 check-area:
 	status=0; { $(call area_check,sfs_corr,$(BUILD)/sfs_corr/scan/sfs_corr.def); } || status=1; \
 	  { $(call area_check,sfs_top,$(BUILD)/sfs_top/place/sfs_top.def); } || status=1; exit $$status
+
+# ECO RESERVE AND SCAN IN THE ROUTED LAYOUTS
+# The floorplan check's sections on the spare cells and the chains, on each level's final layout.
+spare_check = LEVEL=$(1) BUILD_DIR=$(BUILD) DEF=$(BUILD)/$(1)/final/$(1).def CHECKS="scan spares" \
+  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/spares_$(1).log 2>&1; code=$$?; \
+  grep -E '^(PASS|FAIL|NOTE|     [0-9])' $(CHECK_DIR)/spares_$(1).log; test $$code -eq 0 && grep -q '^PASS: ' $(CHECK_DIR)/spares_$(1).log
+
+check-spares:
+	mkdir -p $(CHECK_DIR)
+	status=0; $(foreach level,sfs_corr sfs_top,{ $(call spare_check,$(level)); } || status=1;) exit $$status
 
 # HOLD CELLS
 hold_check = $(call run_check,check_hold_buffers,$(CHECK_DIR)/hold_$(1).log,LEVEL=$(1) DATABASE=$(BUILD)/$(1)/$(CHECK_STAGE)/$(1).odb)

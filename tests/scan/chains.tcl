@@ -193,8 +193,8 @@ proc scan_bits {prefix} {
   lsort -integer $bits
 }
 
-# Every chain must end at the scan_out bit of its own scan_in, and every scan flop must be on a chain, but for
-# the spare flops of the ECO reserve, which stay off the chains.
+# Every chain must end at the scan_out bit of its own scan_in, and every scan flop must be on a chain, the
+# spare flops of the ECO reserve included.
 set spare_pattern {^spare_r\d+c\d+_}
 
 proc trace_level {prefix} {
@@ -215,13 +215,10 @@ proc trace_level {prefix} {
   set spares 0
   foreach inst [array names master] {
     if {![scan_flop $master($inst)]} continue
-    if {[regexp $::spare_pattern $inst]} {
-      if {[info exists ::on_chain($prefix,$inst)]} {
-        error "$::module_of($prefix): the spare flop $inst is on a chain"
-      }
-      incr spares
-    } elseif {![info exists ::on_chain($prefix,$inst)]} {
+    if {![info exists ::on_chain($prefix,$inst)]} {
       lappend missed $inst
+    } elseif {[regexp $::spare_pattern $inst]} {
+      incr spares
     }
   }
   if {[llength $missed] > 0} {
@@ -230,7 +227,7 @@ proc trace_level {prefix} {
   if {$spares == 0} {
     error "$::module_of($prefix): no spare flop found"
   }
-  puts "$prefix: $spares spare flops off the chains"
+  puts "$prefix: $spares spare flops on the chains"
   return $chains
 }
 
