@@ -592,13 +592,20 @@ run_check spares {
         if {[$iterm isOutputSignal]} {
           set net [$iterm getNet]
           if {$net eq "NULL"} continue
-          foreach load [$net getITerms] {
-            if {$load eq $iterm || ([[$load getMTerm] getName] eq "SCD" && $master in [dict values $scan_twins])} continue
-            lappend problems "the output of [$inst getName] drives [[$load getInst] getName]"
+          if {$master ni [dict values $scan_twins]} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+              lappend problems "the output of [$inst getName] is not open"
+            }
+            continue
           }
-          foreach port [$net getBTerms] {
-            if {![string match scan_out* [$port getName]]} {
-              lappend problems "the output of [$inst getName] drives the port [$port getName]"
+          # A flop's output may reach only the next scan data pin or a scan output, through the chain's buffers.
+          foreach sink [sinks $net] {
+            if {[string match *dbBTerm* $sink]} {
+              if {![string match scan_out* [$sink getName]]} {
+                lappend problems "the output of [$inst getName] reaches the port [$sink getName]"
+              }
+            } elseif {[[$sink getMTerm] getName] ne "SCD"} {
+              lappend problems "the output of [$inst getName] reaches [[$sink getInst] getName]"
             }
           }
           continue
