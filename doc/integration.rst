@@ -553,7 +553,7 @@ Hand-off views
      - flat timing check
      - slow and fast, sign-off's parasitics
 
-The project's SDC reads the sign-off command's helper for the mean-arrival reference and cannot be read without it. It is handed off because only it carries the derivation of the budgets and the reasons for the exceptions. The stand-alone files name only ports, pins, clocks and the input driver cell, and any timer can read them. ``make handoff`` fails unless a fresh timing session that reads only the hand-off reproduces sign-off's worst setup and hold slacks with each of them, within 1 ps (Hegemone-SFS constraints, section Hand-off constraints). In handoff-9 all 30 files passed. That session reads the flow platform's cell Liberty, as the flow and sign-off do. The PDK's newer copy of it gives less setup slack at the slow corner.
+The project's SDC reads the sign-off command's helper for the mean-arrival reference and cannot be read without it. It is handed off because only it carries the derivation of the budgets and the reasons for the exceptions. The stand-alone files name only ports, pins, clocks and the input driver cell, and any timer can read them. ``make handoff`` fails unless a fresh timing session that reads only the hand-off reproduces sign-off's worst setup and hold slacks with each of them, within 1 ps (Hegemone-SFS constraints, section Hand-off constraints). In handoff-9 all 30 files passed. That session reads the flow platform's cell Liberty, as the flow and sign-off do. The PDK's newer copy of it gives less setup slack at the slow corner, and ``make liberty-timing`` times the design with it (run record Timing with the PDK's newer cell Liberty).
 
 Sign-off extracts each layout itself, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, and the SPEF files are that extraction. The partition's timing models and the clock reports read the flow's single nominal extraction at every corner, so their figures are estimates beside sign-off's. The flat timing reads sign-off's parasitics of both levels and times cells by their tables alone, as sign-off does (run record Flat path inside a partition). Neither extraction sees the fill, which is in the GDS only. The hand-off has no abstract or timing model of ``sfs_top`` itself.
 
