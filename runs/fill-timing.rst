@@ -23,25 +23,47 @@ Known answers
 Every run of the check first shows that its basis is sign-off's.
 
 - **Repeat without fill.** The same extraction without the fill must give sign-off's parasitics net by net, within 0.1%. In fill-1 all 34,239 partition nets and 26,868 top nets were equal to the last digit, with the same totals (206,560.8 fF and 265,664.3 fF, typical corner).
-- **Constructed case.** A 100 um Metal2 wire of 0.2 um width between two ports is extracted three times: alone, beside a 1 um wide signal wire at the fill's 0.42 um space, and beside a VSS stripe of the same shape. The stripe must add what the signal neighbor adds, within 1%, and between half and twice the parallel-plate figure (Metal2 0.49 um thick in an oxide of relative permittivity 4.1, as the kit's typical interconnect stack gives them).
+- **Constructed cases.** A 100 um Metal2 wire of 0.2 um width between two ports (the victim) is extracted three times in each case: alone, with a signal net of the case's shape, and with a VSS stripe of the same shape. In case *beside* the shape is a 1 um wide Metal2 wire at the fill's 0.42 um space. The stripe must add what the signal neighbor adds, within 1%, and between half and twice the parallel-plate figure (Metal2 0.49 um thick in an oxide of relative permittivity 4.1, as the kit's typical interconnect stack gives them). In cases *over* and *under* the shape is a 2 um wide plate centred over the victim on Metal3 or under it on Metal1. The stack puts 0.54 um of oxide between Metal2 and each of them. The stripe must add at least the parallel-plate figure of the victim's width and at most the victim's whole capacitance to a lone plane at 0.54 um, from the formula of Sakurai and Tamaru. It must also add no less than the signal plate.
+
+Figures of run fill-2a, the three cases run alone with the check that added them (fF):
 
 .. list-table::
    :header-rows: 1
 
-   * - Victim wire, 100 um of Metal2
-     - Capacitance (fF)
-   * - alone
+   * - Case
+     - Alone
+     - Signal shape
+     - Grounded shape
+     - Added by the stripe
+     - Plate figure
+     - Lone plane
+   * - beside, Metal2 at 0.42 um
      - 8.171
-   * - beside a signal wire at 0.42 um
      - 12.532
-   * - beside a grounded stripe at 0.42 um
      - 12.523
-   * - added by the stripe
      - 4.352
-   * - parallel-plate figure
      - 4.235
+     -
+   * - over, Metal3 plate
+     - 8.171
+     - 8.171
+     - 11.184
+     - 3.013
+     - 1.344
+     - 11.494
+   * - under, Metal1 plate
+     - 8.171
+     - 8.171
+     - 11.777
+     - 3.606
+     - 1.344
+     - 11.494
 
-The same case at other spaces (not part of the check) gives 2.270 fF added at 0.70 um and 1.264 fF at 1.00 um, so the coupling falls faster than the plate term. At 1.5 um the case adds 0.564 fF, under half the plate figure, so the band is meant for the fill's own space only.
+The grounded plates are counted. OpenRCX books a supply shape on the next layer as a plane over or under the wire wherever the shape covers the wire's centre line, at the full width of the wire. A 0.1 um wide stripe on the centre line gave the same 11.184 fF as the 2 um plate, and a 1 um stripe that covered a quarter of the wire's width but not its centre line added nothing. The signal plates add nothing at all. The extractor counts no coupling between two signal wires that run in one direction on different layers, so the fill must stay drawn as ground, and drawing it as signal nets would lose the fill above and below every wire. Crossing wires are counted either way. Forty Metal3 wires of 0.2 um across the victim at 2 um pitch added 0.731 fF as signals and 0.731 fF as stripes, and forty Metal1 wires added 0.815 and 0.875 fF (a probe, not part of the check).
+
+The earlier case with the stripe moved to Metal4 kept the victim at 8.171 fF because the stripe lay 0.42 um to the side of the wire and not over it. A shape on another layer that misses the wire's centre line adds nothing, on Metal3 as on Metal4, and neither ``-cc_model`` nor ``-context_depth`` changed that. A Metal4 plate straight over the wire, with no Metal3 between, adds 0.858 fF.
+
+The cases at other spaces (not part of the check) give 2.270 fF added at 0.70 um and 1.264 fF at 1.00 um beside the wire, so the coupling falls faster than the plate term. At 1.5 um the stripe adds 0.564 fF, under half the plate figure, so the band of case *beside* is meant for the fill's own space only.
 
 Capacitance added
 -----------------
@@ -351,6 +373,7 @@ Each part of the check was seen to fail:
 - A missing fill file (the check's first run, in which the folder of the fill rectangles was not made): ``FAIL: cannot run: no fill shapes at build/checks/fill/shapes/sfs_corr.fill``, and every run that needed the files failed after it.
 - The repeat against sign-off, on the router's own extraction of the partition: ``FAIL _23218_ differs by 223.226%, more than 0.100%``.
 - The constructed case with the stripe moved to Metal4: ``grounded fill gives 8.171 fF, the signal neighbor 12.532 fF``.
+- Case *over* with the plate moved 1.05 um to the side, so that it covers a quarter of the wire's width but not its centre line (``CASE_OFFSET=1.05``): ``grounded Metal3 fill adds 0.000 fF, outside 1.344 to 11.494 fF``.
 - Negative slack, on a copy of the top's slow file with a capacitance unit of 9 pF: ``FAIL setup, sfs_top, mode func, slow corner``, worst slack -28.134 ns.
 - A net without parasitics, on a copy of the top's fast file without ``_08778_``: ``FAIL: cannot run: 1 drivers have no parasitics, first _26873_/Y``.
 - The table, given a run with no logs: ``FAIL level/sfs_top_func_warm: no log ...``.
@@ -364,6 +387,10 @@ What it leaves out
 - At the top, the level runs time the partitions through their timing views, which were written without fill. The flat runs read both levels' new files and cover this.
 - The kit's rules run without a density model, as in sign-off.
 - In the constructed case OpenRCX books the signal neighbor's coupling as ground capacitance, so the case compares totals only.
+- Fill on the next layer that lies beside a wire, and does not cover its centre line, adds nothing in OpenRCX. Its fringe to the wire is missed, so the extraction understates the fill on the layers above and below. The size of this term is not known, since the kit has no field solver deck and we have not estimated it.
+- The signal plate of cases *over* and *under* is written with a non-default width of 2 um, but the extractor gave it the resistance of a 0.2 um wire, so it may see the layer's default width. It lies on the victim's centre line either way.
+- Sign-off's own extraction has the same blind spot for signal wires: two signal wires that run in one direction on different layers (Metal2 under Metal4 with no Metal3 between) do not couple in it. The check does not measure how often this occurs.
+- Fill that covers a wire's centre line is booked as a plane over the whole width of the wire, even where the piece is narrower or reaches only part of the wire. The fill pieces are about 1 to 3 um wide against wires of 0.2 to 0.3 um, so this is a small error of either sign.
 - The level runs give sign-off's figures to within 0.001 ns in every case but one. The partition's functional setup at the fast corner reads 0.041 ns below sign-off's in each context (NE 1.730 against 1.771 in whole-9, SE 1.750 against 1.791 and NW 1.760 against 1.801 in whole-8), on the port ``chain_out_valid``, whose budget counts from the mean register arrival. The cause was not found. Both of our columns come from the same session, so the change stands, but that absolute figure is 0.041 ns pessimistic.
 - The partition's four contexts read the parasitics of sign-off's NE run, since all four share one layout.
 - The typical corner is timed for the H-tree taps only.

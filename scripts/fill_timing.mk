@@ -70,15 +70,18 @@ fill_clock = $(foreach parasitics,signoff fill,\
     CORNER=$(word 2,$(subst -, ,$(1))) $(PNR) scripts/check_$(word 1,$(subst -, ,$(1))).tcl); } || status=1;)
 
 # CHECK
-# The known case runs first, then each level's fill and extraction, the timing, and a table of every figure
+# Fill beside a wire on its own layer, over it on Metal3 and under it on Metal1.
+FILL_CASES := beside over under
+
+# The known cases run first, then each level's fill and extraction, the timing, and a table of every figure
 # with and without the fill.
 .PHONY: fill-timing
 fill-timing: PNR_THREADS := $(FILL_THREADS)
 fill-timing:
 	rm -rf $(FILL_DIR) && mkdir -p $(FILL_DIR)
 	status=0; started=$$(date +%s); \
-	{ $(call fill_step,$(FILL_DIR)/known_case.log,$(call fill_env,sfs_corr) CASE_DIR=$(FILL_DIR)/known_case \
-	    $(FILL_EXTRACT) scripts/fill_known_case.tcl); } || status=1; \
+	$(foreach case,$(FILL_CASES),{ $(call fill_step,$(FILL_DIR)/known_case_$(case).log,$(call fill_env,sfs_corr) \
+	    CASE=$(case) CASE_DIR=$(FILL_DIR)/known_case $(FILL_EXTRACT) scripts/fill_known_case.tcl); } || status=1;) \
 	$(foreach level,sfs_corr sfs_top,$(call fill_level,$(level)) echo "NOTE $(level) filled and extracted at $$(( $$(date +%s) - started )) s";) \
 	$(foreach level,$(FILL_LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast,$(call fill_level_timing,$(level),$(mode),$(corner))))) \
 	$(foreach run,$(FILL_FLAT_RUNS),$(call fill_flat,$(run))) \
