@@ -23,9 +23,11 @@ Known answers
 Every run of the check first shows that its basis is sign-off's.
 
 - **Repeat without fill.** The same extraction without the fill must give sign-off's parasitics net by net, within 0.1%. In fill-1 all 34,239 partition nets and 26,868 top nets were equal to the last digit, with the same totals (206,560.8 fF and 265,664.3 fF, typical corner).
+- **Repeat of sign-off's slack.** Each level run without fill must give the worst setup and hold slack of sign-off's report for the same mode and corner within 1 ps. Each context reads the parasitics and report of its own sign-off run (``CONTEXT_RUN_ne`` to ``CONTEXT_RUN_nw``, by default ``$(BUILD)/signoff/sfs_corr-<context>``), and the constraints must be the ones those runs read (``FILL_CONSTRAINTS``). In fill-2 all 20 level runs without fill repeated both figures to the fourth decimal.
+
 - **Constructed cases.** A 100 um Metal2 wire of 0.2 um width between two ports (the victim) is extracted three times in each case: alone, with a signal net of the case's shape, and with a VSS stripe of the same shape. In case *beside* the shape is a 1 um wide Metal2 wire at the fill's 0.42 um space. The stripe must add what the signal neighbor adds, within 1%, and between half and twice the parallel-plate figure (Metal2 0.49 um thick in an oxide of relative permittivity 4.1, as the kit's typical interconnect stack gives them). In cases *over* and *under* the shape is a 2 um wide plate centred over the victim on Metal3 or under it on Metal1. The stack puts 0.54 um of oxide between Metal2 and each of them. The stripe must add at least the parallel-plate figure of the victim's width and at most the victim's whole capacitance to a lone plane at 0.54 um, from the formula of Sakurai and Tamaru. It must also add no less than the signal plate.
 
-Figures of run fill-2a, the three cases run alone with the check that added them (fF):
+Figures of the cases in run fill-2 (fF), the same as when the cases were first run alone:
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +66,15 @@ The grounded plates are counted. OpenRCX books a supply shape on the next layer 
 The earlier case with the stripe moved to Metal4 kept the victim at 8.171 fF because the stripe lay 0.42 um to the side of the wire and not over it. A shape on another layer that misses the wire's centre line adds nothing, on Metal3 as on Metal4, and neither ``-cc_model`` nor ``-context_depth`` changed that. A Metal4 plate straight over the wire, with no Metal3 between, adds 0.858 fF.
 
 The cases at other spaces (not part of the check) give 2.270 fF added at 0.70 um and 1.264 fF at 1.00 um beside the wire, so the coupling falls faster than the plate term. At 1.5 um the stripe adds 0.564 fF, under half the plate figure, so the band of case *beside* is meant for the fill's own space only.
+
+The level runs of fill-1 read the partition's functional setup at the fast corner 0.041 ns below sign-off, on ``chain_out_valid``. The port budgets count from the mean register arrival through the helper that the SDC sources, and the helper has two branches. In OpenSTA it places the budget at the mean latency itself. In the router's timer it names a reference register near the mean, and the timer then takes that register's early latency for a setup capture. Timed again in both tools on fill-1's files, the capture reference reads 0.463 ns plus 0.008 ns of pessimism removal in the router, where OpenSTA reads 0.511 ns:
+
+.. code-block:: text
+
+   router   0.463  7.129  clock network delay (propagated)   history_q[372]  slack 1.730
+   OpenSTA  0.511  7.177  clock network delay (propagated)   history_i[19]   slack 1.771
+
+The level runs now time in OpenSTA, as the extraction already did, and give sign-off's 1.7707 ns. The flat runs stay in the router (see below).
 
 Capacitance added
 -----------------
@@ -341,6 +352,180 @@ Proposed fix
 
 Keep the fill further from the nets that set the margins, instead of from every wire. ``flow/fill.py`` already treats shapes on datatype 23 of a layer as a keep-out and grows it by the larger of the layer's space to drawn shapes and its space to the outline, which is 1.0 um on Metal1 to Metal5 and 4.0 um on the top metals. We propose that the GDS step write the routed shapes of the clock nets, and of every net on a path with less than 0.3 ns of setup slack in this check, onto datatype 23 of their layers before the fill runs. The constructed case gives an estimate of the gain. At 1.0 um the grounded stripe adds 1.264 fF per 100 um against 4.352 fF at 0.42 um, about 70% less, so the format decoder path would lose an estimated 0.07 ns instead of 0.248 ns. The marked nets cover a small part of each layer, but Metal2 and Metal3 need the minimum space to reach the 35% global density (see the run record Density rules and fill), so the density rules must be run again on both levels after the change. For nets like ``_08778_`` the keep-out would also have to reach the layers above and below the wire. Neither the change nor its density has been tried.
 
+Bounds for hold and setup
+-------------------------
+
+Fill on a data net delays the data, which helps hold, and fill on the capture branch of a clock can flatter setup. The full fill therefore bounds neither check. The check builds two more sets of parasitics for each level and corner, net by net from sign-off's file and the file with fill:
+
+- *clock*: fill on the clock nets, sign-off's parasitics on the data nets,
+- *data*: fill on the data nets, sign-off's parasitics on the clock nets.
+
+The clock nets are those that the tree builder marked as clock, less the two driver-only leaves of the top (623 nets in the partition, 904 in the top). The check traces every register clock pin back to the clock port through buffers, inverters and clock gates and fails if a net on the way is not marked. Hold is judged on the worst of sign-off, full fill and *clock*, and setup on the worst of sign-off, full fill and *data*. To keep the run time down the mixed sets are timed only in functional mode, slow and fast, for the partition in context NE, the top and the flat design. The other contexts differ only in their port budgets.
+
+Run fill-2 (check at f1b7e4c, layout and constraints of 7416b31), worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Sign-off
+     - Full fill
+     - Clock only
+     - Data only
+     - Bound
+   * - sfs_corr (NE), func, slow
+     - setup
+     - 0.434
+     - 0.347
+     - 0.431
+     - 0.350
+     - 0.347
+   * -
+     - hold
+     - 0.343
+     - 0.345
+     - 0.340
+     - 0.364
+     - 0.340
+   * - sfs_corr (NE), func, fast
+     - setup
+     - 1.771
+     - 1.742
+     - 1.762
+     - 1.751
+     - 1.742
+   * -
+     - hold
+     - 0.124
+     - 0.120
+     - 0.113
+     - 0.128
+     - 0.113
+   * - sfs_top, func, slow
+     - setup
+     - 0.408
+     - 0.238
+     - 0.401
+     - 0.242
+     - 0.238
+   * -
+     - hold
+     - 0.324
+     - 0.335
+     - 0.317
+     - 0.342
+     - 0.317
+   * - sfs_top, func, fast
+     - setup
+     - 2.218
+     - 2.207
+     - 2.215
+     - 2.209
+     - 2.207
+   * -
+     - hold
+     - 0.081
+     - 0.084
+     - 0.078
+     - 0.086
+     - 0.078
+   * - flat, func, slow
+     - setup
+     - 0.305
+     - 0.237
+     - 0.277
+     - 0.241
+     - 0.237
+   * -
+     - hold
+     - 0.212
+     - 0.187
+     - 0.187
+     - 0.212
+     - 0.187
+   * - flat, func, fast
+     - setup
+     - 2.171
+     - 2.152
+     - 2.161
+     - 2.162
+     - 2.152
+   * -
+     - hold
+     - 0.053
+     - 0.044
+     - 0.044
+     - 0.053
+     - 0.044
+   * - flat ports, func, slow
+     - setup
+     - 0.570
+     - 0.479
+     - 0.510
+     - 0.540
+     - 0.479
+   * -
+     - hold
+     - 0.584
+     - 0.544
+     - 0.526
+     - 0.602
+     - 0.526
+   * - flat ports, func, fast
+     - setup
+     - 2.099
+     - 2.067
+     - 2.077
+     - 2.089
+     - 2.067
+   * -
+     - hold
+     - 0.206
+     - 0.194
+     - 0.186
+     - 0.214
+     - 0.186
+
+Setup is bounded by the full fill everywhere, so fill on a capture branch does not flatter it here. Hold is bounded by *clock* at both levels and at the flat ports, 0.005 to 0.018 ns below the full fill. The thinnest bound is the top's hold at the fast corner, 0.078 ns, against 0.081 ns in sign-off. In the flat design the clock-only set and the full fill give the same hold, 0.044 ns at the fast corner. All bounds are positive, so fill-2 passes.
+
+The level runs with fill show the partition's fast functional setup at 1.742 ns in NE and SW, 1.762 ns in SE and 1.772 ns in NW. These replace the 1.700 to 1.730 ns of fill-1, which carried the offset above.
+
+Slew and capacitance
+~~~~~~~~~~~~~~~~~~~~
+
+Every level run reports the pin with the least margin to its Liberty limit of slew and of capacitance, and fails on a violation. At the slow corner with the fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst slew (ns)
+     - Limit (ns)
+     - Worst capacitance (fF)
+     - Limit (fF)
+   * - sfs_corr
+     - 0.386 (sign-off 0.371)
+     - 0.595
+     - 8.07 (sign-off 7.95)
+     - 64
+   * - sfs_top
+     - 0.245 (sign-off 0.236)
+     - 0.595
+     - 45.97 (sign-off 45.07)
+     - 64
+
+Both worst pins are memory inputs and outputs, as in sign-off, and no pin is over its limit.
+
+New parts seen to fail
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The repeat of sign-off's slack, with the constraints of the current checkout on the layout of 7416b31, whose chain budgets have since grown by 0.18 ns: ``setup 1.5907 ns, sign-off 1.7707 ns``.
+- The clock nets, on a copy of the partition's DEF without the clock mark on ``clknet_leaf_0_clk_sym``: ``clknet_leaf_0_clk_sym, on the clock path of cfg_addr_q[0]$_DFF_PN0_/CLK``. A first version that checked only the nets at the register pins passed this copy and was replaced.
+- The mixed sets, given the partition's sign-off file and the top's file with fill: ``... differ in their header or name map``, and given a clock list with a net that no file holds: ``1 clock nets have no parasitics, first no_such_clock_net``. In the first run of fill-2 the same check stopped on the top's two driver-only clock leaves (``clknet_leaf_484_htree_top_net``), which are now left out of the list.
+- The bounds, on a copy of the top's logs with the clock-only hold set to -0.012 ns: ``hold WNS bound -0.012 ns from the clock set``.
+- The limits, on the partition's slow file with a capacitance unit of 9 pF: ``remap5371/A 12.71 ns, limit 2.507 ns`` and ``...prefetch[19]$_DFF_PN0_/Q 2240 fF, limit 600 fF``.
+
 Run time
 --------
 
@@ -391,7 +576,10 @@ What it leaves out
 - The signal plate of cases *over* and *under* is written with a non-default width of 2 um, but the extractor gave it the resistance of a 0.2 um wire, so it may see the layer's default width. It lies on the victim's centre line either way.
 - Sign-off's own extraction has the same blind spot for signal wires: two signal wires that run in one direction on different layers (Metal2 under Metal4 with no Metal3 between) do not couple in it. The check does not measure how often this occurs.
 - Fill that covers a wire's centre line is booked as a plane over the whole width of the wire, even where the piece is narrower or reaches only part of the wire. The fill pieces are about 1 to 3 um wide against wires of 0.2 to 0.3 um, so this is a small error of either sign.
-- The level runs give sign-off's figures to within 0.001 ns in every case but one. The partition's functional setup at the fast corner reads 0.041 ns below sign-off's in each context (NE 1.730 against 1.771 in whole-9, SE 1.750 against 1.791 and NW 1.760 against 1.801 in whole-8), on the port ``chain_out_valid``, whose budget counts from the mean register arrival. The cause was not found. Both of our columns come from the same session, so the change stands, but that absolute figure is 0.041 ns pessimistic.
-- The partition's four contexts read the parasitics of sign-off's NE run, since all four share one layout.
+- The flat runs still time in the router, so their port budgets come from the helper's reference register. Their port figures may read up to about 0.04 ns below what OpenSTA would give, as the level runs did. Sign-off has no flat figure to repeat, so this is not checked.
+- The mixed sets cover functional mode only, and the partition only in context NE. Shift mode and the other three contexts are bounded by sign-off's parasitics and the full fill alone.
+- A mixed set takes each net's whole block from one file, coupling entries included. The clock and data nets are split by the tree builder's marks, checked only along the paths from register clock pins.
+- The repeat of sign-off's slack is only as good as the constraints given. A build whose sign-off read other constraints than the checkout needs ``FILL_CONSTRAINTS`` set to a copy of them, as fill-2 did with those of 7416b31.
+- The whole check took 822 s in fill-2, mostly the 68 level and flat runs one after another. Each level run took about 13 s in OpenSTA, against an estimated 3 s in the router in fill-1.
 - The typical corner is timed for the H-tree taps only.
 - ``make signoff`` does not yet call the check, and the fix above is not made.
