@@ -225,6 +225,50 @@ def pieces(area, pitch, cut, width, spacing, horizontal):
     return region - dropped, dropped.count()
 
 
+# NET KEEP-OUT
+# The finish stage lists the clock nets and the nets of the slowest paths. On the layers whose fill would sit
+# closer than fill_keepout_space to drawn shapes, their wires keep the fill at that space. Each routed shape of
+# the stream carries its net's name (property 1, as the DEF reader writes it), so the wires are taken from the
+# stream itself. A list older than the DEF belongs to another layout and stops the fill.
+KEEPOUT_SPACE, = settings("fill_keepout_space")
+NET_PROPERTY = 1
+nets_path = os.path.join(final, level + "_fill_nets.txt")
+definition = os.path.join(final, level + ".def")
+if not os.path.exists(nets_path):
+    raise RuntimeError(f"no list of keep-out nets: {nets_path}")
+if os.path.getmtime(nets_path) < os.path.getmtime(definition):
+    raise RuntimeError(f"{nets_path} is older than {definition}")
+with open(nets_path) as file:
+    listed = dict(line.split() for line in file if line.strip())
+clock_count = sum(1 for reason in listed.values() if reason == "clock")
+if clock_count == 0:
+    raise RuntimeError(f"{nets_path} lists no clock net")
+
+routed = set()
+net_wires = {}
+for name, number, horizontal, pitch, cut, open_cut, width, spacing, space, edge in LAYERS:
+    index = layout.find_layer(number, 0)
+    if index is None:
+        continue
+    wires = pya.Region()
+    for shape in top.shapes(index).each():
+        net = shape.property(NET_PROPERTY)
+        if net in listed:
+            routed.add(net)
+            if space < KEEPOUT_SPACE:
+                wires.insert(shape.polygon)
+    if space < KEEPOUT_SPACE:
+        wires.merge()
+        net_wires[number] = wires
+        print(f"{name} keep-out: {wires.count()} wire shapes of the listed nets")
+unrouted = sorted(set(listed) - routed)
+print(f"keep-out nets: {len(listed)} listed ({clock_count} clock), {len(unrouted)} without a routed shape")
+# A few nets of the clock tree join their pins through vias alone, which carry no name. More than 1% without a
+# wire means the names do not match the stream.
+if len(unrouted) * 100 > len(listed):
+    raise RuntimeError(f"{len(unrouted)} of {len(listed)} listed nets have no routed shape in the stream, first "
+                       f"{' '.join(unrouted[:5])}")
+
 # FILL
 fill_layers = {}
 for name, number, horizontal, pitch, cut, open_cut, width, spacing, space, edge in LAYERS:
@@ -241,6 +285,8 @@ for name, number, horizontal, pitch, cut, open_cut, width, spacing, space, edge 
     area = outline.sized(-units(edge))
     area -= keep_out(number).sized(units(max(space, edge)))
     area -= drawn(number).sized(units(space))
+    if number in net_wires:
+        area -= net_wires[number].sized(units(KEEPOUT_SPACE))
     opening = units(OPEN_WIDTH) // 2
     open_area = area.sized(-opening).sized(opening)
     channels = area - open_area.sized(units(spacing))

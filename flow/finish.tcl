@@ -42,4 +42,27 @@ foreach corner {slow typ fast} {
 }
 
 read_spef $final/${level}_slow.spef
+
+# FILL KEEP-OUT NETS
+# A net is listed by its driver: a clock net when the driver is in a clock's network, a slow net when the worst
+# setup path through the driver has less slack than fill_keepout_slack. The GDS step reads the list.
+set keepout_nets [dict create]
+foreach driver [concat [get_pins -of_objects [get_cells *] -filter "direction == output"] \
+    [get_ports * -filter "direction == input"]] {
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} continue
+  set name [string map {\\ {}} [[sta::sta_to_db_net $net] getName]]
+  set slack [get_property $driver slack_max]
+  if {[llength [get_property $driver clocks]]} {
+    dict set keepout_nets $name clock
+  } elseif {$slack ne "INF" && $slack < $fill_keepout_slack} {
+    dict set keepout_nets $name [format %.3f $slack]
+  }
+}
+set file [open $final/${level}_fill_nets.txt w]
+foreach name [lsort [dict keys $keepout_nets]] {
+  puts $file "$name [dict get $keepout_nets $name]"
+}
+close $file
+puts "fill keep-out: [dict size $keepout_nets] nets"
 stage_report finish [list drc_violations $violations antenna_violations $antennas]

@@ -56,7 +56,7 @@ $(CORR)/finish/sfs_corr.odb $(CORR_FINAL)/sfs_corr.odb $(CORR_FINAL)/sfs_corr.de
 	mkdir -p $(CORR)/finish && $(call pnr,sfs_corr,finish,$(CORR)/finish/finish.log)
 
 # Metal and Activ fill go into the stream alone, after the merge, so that the database and its extraction stay
-# as routed.
+# as routed. The fill reads the finish stage's list of keep-out nets, which is written with the DEF.
 $(CORR_FINAL)/sfs_corr.gds: $(CORR_FINAL)/sfs_corr.def $(call src,flow/merge_gds.py flow/fill.py flow/settings.tcl)
 	LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(KLAYOUT) -zz -r flow/merge_gds.py > $(CORR_FINAL)/gds.log 2>&1 \
 	  || { tail -n 20 $(CORR_FINAL)/gds.log; exit 1; }

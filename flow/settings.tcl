@@ -158,3 +158,10 @@ set signal_layers Metal2-Metal5
 # top 0.4 to 0.7 ns of setup slack at placement.
 set place_density 0.70
 set max_placed_utilization 0.75
+
+# METAL FILL
+# Metal2 and Metal3 fill sits at the kit's minimum space to drawn shapes, and adds most to the clock nets and to
+# long wires. The finish stage lists the clock nets and the nets of every path with less setup slack than
+# fill_keepout_slack, and the GDS step keeps the fill of those two layers fill_keepout_space from their wires.
+set fill_keepout_slack 0.7         ;# ns, worst corner, finish stage's own extraction
+set fill_keepout_space 1.0         ;# um
