@@ -263,8 +263,8 @@ for name, number, horizontal, pitch, cut, open_cut, width, spacing, space, edge 
         print(f"{name} keep-out: {wires.count()} wire shapes of the listed nets")
 unrouted = sorted(set(listed) - routed)
 print(f"keep-out nets: {len(listed)} listed ({clock_count} clock), {len(unrouted)} without a routed shape")
-# A few nets of the clock tree join their pins through vias alone, which carry no name. More than 1% without a
-# wire means the names do not match the stream.
+# A net may have no wire (a leaf of the top's tree without a load). More than 1% without a wire means that the
+# names do not match the stream.
 if len(unrouted) * 100 > len(listed):
     raise RuntimeError(f"{len(unrouted)} of {len(listed)} listed nets have no routed shape in the stream, first "
                        f"{' '.join(unrouted[:5])}")
