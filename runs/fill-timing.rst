@@ -583,3 +583,222 @@ What it leaves out
 - The whole check took 822 s in fill-2, mostly the 68 level and flat runs one after another. Each level run took about 13 s in OpenSTA, against an estimated 3 s in the router in fill-1.
 - The typical corner is timed for the H-tree taps only.
 - ``make signoff`` does not yet call the check, and the fix above is not made.
+
+Keep-out for clock and slow nets
+--------------------------------
+
+Commit 4ab5f2e makes the fix proposed above. The finish stage of each level writes a list of nets beside its final DEF, from its own timing on its own extraction in the functional mode. A net is listed when its driver lies in the network of a clock, or when the worst setup path through its driver has less than 0.7 ns of slack. The GDS step then keeps the Metal2 and Metal3 fill 1.0 um from the wires of the listed nets, instead of the kit's 0.42 um. The wires are found by the net name that the DEF reader puts on every routed shape of the merged stream, so no marker layer is drawn and only the fill changes in the GDS.
+
+The threshold comes from fill-1, in which the fill took at most 0.248 ns from a path. A path with 0.7 ns or more without fill should then keep about 0.45 ns with it, above the worst slack of either level without fill (0.408 and 0.434 ns). This is an estimate, because a path's loss follows its wires, not its slack. The clock nets are taken from the timer's clock network, which gives the same nets as the clock nets of the database in both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nets listed
+     - Clock nets
+     - Slow nets
+     - Metal2 keep-out shapes
+     - Metal3 keep-out shapes
+   * - sfs_corr
+     - 1,387
+     - 623
+     - 764
+     - 6,911
+     - 3,928
+   * - sfs_top
+     - 1,192
+     - 906
+     - 286
+     - 5,590
+     - 3,226
+
+Two leaf nets of the top's tree (``clknet_leaf_484_htree_top_net`` and ``clknet_leaf_485_htree_top_net``) have no wire at all. In the final DEF each connects only the output of its own leaf buffer and has no load, which is a fault of the top's tree outside this change. The fill stops when more than 1% of the listed nets have no wire, which catches names that do not match the stream.
+
+Runs
+~~~~
+
+We copied the build of run whole-9 (layout of 7416b31), ran the finish stage of both levels again to write the lists, and rebuilt both GDS files with the keep-out. The final DEF, netlist and parasitics of both levels came out byte for byte the same as whole-9's. The check then ran twice at 4ab5f2e, as fill-2 on whole-9's GDS and as fill-3 on the new GDS. Fill-2 gives fill-1's figures with fill to the last digit, but for the partition's functional setup at the fast corner, whose port budgets have changed since fill-1 (NE and SW 1.550 to 1.520 ns, SE and NW 1.650 to 1.620 ns in both runs).
+
+Figures with fill in ns, slow corner and functional mode unless stated, with the figure without fill for reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without fill
+     - fill-2
+     - fill-3
+   * - sfs_corr, capacitance added
+     -
+     - +12.71%
+     - +12.26%
+   * - sfs_corr, capacitance added on 617 clock nets
+     -
+     - +20.14%
+     - +15.95%
+   * - sfs_top, capacitance added
+     -
+     - +8.75%
+     - +8.48%
+   * - sfs_top, capacitance added on 893 clock nets
+     -
+     - +14.69%
+     - +11.72%
+   * - sfs_corr setup
+     - 0.434
+     - 0.346
+     - 0.351
+   * - sfs_corr setup, shift
+     - 1.242
+     - 1.120
+     - 1.160
+   * - sfs_corr hold, slow and fast
+     - 0.343, 0.124
+     - 0.345, 0.120
+     - 0.343, 0.120
+   * - sfs_top setup
+     - 0.408
+     - 0.237
+     - 0.270
+   * - sfs_top setup, shift
+     - 2.086
+     - 1.993
+     - 1.993
+   * - sfs_top hold, slow and fast
+     - 0.324, 0.081
+     - 0.335, 0.084
+     - 0.335, 0.084
+   * - flat setup
+     - 0.305
+     - 0.237
+     - 0.258
+   * - flat setup, shift
+     - 1.116
+     - 0.982
+     - 0.982
+   * - flat hold, slow and fast
+     - 0.212, 0.053
+     - 0.187, 0.044
+     - 0.189, 0.045
+   * - flat ports, setup slow and hold fast
+     - 0.570, 0.206
+     - 0.479, 0.194
+     - 0.480, 0.192
+   * - H-tree taps
+     - 0.713 to 0.714
+     - 0.744 to 0.745
+     - 0.744 to 0.745
+   * - skew in each partition
+     - 0.225
+     - 0.215
+     - 0.216
+   * - skew of clk_sym across the subsystem
+     - 0.301
+     - 0.320
+     - 0.319
+   * - insertion delay of clk_sym, latest pin
+     - 1.891
+     - 1.970
+     - 1.968
+
+Every figure stays positive in both runs, and both pass. The capacitance figures are at the typical corner.
+
+What the keep-out gains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The gain is small. The top keeps 0.033 ns more setup slack, the flat design 0.021 ns and the partition 0.005 ns, against the 0.18 ns that the proposal estimated for the top. The top's worst path with fill is still in the format decoder, now from ``u_fmt_decoder.s3_chip[2]``, at 0.270 ns. The nets of fill-1's decoder path, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Without fill (fF)
+     - fill-2 (fF)
+     - fill-3 (fF)
+   * - ``u_fmt_decoder.s3_yi[1]``
+     - 30.39
+     - 37.69
+     - 35.22
+   * - ``_08778_``
+     - 33.25
+     - 39.84
+     - 39.86
+   * - ``_11310_``
+     - 15.87
+     - 19.32
+     - 17.80
+   * - ``_11309_``
+     - 14.72
+     - 17.34
+     - 16.81
+   * - ``_02008_``
+     - 18.00
+     - 20.11
+     - 20.08
+
+No Metal2 or Metal3 fill now lies within 1.0 um of their Metal2 and Metal3 runs, yet they keep more than half of their gain, and ``_02008_`` nearly all of it. The check does not split the gain by layer, so we cannot yet say how much of the rest comes from fill beyond 1.0 um on the same layer (the constructed case gives 29% of the 0.42 um figure at 1.0 um) and how much from the Metal2 and Metal4 fill below and above the wire, which the keep-out does not reach. The clock nets gain a fifth less capacitance, but the taps and insertion delays move by at most 0.002 ns. We did not find which part of the tree's delay the fill sets. The next step is to split the added capacitance by the layer of the fill, and then to try the keep-out on the layers above and below the listed wires.
+
+Density
+~~~~~~~
+
+The kit's density rules ran in the sign-off command's DRC (``--only drc``) on the new GDS of each level, as runs keep-1 (partition, context NE) and keep-2 (top). The earlier figures come from whole-9's sign-off runs of the old GDS. Both levels keep at least 4.4 points above the 35% minimum on Metal2 and Metal3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Limits (%)
+     - Partition, whole-9
+     - Partition, keep-1
+     - Top, whole-9
+     - Top, keep-2
+   * - Metal1
+     - 35 to 60
+     - 38.13
+     - 38.13
+     - 38.14
+     - 38.14
+   * - Metal2
+     - 35 to 60
+     - 41.39
+     - 39.40
+     - 41.89
+     - 39.92
+   * - Metal3
+     - 35 to 60
+     - 42.13
+     - 40.96
+     - 41.94
+     - 40.85
+   * - Metal4
+     - 35 to 60
+     - 38.03
+     - 38.03
+     - 38.25
+     - 38.25
+
+Only Metal2 and Metal3 change. The other layers (Activ 38.43% and 37.92%, GatPoly, Metal5, TopMetal1, TopMetal2) keep whole-9's figures. Keep-1 passed every DRC rule, density included, in 688 s:
+
+::
+
+    PASS  drc          3 of 3 items passed, 688 s
+
+In keep-2 the density deck passed every rule, global and in every window, without a marker (611 s). The rest of the top's DRC was stopped after 20 minutes. Without a full sign-off run of the new partition GDS, the command checks inside the partitions, which took 6,144 s in the run recorded under Density rules and fill and failed there on the kit's memory pins. The top's other DRC rules on the new GDS are therefore unchecked.
+
+Run time and checks
+~~~~~~~~~~~~~~~~~~~
+
+The lists take under a second in the finish stage, which ran in 4 s (partition) and 5 s (top) on four threads. The fill took 46 s on the partition and 52 s on the top (53 s and 56 s in whole-9), and the top's merge 166 s. A rebuild of the partition's GDS in another folder gave the same SHA-256 checksum. Fill-2 took 222 s and fill-3 242 s.
+
+Each new check of the fill was seen to fail: a missing list, a list older than the DEF, a list without clock nets, and a list with escaped bus names, which stopped with ``687 of 1387 listed nets have no routed shape in the stream``.
+
+Not run or unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+- The top's GDS was built once, so its repeatability is not shown.
+- The top's DRC beyond the density rules did not finish (see Density above).
+- LVS was not run on the new GDS, in which only the fill on datatype 22 changed.
+- The lists use the functional mode alone. Shift mode's setup keeps more than 0.98 ns with fill.
+- The threshold of 0.7 ns was not varied, and no path above it was traced for its own loss.
+- The make rules of the finish stage do not yet name the lists among their outputs. The fill stops on a missing or stale list instead.
