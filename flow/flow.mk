@@ -52,12 +52,12 @@ $(CORR)/eco/sfs_corr.odb $(CORR)/eco/sfs_corr.def &: $(CORR)/route/sfs_corr.odb 
 
 # The finish stage fills and checks the partition and writes the hand-off files into final/.
 $(CORR)/finish/sfs_corr.odb $(CORR_FINAL)/sfs_corr.odb $(CORR_FINAL)/sfs_corr.def $(CORR_FINAL)/sfs_corr.v \
-  $(CORR_FINAL)/sfs_corr.sdc $(CORR_SPEF) &: $(CORR)/eco/sfs_corr.odb $(call src,flow/finish.tcl) $(BACKEND_COMMON) $(PLACE_CORR_SDC)
+  $(CORR_FINAL)/sfs_corr.sdc $(CORR_SPEF) $(CORR_FINAL)/sfs_corr_fill_nets.txt &: $(CORR)/eco/sfs_corr.odb $(call src,flow/finish.tcl) $(BACKEND_COMMON) $(PLACE_CORR_SDC)
 	mkdir -p $(CORR)/finish && $(call pnr,sfs_corr,finish,$(CORR)/finish/finish.log)
 
 # Metal and Activ fill go into the stream alone, after the merge, so that the database and its extraction stay
 # as routed. The fill reads the finish stage's list of keep-out nets, which is written with the DEF.
-$(CORR_FINAL)/sfs_corr.gds: $(CORR_FINAL)/sfs_corr.def $(call src,flow/merge_gds.py flow/fill.py flow/settings.tcl)
+$(CORR_FINAL)/sfs_corr.gds: $(CORR_FINAL)/sfs_corr.def $(CORR_FINAL)/sfs_corr_fill_nets.txt $(call src,flow/merge_gds.py flow/fill.py flow/settings.tcl)
 	LEVEL=sfs_corr BUILD_DIR=$(BUILD) $(KLAYOUT) -zz -r flow/merge_gds.py > $(CORR_FINAL)/gds.log 2>&1 \
 	  || { tail -n 20 $(CORR_FINAL)/gds.log; exit 1; }
 	LEVEL=sfs_corr BUILD_DIR=$(BUILD) FLOW_SETTINGS=flow/settings.tcl $(KLAYOUT) -zz -r flow/fill.py > $(CORR_FINAL)/fill.log 2>&1 \

@@ -21,11 +21,12 @@ $(TOP)/cts/sfs_top.odb $(TOP)/cts/sfs_top.def &: $(TOP)/htree/sfs_top.odb $(call
 $(TOP)/route/sfs_top.odb $(TOP)/route/sfs_top.def $(TOP)/route/sfs_top.spef &: $(TOP)/cts/sfs_top.odb $(call src,flow/route_top.tcl) $(TOP_BACKEND_COMMON)
 	$(call stage,sfs_top,route_top,route)
 
-$(TOP)/finish/sfs_top.odb $(TOP)/final/sfs_top.def $(TOP)/final/sfs_top.odb $(TOP)/views/sfs_top.v $(TOP)/views/sfs_top.spef &: \
+$(TOP)/finish/sfs_top.odb $(TOP)/final/sfs_top.def $(TOP)/final/sfs_top.odb $(TOP)/views/sfs_top.v $(TOP)/views/sfs_top.spef \
+  $(TOP)/final/sfs_top_fill_nets.txt &: \
     $(TOP)/route/sfs_top.odb $(call src,flow/finish_top.tcl) $(TOP_BACKEND_COMMON)
 	mkdir -p $(TOP)/finish && $(call pnr,sfs_top,finish_top,$(TOP)/finish/finish.log)
 
-$(TOP)/final/sfs_top.gds: $(TOP)/final/sfs_top.def $(CORR_GDS) $(CORR)/abstract/sfs_corr.lef $(call src,flow/gds_top.py flow/fill.py flow/settings.tcl)
+$(TOP)/final/sfs_top.gds: $(TOP)/final/sfs_top.def $(TOP)/final/sfs_top_fill_nets.txt $(CORR_GDS) $(CORR)/abstract/sfs_corr.lef $(call src,flow/gds_top.py flow/fill.py flow/settings.tcl)
 	BUILD_DIR=$(BUILD) CORR_GDS=$(CORR_GDS) $(KLAYOUT) -zz -r flow/gds_top.py > $(@D)/gds.log 2>&1 \
 	  || { tail -n 20 $(@D)/gds.log; exit 1; }
 	LEVEL=sfs_top BUILD_DIR=$(BUILD) FLOW_SETTINGS=flow/settings.tcl $(KLAYOUT) -zz -r flow/fill.py > $(@D)/fill.log 2>&1 \

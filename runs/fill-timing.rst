@@ -15,7 +15,7 @@ The fill is taken from the streamed GDS, not from a model of it:
 
 We chose the extraction over adding a per-net figure to sign-off's files, because the extractor then applies its own rules to the fill, with the fringe and the shielding of the neighbors that a separate figure would have to model again.
 
-The router's own extraction gave 4.01% more net capacitance than sign-off's on the same partition layout (240.6 pF against 231.3 pF at the slow corner, and one more net), so OpenROAD extracts in the check. The timing runs in the router's session, with the Liberty tables alone, as the flat checks do.
+The router's own extraction gave 4.01% more net capacitance than sign-off's on the same partition layout (240.6 pF against 231.3 pF at the slow corner, and one more net), so OpenROAD extracts in the check. The level runs time in OpenROAD from fill-2 on, and the flat runs in the router's session with the Liberty tables alone, as the flat checks do (section Bounds, basis and limits).
 
 Known answers
 -------------
@@ -350,7 +350,7 @@ The flat hold at the fast corner falls from 0.053 to 0.044 ns. It is the thinnes
 Proposed fix
 ------------
 
-Keep the fill further from the nets that set the margins, instead of from every wire. ``flow/fill.py`` already treats shapes on datatype 23 of a layer as a keep-out and grows it by the larger of the layer's space to drawn shapes and its space to the outline, which is 1.0 um on Metal1 to Metal5 and 4.0 um on the top metals. We propose that the GDS step write the routed shapes of the clock nets, and of every net on a path with less than 0.3 ns of setup slack in this check, onto datatype 23 of their layers before the fill runs. The constructed case gives an estimate of the gain. At 1.0 um the grounded stripe adds 1.264 fF per 100 um against 4.352 fF at 0.42 um, about 70% less, so the format decoder path would lose an estimated 0.07 ns instead of 0.248 ns. The marked nets cover a small part of each layer, but Metal2 and Metal3 need the minimum space to reach the 35% global density (see the run record Density rules and fill), so the density rules must be run again on both levels after the change. For nets like ``_08778_`` the keep-out would also have to reach the layers above and below the wire. Neither the change nor its density has been tried.
+Keep the fill further from the nets that set the margins, instead of from every wire. ``flow/fill.py`` already treats shapes on datatype 23 of a layer as a keep-out and grows it by the larger of the layer's space to drawn shapes and its space to the outline, which is 1.0 um on Metal1 to Metal5 and 4.0 um on the top metals. We propose that the GDS step write the routed shapes of the clock nets, and of every net on a path with less than 0.3 ns of setup slack in this check, onto datatype 23 of their layers before the fill runs. The constructed case gives an estimate of the gain. At 1.0 um the grounded stripe adds 1.264 fF per 100 um against 4.352 fF at 0.42 um, about 70% less, so the format decoder path would lose an estimated 0.07 ns instead of 0.248 ns. The marked nets cover a small part of each layer, but Metal2 and Metal3 need the minimum space to reach the 35% global density (see the run record Density rules and fill), so the density rules must be run again on both levels after the change. For nets like ``_08778_`` the keep-out would also have to reach the layers above and below the wire. The section Keep-out for clock and slow nets gives the change as it was made, with its density and its gain, which fell short of this estimate.
 
 Bounds for hold and setup
 -------------------------
@@ -582,7 +582,7 @@ What it leaves out
 - The repeat of sign-off's slack is only as good as the constraints given. A build whose sign-off read other constraints than the checkout needs ``FILL_CONSTRAINTS`` set to a copy of them, as fill-2 did with those of 7416b31.
 - The whole check took 822 s in fill-2, mostly the 68 level and flat runs one after another. Each level run took about 13 s in OpenSTA, against an estimated 3 s in the router in fill-1.
 - The typical corner is timed for the H-tree taps only.
-- ``make signoff`` does not yet call the check, and the fix above is not made.
+- In fill-1 ``make signoff`` did not yet call the check, and the keep-out was not made. Both are in place from release 1.2 on.
 
 Keep-out for clock and slow nets
 --------------------------------
