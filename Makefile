@@ -230,7 +230,8 @@ handoff: routed $(HANDOFF_SDC)
 # Every level from a clean build to its GDS, then the whole sign-off: the partition in its four placed contexts
 # side by side, with the simulations, the equivalence of the routed netlists and the antenna check beside them,
 # then the top, whose levels check reads the partition's runs, then the own checks on the parasitics that those
-# runs extracted. Each run's output goes to a log beside its folder, and its verdict line is printed at the end.
+# runs extracted, three at a time. Each sign-off run's output goes to a log beside its folder, and its verdict
+# line is printed at the end.
 # A failure does not stop the later runs, and the target fails at the end if any run failed.
 # SIGNOFF_RECORD=--record writes the runs' main figures to runs/signoff.csv, to be committed after a change
 # that moves them. The contexts start a minute apart, so that no two runs write the record at once.
@@ -259,7 +260,7 @@ endef
 signoff: routed
 	$(call signoff_runs,$(SIGNOFF_RECORD),,{ $(MAKE) -k sim equivalence-final check-antennas > build/signoff/own_layout_checks.log 2>&1 || status=1; };) \
 	tail -n 5 build/signoff/own_layout_checks.log; \
-	$(MAKE) -k $(OWN_SIGNOFF_CHECKS) FLAT_FROM=signoff || status=1; \
+	$(MAKE) -k -j 3 $(OWN_SIGNOFF_CHECKS) FLAT_FROM=signoff || status=1; \
 	exit $$status
 
 # RELEASE BARS
