@@ -158,3 +158,33 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The specification states that the top's cells lie only in the spine's horizontal band, since the channels are blocked for cells. The two slices follow from two hypotheses per partition (Sizes).
      - Floorplan check, reach of every register of each level.
+   * - R30
+     - Fill timing. Grounded fill on the data nets adds delay, which flatters hold, and fill on a capture clock branch can flatter setup, so a run with all the fill is not a bound.
+     - serious
+     - Two mixed sets per level and corner, fill on the clock nets only and on the data nets only. Hold is judged on the worst of no fill, all fill and clock-only fill, and setup on the worst of no fill, all fill and data-only fill.
+     - ``make fill-timing``, runs fill-2 (clock-only fill sets the hold bound, 0.005 to 0.018 ns below all fill) and whole-10.
+   * - R31
+     - Fill timing. A grounded stripe on Metal4 left the victim wire at its lone value, which suggested that the extractor ignores supply shapes on other layers and so the fill above and below every wire.
+     - serious
+     - Known cases of a grounded plate over and under the wire, which add 3.0 and 3.6 fF. The extractor counts fill on the next layers where it covers a wire's centre line, and leaves out sideways fringe to other layers, for signal and grounded shapes alike. That fringe is listed as left out.
+     - Known cases in every run of the check (fill-2, whole-10).
+   * - R32
+     - Fill timing. The partition carries TopMetal2 fill while the top routes the H-tree on TopMetal2, and the flat runs read two extractions made apart, so coupling between the levels is missing.
+     - minor
+     - None to the layout: the partition's fill lies in bands that the top's obstructions keep its wires out of (specification, Floorplan). The coupling between the levels is listed as left out.
+     - Not covered.
+   * - R33
+     - Fill timing. The check's basis was shown on parasitics only, and one level figure sat 0.041 ns below sign-off's without a cause.
+     - minor
+     - Without fill, each level run must reproduce its context's sign-off slack within 1 ps. The offset came from the router's branch of the SDC helper, so the level runs now time in OpenROAD.
+     - ``make fill-timing``, runs fill-2 (20 level runs equal to sign-off's) and whole-10.
+   * - R34
+     - Fill timing. Scaling one extraction by the capacitance unit of each corner treats coupling to fill like area capacitance.
+     - minor
+     - None. Sign-off writes its corners the same way from one extraction, and the check stays on that basis.
+     - Repeat without fill in every run.
+   * - R35
+     - Fill timing. The method left out slew and capacitance limits, a marginal or hold failure case, the call from ``make signoff``, and a metal change, which moves the fill.
+     - minor
+     - Slew and capacitance are judged with fill, the check is seen to fail on a hold bound of -0.012 ns, ``make signoff`` runs it, and a metal change must run ``make signoff`` again.
+     - ``make fill-timing`` in run whole-10.
