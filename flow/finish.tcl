@@ -47,17 +47,36 @@ read_spef $final/${level}_slow.spef
 # A net is listed by its driver: a clock net when the driver is in a clock's network, a slow net when the worst
 # setup path through the driver has less slack than fill_keepout_slack. The GDS step reads the list.
 set keepout_nets [dict create]
+set open_outputs 0
 foreach driver [concat [get_pins -of_objects [get_cells *] -filter "direction == output"] \
     [get_ports * -filter "direction == input"]] {
+  # The timer gives each open output of the spare cells a net of its own that the database lacks. Such a
+  # net has no wire, so it needs no keep-out, and the count of them is checked below.
   set net [get_nets -quiet -of_objects $driver]
   if {$net eq ""} continue
-  set name [string map {\\ {}} [[sta::sta_to_db_net $net] getName]]
+  if {[catch {sta::sta_to_db_net $net} db_net]} {
+    incr open_outputs
+    continue
+  }
+  set name [string map {\\ {}} [$db_net getName]]
   set slack [get_property $driver slack_max]
   if {[llength [get_property $driver clocks]]} {
     dict set keepout_nets $name clock
   } elseif {$slack ne "INF" && $slack < $fill_keepout_slack} {
     dict set keepout_nets $name [format %.3f $slack]
   }
+}
+set spare_open 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match $spare_prefix* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+      incr spare_open
+    }
+  }
+}
+if {$open_outputs != $spare_open} {
+  error "$open_outputs drivers have no net in the database, where the spare cells have $spare_open open outputs"
 }
 set file [open $final/${level}_fill_nets.txt w]
 foreach name [lsort [dict keys $keepout_nets]] {
