@@ -506,6 +506,96 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - as whole-9
      - 0
      - as whole-9
+   * - lib-1
+     - b7edc23 on 7416b31's layout
+     - both, flat
+     - own check ``make liberty-timing``: both levels (partition in four contexts) and flat, with the PDK's cell Liberty 0.1.4; every slack positive
+     - +0.162 / +0.169 (0.1.4)
+     - 0
+     - +0.099 / +0.055, flat +0.026 (fast, 0.1.4)
+     - n/a
+     - n/a
+     - as whole-9
+   * - fill-1
+     - 32ecb8e on 7416b31's layout
+     - both, flat
+     - own check ``make fill-timing``: extraction with the fill as grounded wires; every slack positive
+     - +0.346 / +0.237 with fill
+     - 0
+     - +0.120 / +0.084, flat +0.044 (fast, with fill)
+     - n/a
+     - n/a
+     - as whole-9
+   * - fill-2
+     - f1b7e4c on 7416b31's layout
+     - both, flat
+     - fill check with the bounds (clock-only and data-only fill), the basis on timing and the limits; every bound positive
+     - +0.347 / +0.238 (bound)
+     - 0
+     - +0.113 / +0.078, flat +0.044 (bound, fast)
+     - n/a
+     - n/a
+     - as whole-9
+   * - fill-3, keep-1, keep-2
+     - 4ab5f2e on 7416b31's layout
+     - both, flat
+     - fill kept 1.0 um from clock nets and nets with under 0.7 ns of setup slack on Metal2 and Metal3; fill check, and sign-off's DRC (partition whole, top density only)
+     - +0.351 / +0.270 with fill
+     - 0
+     - +0.120 / +0.084 (fast, with fill)
+     - n/a
+     - partition 0; top density 0, other rules not run
+     - as whole-9
+   * - chain-1
+     - 4c4ccc9 on 7416b31's layout
+     - both, flat
+     - ``make chain-hops``: every chain hop's flat slack against the partition's boundary slacks; the old budgets 0.048 ns kinder than the layout on SW to NW, the new ones at least +0.312 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as whole-9
+   * - strobe-1, strobe-2
+     - 67ea6c4 on 7416b31's layout
+     - sfs_top, flat
+     - ``make strobe-repeater``: first repeater on ``sof_strobe`` within 426 um at zero margin, 202 um at half (strobe-2, kit wire without the 15%: 489 and 233 um)
+     - +0.570 (strobe from the pin)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - spare-1
+     - 0073105 (working tree)
+     - both
+     - first build with the ECO reserve, to GDS; sign-off's logic, layout and timing groups on both levels
+     - +0.452 / +0.329
+     - 0
+     - +0.125 / +0.102 (fast)
+     - 0 / 0 edges over the adjusted capacity
+     - 0
+     - 570,357 / 475,487 cells
+   * - spare-2
+     - 6bad432 (working tree)
+     - both
+     - spare flops on the chains, delay cell in each cluster; logic, layout and timing groups, simulations, routed equivalence, spare check on the routed layouts
+     - +0.653 / +0.429
+     - 0
+     - +0.128 / +0.085 (fast)
+     - no report (no edge over the reserve)
+     - 0
+     - 576,036 / 479,555 cells
+   * - ci10
+     - 9323619
+     - both
+     - ``.ci/run`` on a clean clone with an empty home folder: 11 passed, 0 failed, 29.4 minutes
+     - as spare-2
+     - 0
+     - as spare-2
+     - n/a
+     - 0
+     - n/a
 
 Records
 -------
@@ -524,3 +614,5 @@ Records
 - Top ports and supply straps (``top-ports.rst``): the skid register, the input register, the ladder of input delay cells and the end-fed TopMetal2 straps.
 - Flat path inside a partition (``flat-path.rst``): the flat session's switching term and the choice of path make the 0.26 ns between the flat figure and the partition's sign-off; the flat check on sign-off's basis.
 - Compact outline (``compact-outline.rst``): the spine sized from the top's needs, the partition's memories arranged afresh, the review, run compact-1 and the whole sign-off whole-7, against release 1.0.
+- Timing with the metal fill (``fill-timing.rst``): the fill extracted as grounded wires on sign-off's basis, the bounds for hold and setup, the known cases beside, over and under a wire, and the keep-out of the fill from clock and slow nets.
+- Timing with the PDK's newer cell Liberty (``newer-liberty.rst``): release 1.1 keeps positive slack with revision 0.1.4, whose wider pin capacitance ranges cost up to 0.27 ns of setup.
