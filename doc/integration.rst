@@ -7,6 +7,8 @@ Hegemone-SFS goes into the demodulator as one hard block, ``sfs_top``, complete 
 
 Unless a table says otherwise, the figures come from run |run|, the whole sign-off of release 1.1's layout from a clean checkout, as the run table (Runs) lists it. Sign-off gave SIGNOFF PASS for the top, which took the partition as a clean black box in DRC and LVS and passed its check of the levels, and for the partition in context ne there and in all four contexts in run whole-8, on the same partition layout. Every own check, both simulations and the equivalence of the routed netlists passed. The project's pending list is empty, and the block is signed off at release 1.1 (commit 5db9456, which records |run|'s figures), whose release runs and hand-off are recorded in the release record (Release 1.1). Release 1.0 (commit 8169a39) built a wider outline (Hegemone-SFS specification, section Floorplan), and these notes no longer describe it.
 
+Release 1.2 (commit c5bf6ae, run whole-10) keeps this outline, its pins, straps, clocks and supplies. It adds an ECO reserve of spare cells at both levels (Hegemone-SFS specification, section ECO reserve), keeps the metal fill 1.0 um from clock and slow nets on Metal2 and Metal3, and takes the partition's chain budgets from the placed hops. Its figures at the ports are given below where they differ from |run|, and the rest in the release record (Release 1.2).
+
 Outline
 -------
 
@@ -231,6 +233,8 @@ The release 1.0 estimate of 740 um was made for an ``sg13g2_buf_2``. To compare,
      - 538
 
 With an ``sg13g2_buf_2`` the first 359 um would use half the margin, as 350 um did in release 1.0's estimate. A larger buffer costs time at the pin, because the strobe register sits 272 um east of the port buffer and its output already carries 57 fF. Release 1.0's wire had 2.1 ohm/um, the kit's resistance without the 15%. With the kit's wire as it is (2.07 ohm/um, 0.173 fF/um), run strobe-2 (same commit and layout) gave 489 um for the layout's buffer and 233 um at half the margin.
+
+In release 1.2 (run whole-10, the same script) the port buffer is ``output6005``, again an ``sg13g2_buf_1``, and the strobe has 0.604 ns of setup slack from the pin with the constraints' load and 0.613 ns with a repeater at the pin. The margin stays non-negative up to 458 um, and the first 220 um use half of it, so the recommendation of 200 um stands.
 
 From the first repeater on, the 3.3 ns covers the rest of the route and the carrier loop's setup. With the wire estimate of the constraints (Hegemone-SFS constraints, section Peak chain), 0.25 ns for a repeater plus 0.6 ns/mm, and 0.1 ns of setup, the budget reaches about 4.9 mm. This holds if ``clk_sym`` reaches the carrier loop's register no earlier than it reaches the block's ``clk_sym`` pin. That figure is an estimate and was not taken from a layout.
 
