@@ -160,7 +160,7 @@ The constraints take each input as driven by an ``sg13g2_buf_4`` and load each o
      - 2.0 ns each way, in shift only
      - ``scan_in`` stable until the reference (see Test)
 
-In |run| the ports had 0.570 ns of setup slack from the pin at the slow corner (``sof_strobe`` the worst) and 0.584 / 0.206 ns of hold slack at the slow / fast corner (``m_axis_tready`` the worst at the fast corner). Records leave their pins at most 2.449 ns after the edge at the slow corner, against 3.466 ns that the budget allows.
+In |run| the ports had 0.570 ns of setup slack from the pin at the slow corner (``sof_strobe`` the worst) and 0.584 / 0.206 ns of hold slack at the slow / fast corner (``m_axis_tready`` the worst at the fast corner). In release 1.2 (run whole-10) they had 0.604 ns of setup slack and 0.462 / 0.166 ns of hold slack. Records leave their pins at most 2.449 ns after the edge at the slow corner, against 3.466 ns that the budget allows.
 
 Front end and record sink
 ~~~~~~~~~~~~~~~~~~~~~~~~~
