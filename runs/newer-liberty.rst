@@ -97,6 +97,38 @@ The same partition path, stage by stage (slow corner, ns)::
     _50366_/Y (sg13g2_nor2b_1)           0.025  0.407     0.026  0.429
     _50367_/Y (sg13g2_nor2_1)            0.029  0.451     0.031  0.480
 
+Release 1.2
+~~~~~~~~~~~
+
+``make signoff`` ran the check on release 1.2's layout (run whole-10, commit 5687e29), with each context's own sign-off parasitics. Every case passed. The losses are the same as in lib-1, and the partition starts from more slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Setup, 0.1.3 / 0.1.4 (ns)
+     - Hold, 0.1.3 / 0.1.4 (ns)
+   * - Partition, func, slow (every context)
+     - +0.653 / +0.419
+     - +0.329 / +0.315
+   * - Partition, func, fast (ne, sw / se, nw)
+     - +1.568 / +1.562, +1.668 / +1.662
+     - +0.128 / +0.104
+   * - Top, func, slow / fast
+     - +0.428 / +0.157, +2.272 / +2.245
+     - +0.288 / +0.266, +0.085 / +0.061
+   * - Flat, func, slow
+     - +0.428 / +0.157
+     - +0.199 / +0.163
+   * - Flat, func, fast
+     - +2.208 / +2.176
+     - +0.028 / +0.001
+   * - Flat and both levels, shift
+     - at least +0.924 with 0.1.4
+     - as func
+
+The flat hold at the fast corner is the thinnest figure: +0.001 ns with 0.1.4, on the path from the record register ``u_record_out.m_axis_tdata[0]`` to its port, which the constraints time with a minimum output delay of 0 ns from the mean register arrival. With the platform's Liberty it has +0.028 ns, and sign-off passes it. It is not a miss, but a chip that times the block with the newer Liberty will find no hold margin at those ports.
+
 Cause and what to do
 --------------------
 
