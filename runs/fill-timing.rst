@@ -563,6 +563,80 @@ Each part of the check was seen to fail:
 - A net without parasitics, on a copy of the top's fast file without ``_08778_``: ``FAIL: cannot run: 1 drivers have no parasitics, first _26873_/Y``.
 - The table, given a run with no logs: ``FAIL level/sfs_top_func_warm: no log ...``.
 
+Release 1.2
+-----------
+
+``make signoff`` ran the check on release 1.2's layout (run whole-10, commit 5687e29), which holds the ECO reserve and the keep-out of the fill from clock and slow nets, and every part passed in 777 s. The repeat without fill equalled sign-off's parasitics net by net, and every level run without fill equalled its context's sign-off slack. The fill added 11.37% to the partition's net capacitance (13.89% on its 678 clock nets) and 8.27% to the top's (11.15% on 818 clock nets).
+
+.. list-table:: Worst slack in ns, func mode, run whole-10
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - No fill
+     - All fill
+     - Data only
+     - Clock only
+     - Bound
+   * - Partition (ne), slow
+     - setup / hold
+     - +0.653 / +0.329
+     - +0.454 / +0.352
+     - +0.466 / +0.353
+     - +0.660 / +0.328
+     - +0.454 / +0.328
+   * - Partition (ne), fast
+     - setup / hold
+     - +1.611 / +0.128
+     - +1.601 / +0.130
+     - +1.605 / +0.131
+     - +1.607 / +0.124
+     - +1.601 / +0.124
+   * - Top, slow
+     - setup / hold
+     - +0.429 / +0.288
+     - +0.216 / +0.326
+     - +0.221 / +0.324
+     - +0.425 / +0.303
+     - +0.216 / +0.288
+   * - Top, fast
+     - setup / hold
+     - +2.272 / +0.085
+     - +2.267 / +0.085
+     - +2.269 / +0.088
+     - +2.270 / +0.083
+     - +2.267 / +0.083
+   * - Flat, slow
+     - setup / hold
+     - +0.428 / +0.199
+     - +0.215 / +0.188
+     - +0.220 / +0.200
+     - +0.424 / +0.187
+     - +0.215 / +0.187
+   * - Flat, fast
+     - setup / hold
+     - +2.208 / +0.028
+     - +2.199 / +0.023
+     - +2.206 / +0.028
+     - +2.202 / +0.023
+     - +2.199 / +0.023
+   * - Flat, ports from the pin, slow
+     - setup / hold
+     - +0.604 / +0.462
+     - +0.514 / +0.414
+     - +0.571 / +0.471
+     - +0.548 / +0.405
+     - +0.514 / +0.405
+   * - Flat, ports from the pin, fast
+     - setup / hold
+     - +2.129 / +0.166
+     - +2.098 / +0.148
+     - +2.119 / +0.169
+     - +2.108 / +0.146
+     - +2.098 / +0.146
+
+Shift mode and the other three contexts passed with all fill as well (partition shift setup +1.143 ns at the slow corner). With all fill the H-tree's taps lie within 0.003 ns at the slow corner and 0.001 ns at the fast one, the skew is 0.252 ns in each partition and 0.326 ns for ``clk_sym`` across the subsystem at the slow corner (0.123 and 0.189 ns at the fast one), and ``clk_sym`` reaches its last pin 2.031 ns after the edge. The top's setup loses 0.213 ns to the fill, more than in fill-3 (0.138 ns), because its worst path now runs on other wires. The keep-out spares the clock nets, and the rest of the loss is on data nets beyond the keep-out's reach and on the layers above and below them.
+
 What it leaves out
 ------------------
 
