@@ -441,7 +441,7 @@ The clusters lie on a grid of tiles about 180 um square: the partition's core in
      - 2.23%
      - 178.2 um
 
-The figures come from run spare-2, a build of both levels with the reserve. The shares are of the cell area at RTL freeze, the scan stage's layout, and the farthest register is measured in the placed layout. The partition's utilization target of 63% applies to the design's own cells, which fill 62.9% of the partition. With the reserve they fill 64.3%, and the outline stays as it is. The port registers lie on the partition's spine-facing edge, in the bottom row of tiles. At the top the clusters run from the ports and the APB logic at the west end, past the decision and the candidate table, to the header buffer and the format decoder at the east end, so the chain, strobe and decision logic is covered.
+The figures come from run spare-2, a build of both levels with the reserve, and run whole-10 of release 1.2 built the same reserve in the same places. The shares are of the cell area at RTL freeze, the scan stage's layout, and the farthest register is measured in the placed layout. The partition's utilization target of 63% applies to the design's own cells, which fill 62.9% of the partition. With the reserve they fill 64.3%, and the outline stays as it is. The port registers lie on the partition's spine-facing edge, in the bottom row of tiles. At the top the clusters run from the ports and the APB logic at the west end, past the decision and the candidate table, to the header buffer and the format decoder at the east end, so the chain, strobe and decision logic is covered.
 
 The flow fixes the clusters in the scan stage, ahead of the power grid and placement, so that the placer spreads the logic round them and RTL freeze counts them. Every spare cell, tie cell and tie net is named ``spare_r<row>c<column>_...`` after its tile, and the checks find them by that prefix. Every gate input is tied through the cluster's own tie cells, and every gate output is left open. A spare flop has its reset (``RESET_B``) on the tie-high cell and its data on a tie-low cell.
 

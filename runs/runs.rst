@@ -596,6 +596,46 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - n/a
      - 0
      - n/a
+   * - ci11
+     - 9323619
+     - both
+     - ``.ci/run`` on a clean clone with an empty home folder, beside whole-10's build: 11 passed, 0 failed, 32.9 minutes
+     - as spare-2
+     - 0
+     - as spare-2
+     - n/a
+     - 0
+     - n/a
+   * - whole-10
+     - 5687e29
+     - both, all contexts
+     - release 1.2: ``make signoff SIGNOFF_RECORD=--record`` as one command from a clean checkout in 66 minutes; SIGNOFF PASS for the partition in ne, se, sw and nw and for the top, every own check passed
+     - +0.653 / +0.429
+     - 0
+     - +0.128 / +0.085 (fast)
+     - no report (no edge over the reserve) / none over the raw capacity
+     - 0
+     - 576,036 / 479,555 cells
+   * - handoff-10
+     - c5bf6ae
+     - both
+     - release 1.2: ``make handoff`` in whole-10's clone moved to c5bf6ae; 72 files, all 30 stand-alone constraint files reproduced sign-off's slacks
+     - as whole-10
+     - 0
+     - as whole-10
+     - as whole-10
+     - 0
+     - as whole-10
+   * - release-9
+     - c5bf6ae
+     - both, all contexts
+     - release 1.2: ``make release`` in whole-10's clone moved to c5bf6ae; RELEASE_ROW
+     - as whole-10
+     - 0
+     - as whole-10
+     - as whole-10
+     - 0
+     - as whole-10
 
 Records
 -------
@@ -616,3 +656,4 @@ Records
 - Compact outline (``compact-outline.rst``): the spine sized from the top's needs, the partition's memories arranged afresh, the review, run compact-1 and the whole sign-off whole-7, against release 1.0.
 - Timing with the metal fill (``fill-timing.rst``): the fill extracted as grounded wires on sign-off's basis, the bounds for hold and setup, the known cases beside, over and under a wire, and the keep-out of the fill from clock and slow nets.
 - Timing with the PDK's newer cell Liberty (``newer-liberty.rst``): release 1.1 keeps positive slack with revision 0.1.4, whose wider pin capacitance ranges cost up to 0.27 ns of setup.
+- Release 1.2 (``release-1.2.rst``): the ECO reserve, the fill and newer-Liberty checks, the chain budgets from the placed hops, and the whole sign-off whole-10, the hand-off and the release runs of commit c5bf6ae against release 1.1.
