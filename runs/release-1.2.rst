@@ -28,11 +28,11 @@ Every run used a fresh clone with an empty home folder and its own build.
    * - handoff-10
      - c5bf6ae
      - ``make handoff``
-     - HANDOFF_RESULT
+     - passed in 16 minutes, beside release-9: the own checks on the slack runs' parasitics, 72 files in ``build/handoff/``, and each of the 30 stand-alone constraint files reproduced sign-off's worst setup and hold slacks in a fresh session that reads only the hand-off
    * - release-9
      - c5bf6ae
      - ``make release``
-     - RELEASE_RESULT
+     - **SIGNOFF PASS** at every level and context with the release bars in 38 minutes: the partition 29 checks in ne, se, sw and nw with the record check (DRC 525 to 835 s, four runs side by side), the top 30 checks with the record check (DRC 1,038 s, LVS 458 s), nothing open
 
 c5bf6ae adds to 5687e29 only the figures that whole-10 recorded (runs/signoff.csv) and documents, so both build the same layout, byte for byte. handoff-10 and release-9 ran in whole-10's clone after it was moved forward to c5bf6ae, and make rebuilt nothing, since no input of the flow had changed. The record check of whole-10 was not applicable, because that run wrote the record, and release-9 held every run's figures to it.
 
@@ -43,6 +43,16 @@ c5bf6ae adds to 5687e29 only the figures that whole-10 recorded (runs/signoff.cs
     SIGNOFF PASS sfs_corr-sw: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF PASS sfs_corr-nw: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF PASS sfs_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Release-9, with the release bars and the record check:
+
+::
+
+    SIGNOFF PASS sfs_corr-ne: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS sfs_corr-se: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS sfs_corr-sw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS sfs_corr-nw: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS sfs_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 Against release 1.1
 -------------------

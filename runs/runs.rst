@@ -629,7 +629,7 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
    * - release-9
      - c5bf6ae
      - both, all contexts
-     - release 1.2: ``make release`` in whole-10's clone moved to c5bf6ae; RELEASE_ROW
+     - release 1.2: ``make release`` in whole-10's clone moved to c5bf6ae; SIGNOFF PASS with the release bars and the record check at every level and context, in 38 minutes
      - as whole-10
      - 0
      - as whole-10
