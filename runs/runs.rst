@@ -606,6 +606,16 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - n/a
      - 0
      - n/a
+   * - ci12
+     - 180ab84
+     - both
+     - ``.ci/run`` on a clean clone with an empty home folder, beside release-9: 11 passed, 0 failed, 32.3 minutes
+     - as whole-10
+     - 0
+     - as whole-10
+     - n/a
+     - 0
+     - n/a
    * - whole-10
      - 5687e29
      - both, all contexts

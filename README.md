@@ -52,7 +52,7 @@ Closed:
 - Peak-chain budgets from the placed hops, one set for both outlines, and a check of every hop against the layout (constraints notes, section Peak chain).
 - The first repeater on `sof_strobe` for the layout's `sg13g2_buf_1`: within 200 um of the pin (integration notes, section Carrier loop).
 - Own checks: scan shift through all twenty chains of the routed netlists, four-state reset simulation of the RTL, the synthesized and the routed netlists, insertion delay, skew, SRAM clock rule, H-tree taps, utilization with and without the reserve, hold-cell share, the reserve in the routed layouts, flat timing, timing with the fill and with the newer Liberty, chain hops, the strobe's first repeater, antennas across the partition edges in the assembled GDS, and the kit's memories in both GDS files equal to the kit's layout.
-- Hand-off (`make handoff`): the GDS, netlists, parasitics, constraints and views of both levels, and a fresh timing session that reads only the hand-off reproduced sign-off's worst setup and hold slacks with each stand-alone constraint file (HANDOFF_LINE).
+- Hand-off (`make handoff`): the GDS, netlists, parasitics, constraints and views of both levels, and a fresh timing session that reads only the hand-off reproduced sign-off's worst setup and hold slacks with each stand-alone constraint file (run handoff-10 on c5bf6ae, 72 files and 30 stand-alone constraint files).
 
 Open:
 - The start field's scrambling sequence is the specification's own and has not been compared with that of the DVB-S2X edition the demodulator follows.
@@ -69,7 +69,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     bash .ci/run
 
-It runs, in order: `make bench` (the sign-off command's lock, design, bench, coverage and mutant checks at both levels), `make synth` (both levels with their constraint checks), `make place` (floorplan, scan, grid, placement and the partition's abstract at both levels), `make check-floorplan`, `make early` (the sign-off command's early run on each level's placed DEF, the partition in all four contexts), `make equivalence` (each synthesized netlist against the RTL), `make routed` (both levels through the clock trees, routing, fill and GDS), `make sim` (a scan shift simulation through all twenty chains of the routed netlists, and a four-state reset simulation of the RTL, the synthesized and the routed netlists in which no control output may be unknown), `make signoff-routed` (the sign-off command's slack, electrical, clocks, placement, macros, grid, routing and antenna groups on both routed levels), `make equivalence-final` (each level's routed netlist against the RTL) and `make checks` (the own clock, utilization, hold-cell, flat timing, spare-cell and kit-memory checks). It ends with a line `N passed, N failed`. It took 33 minutes on a clean clone of 9323619, which holds the ECO reserve (run ci11, 11 passed).
+It runs, in order: `make bench` (the sign-off command's lock, design, bench, coverage and mutant checks at both levels), `make synth` (both levels with their constraint checks), `make place` (floorplan, scan, grid, placement and the partition's abstract at both levels), `make check-floorplan`, `make early` (the sign-off command's early run on each level's placed DEF, the partition in all four contexts), `make equivalence` (each synthesized netlist against the RTL), `make routed` (both levels through the clock trees, routing, fill and GDS), `make sim` (a scan shift simulation through all twenty chains of the routed netlists, and a four-state reset simulation of the RTL, the synthesized and the routed netlists in which no control output may be unknown), `make signoff-routed` (the sign-off command's slack, electrical, clocks, placement, macros, grid, routing and antenna groups on both routed levels), `make equivalence-final` (each level's routed netlist against the RTL) and `make checks` (the own clock, utilization, hold-cell, flat timing, spare-cell and kit-memory checks). It ends with a line `N passed, N failed`. It took 32 minutes on a clean clone of 180ab84, which builds release 1.2's layout, on a machine busy with release runs (run ci12, 11 passed).
 
 `make signoff` is the whole sign-off, outside CI. From a clean checkout it builds both levels to GDS, runs the sign-off command in full on the partition in each of its four placed contexts side by side, with the simulations, the equivalence of the routed netlists and the antenna check beside them, then on the top, then the own checks, among them the timing with the metal fill (`make fill-timing`), with the PDK's newer cell Liberty (`make liberty-timing`), the chain hops (`make chain-hops`) and the strobe's first repeater (`make strobe-repeater`). Its flat timing reads the parasitics that those sign-off runs extracted. It took 66 minutes in run whole-10. The outline that every target builds is the setting `outline` in `flow/settings.tcl` (compact, or wide for release 1.0's outline); make passes it to the top's sign-off. A failing run does not stop the later ones, and the target fails at the end if any of them failed. `make handoff` runs the own checks and the sign-off command's slack group on each level and context, and collects the hand-off in `build/handoff/`: both levels' GDS and netlists, sign-off's parasitics at each corner, the project's constraints with the partition's budgets, stand-alone constraints for each mode, context and corner, the partition's LEF abstract and Liberty views per corner, the H-tree script with its tap-arrival reports at each corner, and the flat timing reports. It fails unless a fresh timing session that reads only the hand-off reproduces sign-off's worst slacks with each stand-alone file (see Hand-off constraints in the [constraints notes](constraints/README.rst)).
 
