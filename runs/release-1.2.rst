@@ -25,6 +25,10 @@ Every run used a fresh clone with an empty home folder and its own build.
      - 5687e29
      - ``make signoff SIGNOFF_RECORD=--record``
      - one command from a clean checkout in 66 minutes: both levels built to GDS, the partition **SIGNOFF PASS** in ne, se, sw and nw (28 checks each, run side by side), the top **SIGNOFF PASS** (29 checks), and every own check passed, with the simulations, the routed equivalence, the antenna check, the fill, newer-Liberty, chain-hop and strobe checks
+   * - whole-11
+     - c5bf6ae
+     - ``make signoff``
+     - one command from a clean checkout of the release commit in 68 minutes: the partition **SIGNOFF PASS** in ne, se, sw and nw (29 checks each, the record check included) and the top **SIGNOFF PASS** (30 checks, the record check included), every own check passed with the same verdicts and figures as whole-10, and runs/signoff.csv was left unchanged
    * - handoff-10
      - c5bf6ae
      - ``make handoff``
@@ -34,7 +38,7 @@ Every run used a fresh clone with an empty home folder and its own build.
      - ``make release``
      - **SIGNOFF PASS** at every level and context with the release bars in 38 minutes: the partition 29 checks in ne, se, sw and nw with the record check (DRC 525 to 835 s, four runs side by side), the top 30 checks with the record check (DRC 1,038 s, LVS 458 s), nothing open
 
-c5bf6ae adds to 5687e29 only the figures that whole-10 recorded (runs/signoff.csv) and documents, so both build the same layout, byte for byte. handoff-10 and release-9 ran in whole-10's clone after it was moved forward to c5bf6ae, and make rebuilt nothing, since no input of the flow had changed. The record check of whole-10 was not applicable, because that run wrote the record, and release-9 held every run's figures to it.
+c5bf6ae adds to 5687e29 only the figures that whole-10 recorded (runs/signoff.csv) and documents, so both build the same layout. whole-11 then ran ``make signoff`` on a clean checkout of c5bf6ae itself, and every sign-off run passed the record check against whole-10's figures. handoff-10 and release-9 ran in whole-10's clone after it was moved forward to c5bf6ae, and make rebuilt nothing, since no input of the flow had changed. The record check of whole-10 was not applicable, because that run wrote the record, and release-9 held every run's figures to it.
 
 ::
 
@@ -137,6 +141,5 @@ The partition's setup slack grew by 0.22 ns because the placer spreads the logic
 Not run
 -------
 
-- ``make signoff`` on a clean checkout of c5bf6ae itself. It ran on 5687e29, whose flow inputs are the same.
 - A trial metal-only change through the reserve, so the reserve's reach and capacity rest on the specification's count and the floorplan check.
 - The wide outline was not built with release 1.2's scripts.

@@ -626,6 +626,16 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - no report (no edge over the reserve) / none over the raw capacity
      - 0
      - 576,036 / 479,555 cells
+   * - whole-11
+     - c5bf6ae
+     - both, all contexts
+     - release 1.2: ``make signoff`` from a clean checkout of the release commit in 68 minutes; SIGNOFF PASS at every level and context with the record check, every own check passed, same figures as whole-10
+     - +0.653 / +0.429
+     - 0
+     - +0.128 / +0.085 (fast)
+     - as whole-10
+     - 0
+     - 576,036 / 479,555 cells
    * - handoff-10
      - c5bf6ae
      - both

@@ -6,7 +6,7 @@ Hegemone-SFS is the start-of-superframe acquisition subsystem of a wideband DVB-
 
 The picture is the routed top of release 1.2 (run whole-10): the four partitions around the spine, the H-tree's trunk along the spine's centre line, the candidate table next to the channel and the header buffer at the east end. The stripes over the partitions are the top's TopMetal2 straps and the routing obstructions over the partitions' TopMetal2 fill. Pictures of the placed levels, the routed partition and the congestion maps are in `doc/images/`.
 
-**Release 1.2 is commit c5bf6ae.** It keeps release 1.1's compact outline, 2,682.72 x 2,063.88 um (5.537 mm2), its RTL, function and targets, and adds an ECO reserve of spare cells at both levels, timing with the metal fill's capacitance and a keep-out of the fill from clock and slow nets, timing with the PDK's newer cell Liberty, the partition's peak-chain budgets derived from the placed hops, and the first repeater's distance for the strobe's actual port buffer. `make signoff` ran as one command on a clean checkout of 5687e29, whose flow inputs c5bf6ae keeps, and gave SIGNOFF PASS for the partition in all four contexts and for the top, with every own check passing (run whole-10). `make handoff` and `make release` then ran on c5bf6ae (runs handoff-10 and release-9). The run record Release 1.2 has the runs and every figure against release 1.1. The pending list is empty. RTL is frozen (see the specification's section on RTL freeze).
+**Release 1.2 is commit c5bf6ae.** It keeps release 1.1's compact outline, 2,682.72 x 2,063.88 um (5.537 mm2), its RTL, function and targets, and adds an ECO reserve of spare cells at both levels, timing with the metal fill's capacitance and a keep-out of the fill from clock and slow nets, timing with the PDK's newer cell Liberty, the partition's peak-chain budgets derived from the placed hops, and the first repeater's distance for the strobe's actual port buffer. `make signoff` ran as one command on a clean checkout of c5bf6ae and gave SIGNOFF PASS for the partition in all four contexts and for the top, the record check included, with every own check passing (run whole-11, which repeated the recorded run whole-10 of 5687e29, the same flow inputs). `make handoff` and `make release` passed on c5bf6ae (runs handoff-10 and release-9). The run record Release 1.2 has the runs and every figure against release 1.1. The pending list is empty. RTL is frozen (see the specification's section on RTL freeze).
 
 **Release 1.1 is commit 5db9456**, the same outline without the reserve, the fill checks or the new chain budgets (run record Release 1.1). **Release 1.0 is commit 8169a39**, the wide outline (run record Release 1.0). Check out either commit to build it exactly as released. The current scripts still build the wide outline with `set outline wide` in `flow/settings.tcl`, with the reserve and the new budgets, but that build was neither run nor signed off, and its record check would fail, since runs/signoff.csv holds the compact outline's figures.
 
@@ -44,7 +44,7 @@ Closed:
 - Bit-exact reference model and its eighteen generated cases; every start-field row's sidelobes checked (worst 3.8% of the peak).
 - Full RTL of both levels, proved equal to the synthesized netlists and to the routed netlists with their stitched chains and spare cells.
 - Self-checking top-level testbench, twelve runs, all passing, with coverage and mutants above their bars at both levels.
-- Both levels through the clock trees, routing, fill and GDS, and the whole sign-off of every level and context from a clean checkout as one command: SIGNOFF PASS in whole-10 (release 1.2), and earlier in whole-1, whole-2, whole-5, whole-6 (wide outline), whole-8 and whole-9 (compact outline, in parts).
+- Both levels through the clock trees, routing, fill and GDS, and the whole sign-off of every level and context from a clean checkout as one command: SIGNOFF PASS in whole-10 and whole-11 (release 1.2), and earlier in whole-1, whole-2, whole-5, whole-6 (wide outline), whole-8 and whole-9 (compact outline, in parts).
 - The compact outline (run record Compact outline) and the flat check on sign-off's basis (run record Flat path inside a partition).
 - ECO reserve (specification, section ECO reserve): 35 clusters of spare cells in the partition and 30 in the top's spine, their flops on the clock trees and the scan chains, checked in the placed and routed layouts.
 - Timing with the metal fill (run record Timing with the metal fill): both levels and the flat design, with bounds for hold and setup, and the fill kept 1.0 um from clock and slow nets on Metal2 and Metal3.
@@ -59,7 +59,6 @@ Open:
 - No trial metal-only change has been made through the ECO reserve, so its reach and capacity rest on the specification's count and the floorplan check. A change wider than five clusters, a magnitude compare or a new partition port is beyond it.
 - The fill check models the fill as grounded, leaves out sideways fringe to fill on the layers above and below a wire, and does not extract the coupling between the levels (run record Timing with the metal fill, What it leaves out).
 - With the PDK's newer cell Liberty the flat hold at the fast corner on the record ports is +0.001 ns (+0.028 ns with the platform's Liberty, which sign-off reads).
-- `make signoff` ran on a clean checkout of 5687e29, and release 1.2 is c5bf6ae, which adds only the recorded figures and documents (run record Release 1.2).
 - The wide outline was not built or signed off with release 1.2's scripts.
 - The lock check is not applicable in a clone outside the project's home, which has no locked copy to compare; `signoff lock` in the project's home gave LOCK PASS.
 
