@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. For release 1.2 the ECO reserve (specification, section ECO reserve) and the method of the timing check with the metal fill (run record Timing with the metal fill) were reviewed from the requirements and those two sections alone, before the first full build, which added R21 to R35. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. For release 1.2 the ECO reserve (specification, section ECO reserve) and the method of the timing check with the metal fill (run record Timing with the metal fill) were reviewed from the requirements and those two sections alone, before the first full build, which added R21 to R35. Revision B's strobe mask (interface specification, section Strobe mask) and its method as a metal-only change (specification, section Revision B) were reviewed from the requirements and those sections alone before the ECO script was written, which added R36 to R52. R53 came from writing revision B's bench from the interface specification. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +188,93 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - Slew and capacitance are judged with fill, the check is seen to fail on a hold bound of -0.012 ns, ``make signoff`` runs it, and a metal change must run ``make signoff`` again.
      - ``make fill-timing`` in run whole-10.
+   * - R36
+     - Strobe mask. The section Access timing gave about three ``clk_apb`` cycles for the request to cross, while the mask's rule puts the write at the fourth ``clk_sym`` edge, 20 to 27 ns after the access is taken, so a bench written from both expects the write some six edges apart.
+     - serious
+     - Access timing states one ``clk_apb`` cycle of setup, two to three ``clk_sym`` cycles to cross, one to act, and about three ``clk_apb`` cycles for the acknowledge, and the edge E is given once, in section Strobe mask.
+     - Revision B bench, run ``apb``: writes placed so that E falls on a strobe's edge and one edge before it, in both directions.
+   * - R37
+     - Strobe mask. Edges counted at the ports ignore the two trees' insertion delays, and edges that coincide make "the fourth edge after" undefined, so a timed netlist simulation can see E at the third or fifth edge.
+     - serious
+     - E is the fourth ``clk_sym`` edge strictly after the ``clk_apb`` edge in RTL simulation, and the third to the fifth in silicon and timed simulation.
+     - Revision B bench in RTL and in sign-off's gate simulation without delays. A timed simulation was not run, which leaves the silicon range uncovered.
+   * - R38
+     - Strobe mask. After ``apb_presetn`` abandons a write, the next write meets "eight cycles after the last ``apb_pready``" at once, but the interface is still waiting for its synchronizer and the old acknowledge, so E comes later than the rule says.
+     - minor
+     - The eight cycles count from the latest of the previous ``apb_pready``, an abandoned access and either reset's release. A sooner access is taken when the interface is idle again, which the ports do not show.
+     - The bench places its edge-exact writes only after eight idle cycles. Sooner accesses are bounded, not checked to the edge.
+   * - R39
+     - Strobe mask. A write of ``CTRL`` applied at E and ``rst_sym_n`` asserted before the acknowledge is back: the rule named an OKAY ending that the APB side cannot give.
+     - minor
+     - The write follows section Access in flight: it takes effect before the reset or not at all, and ``CTRL`` reads 0 after the reset either way.
+     - Revision B bench, run ``resets``: the mask cleared by ``rst_sym_n`` in traffic and kept through ``apb_presetn``.
+   * - R40
+     - ECO method. The reset net was taken by nearness and load count, so the nearest candidate could be a reset synchronizer's own stage on the raw pin, which releases without a recovery check.
+     - serious
+     - The reset net must reach back through buffers alone to the same source as ``ENABLE``'s reset, with at most seven loads before the change.
+     - ECO stage log; revision B's sign-off crossings and equivalence; the four-state reset check on revision B's routed netlist.
+   * - R41
+     - ECO method. Nine top clusters hold a spare flop on ``clk_apb``. Taken for the mask, it would put a new crossing into the symbol domain.
+     - serious
+     - Only a spare flop whose clock pin carries ``clk_sym`` in the timer is taken.
+     - ECO stage; revision B's sign-off crossings; chain check of revision B's netlist.
+   * - R42
+     - ECO method. The reused flop captures the mux's output in revision B, so a capture pattern made for revision A, which expects the spare flop to hold 0, miscompares.
+     - minor
+     - None to the layout. The project makes no capture patterns; a tester's patterns must be made again from revision B's netlist.
+     - Scan shift through all twenty chains of revision B's netlist. Capture is not covered.
+   * - R43
+     - ECO method. ``strobe_pass`` into ``sof_strobe`` and the old data input of ``ack_rdata[1]`` gain a gate and new wire, and no cell can be resized to recover.
+     - serious
+     - The strobe gate is a NOR2 in the cluster nearest the strobe register, taking the inverter input that drives ``strobe_pass``. Every new path's slack is reported at both corners.
+     - ECO stage's path report and revision B's sign-off slack in both modes and corners (ECO note).
+   * - R44
+     - ECO method. On uniform random states the load condition of ``ENABLE`` and the ``CTRL`` decode are true about once in 8,000 states, so every constant net in the cone matches them.
+     - serious
+     - Half of the states hold the ``CTRL`` address and a quarter hold it with bits flipped, a constant match stops the stage, ``!strobe_pass`` is taken structurally, and the equivalence checks prove the result.
+     - The project's equivalence of revision B's routed netlist with the patched RTL, and sign-off's equiv and rtl checks.
+   * - R45
+     - ECO method. Write data bit 1 has buffered copies, so a function match is several nets, and a copy already at eight loads would go to nine.
+     - minor
+     - Copies of one function are one choice, the nearest is taken, and the stage stops if any changed net would drive more than eight loads.
+     - ECO stage; revision B's sign-off electrical checks.
+   * - R46
+     - ECO method. Existing nets that gain a load and whose wire reaches Metal5 would be routed again on Metal2 to Metal4, and their Metal5 and Via4 shapes would go.
+     - serious
+     - Only nets whose wire stays on Metal1 to Metal4 are taken. A net that only loses a pin keeps its wire. Every other net is held as a special net while the change is routed, and a via that the router moved is put back where the new wire below allows.
+     - Revision B's sign-off, check frozen, on Via4 to TopMetal2 and their fill.
+   * - R47
+     - ECO method. The filled database's Metal1 to Metal4 fill would block the tracks that the change needs.
+     - minor
+     - None needed: the routed database holds no metal fill, which is made only in the stream and is made again after the change.
+     - ECO stage routes with no violation left.
+   * - R48
+     - ECO method. New wires of 180 um and more end on x1 inputs with no diode cell to spare.
+     - serious
+     - The router's antenna cure is off, since it adds cells, and the stage stops on any antenna violation of a changed net.
+     - Revision B's sign-off antenna check, and the strict antenna deck on revision B's GDS in ``make signoff``.
+   * - R49
+     - ECO method. The reach figure of 400 um and 0.24 ns assumes one cluster between two registers, while the mask fans out to three clusters.
+     - minor
+     - The ECO note gives the routed length of every changed net against the reach figure.
+     - Revision B's sign-off slew, capacitance and slack.
+   * - R50
+     - ECO method. The [frozen] check compares revision B with a rebuild of revision A, not with the released masks, so a rebuild that differs would pass unseen.
+     - serious
+     - None to the method. The rebuild is exact: whole-10 and whole-11, two clean builds of release 1.2, wrote byte-identical top DEF and GDS.
+     - Comparison of whole-10 and whole-11. No checksum of the released masks is kept, so this is covered only by that repeat.
+   * - R51
+     - ECO method. The reused flop keeps its spare name, so a check that pairs registers by instance name finds one unmatched register on each side.
+     - minor
+     - The flop's output net takes the RTL register's name, ``u_regs.strobe_mask``.
+     - Revision B equivalence (the project's and sign-off's equiv and rtl).
+   * - R52
+     - ECO method. A net that the change pushes under the fill keep-out's slack would keep revision A's fill beside it.
+     - minor
+     - Revision B's keep-out list is revision A's with every net added that qualifies in revision B's timing.
+     - ECO stage log; timing with the fill on revision B.
+   * - R53
+     - Strobe mask. "Setting ``CTRL.ENABLE`` starts SEARCH" read as "writing 1" would restart SEARCH at a write of 0x3 in LOCK, against the mask's rule.
+     - serious
+     - The specification and interface say "changes from 0 to 1", and that a write of 1 while it is 1 changes nothing.
+     - Revision B bench, run ``apb``: ``ENABLE`` written again in SELECT, VERIFY and LOCK.

@@ -58,7 +58,7 @@ Top ports
      - out
      - 1
      - ``clk_sym``
-     - one-cycle pulse per start field passed in LOCK
+     - one-cycle pulse per start field passed in LOCK, unless ``CTRL.STROBE_MASK`` is set
    * - ``clk_apb``
      - in
      - 1
@@ -136,7 +136,7 @@ Records
      - lock state of the superframe: 0 SEARCH, 1 SELECT, 2 VERIFY, 3 LOCK
    * - [61]
      - ``pass``
-     - LOCK: the score at p* passed ``TRACK_THRESH`` and the strobe was given
+     - LOCK: the score at p* passed ``TRACK_THRESH`` and the strobe was given, or masked by ``CTRL.STROBE_MASK``
    * - [60]
      - ``fmt_valid``
      - LOCK: the format field was captured and decoded
@@ -161,7 +161,9 @@ A SEARCH or VERIFY superframe with no score at all gives ``hyp``, ``pos`` and ``
 Registers
 ---------
 
-All registers are in the symbol domain and are reached through the APB handshake. An access to an address not listed, a write to a read-only register, and a write of a value out of range end with ``apb_pslverr`` and change nothing. Reads of unused bits return 0.
+The table is that of revision B (release 1.3). Revision A (releases 1.0 to 1.2) has no ``STROBE_MASK``: a write ignores ``CTRL`` bit 1, and a read returns it as 0. Everything else is the same in both revisions.
+
+All registers are in the symbol domain and are reached through the APB handshake. An access to an address not listed, a write to a read-only register, and a write of a value out of range end with ``apb_pslverr`` and change nothing. Reads of unused bits return 0, and unused bits of a written value are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +182,7 @@ All registers are in the symbol domain and are reached through the APB handshake
      - ``CTRL``
      - RW
      - 0
-     - [0] ``ENABLE``
+     - [0] ``ENABLE``, [1] ``STROBE_MASK``
    * - 0x008
      - ``STATUS``
      - RO, bit 3 W1C
@@ -256,6 +258,17 @@ All registers are in the symbol domain and are reached through the APB handshake
 
 ``STATUS.HDR_BANK`` names the bank of the last kept capture and ``HDR_VALID`` says that there is one. ``STATUS`` bits [1:0] read 0 while ``CTRL.ENABLE`` is 0.
 
+Strobe mask
+~~~~~~~~~~~
+
+While ``CTRL.STROBE_MASK`` is 1, ``sof_strobe`` stays low. Nothing else changes: the state machine, the records with their ``pass`` bit, ``LOCK_POS``, ``STATUS`` and every other output behave exactly as with the bit at 0. ``STROBE_MASK`` resets to 0 with ``rst_sym_n``.
+
+A write to ``CTRL`` sets ``ENABLE`` and ``STROBE_MASK`` together, from bits 0 and 1 of the written value. A write of ``ENABLE`` = 1 while it is already 1 changes nothing else: the state machine, the record count and the lock continue as before, and only the mask takes the new bit 1. A write of 0x2 stops the state machine and sets the mask, and a later write of 0x3 starts it with the mask already set.
+
+Each register write is applied at one rising edge of ``clk_sym``, edge E, at which the register takes its new value. The interface takes an access at the rising edge of ``clk_apb`` that ends its setup phase, provided that edge comes at least eight ``clk_apb`` cycles after the latest of the previous access's ``apb_pready``, an abandoned access, and the release of either reset. An access that starts sooner is taken at the first ``clk_apb`` edge at which the interface is idle again, which the ports do not show. In RTL simulation E is then the fourth rising edge of ``clk_sym`` strictly after that ``clk_apb`` edge, counted at the ports. In silicon, and in a netlist simulation with the clock trees' delays, the two trees' insertion delays and the synchronizer move it to the third, fourth or fifth edge. The mask acts on the strobe register's input, so a strobe that rises at edge E or earlier is governed by the value before the write, and one that would rise at edge E + 1 or later by the value written. A write that sets the mask therefore suppresses every strobe from edge E + 1 on, and one that clears it lets every strobe from edge E + 1 on through. A write of 0x0 stops the state machine at E as well, so no strobe follows it. The ``pass`` bit of a LOCK record is set whenever the strobe is given or masked.
+
+A write of ``CTRL`` that meets ``rst_sym_n`` follows the rule of section Access in flight: it either takes effect before the reset and is then cleared by it, or not at all, so ``CTRL`` reads 0 after the reset either way.
+
 Candidate table entry
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -279,7 +292,7 @@ Bank b (0 or 1) holds captured symbol ``4i + s`` of its field in word ``128b + i
 Writes while running
 ~~~~~~~~~~~~~~~~~~~~
 
-A write to ``ROW``, ``HYP_EN``, ``FREQ_BASE`` or ``FREQ_STEP`` takes effect between two symbols, the same two in every partition, and restarts every hypothesis, so no metric is valid for the next 255 symbols. A write to ``SCALE`` applies from the next symbol on. Clearing ``CTRL.ENABLE`` stops the state machine in the cycle the write is applied. Setting it starts SEARCH with the next symbol taken.
+A write to ``ROW``, ``HYP_EN``, ``FREQ_BASE`` or ``FREQ_STEP`` takes effect between two symbols, the same two in every partition, and restarts every hypothesis, so no metric is valid for the next 255 symbols. A write to ``SCALE`` applies from the next symbol on. Clearing ``CTRL.ENABLE`` stops the state machine in the cycle the write is applied. Changing it from 0 to 1 starts SEARCH with the next symbol taken, and a write of 1 while it is 1 changes nothing.
 
 Resets
 ------
@@ -311,7 +324,7 @@ Access in flight and first accesses
 Access timing
 ~~~~~~~~~~~~~
 
-A register access takes about three ``clk_apb`` cycles for the request to cross, one ``clk_sym`` cycle to act, and three for the acknowledge to return. An access to ``CAND`` or ``HDR`` also waits for a free cycle of the macro, at most about 260 ``clk_sym`` cycles during the SELECT scan.
+A register access takes one ``clk_apb`` cycle for the setup phase, two to three ``clk_sym`` cycles for the request to cross, one ``clk_sym`` cycle to act, and about three ``clk_apb`` cycles for the acknowledge to return. An access to ``CAND`` or ``HDR`` also waits for a free cycle of the macro, at most about 260 ``clk_sym`` cycles during the SELECT scan.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
