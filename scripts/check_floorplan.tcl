@@ -543,8 +543,25 @@ run_check scan {
 # register farther from a cluster than the bound.
 set spare_clusters {sfs_corr 35 sfs_top 30}
 set spare_reach 200.0
+# A metal-only change lists the spare cells that it put to use (SPARES_USED, a file of instance names). Each of
+# them must have every input off its ties; every other spare cell stays as placed.
+set spares_used {}
+if {[info exists ::env(SPARES_USED)]} {
+  set handle [open $::env(SPARES_USED)]
+  set spares_used [lsort -unique [split [string trim [read $handle]]]]
+  close $handle
+  if {![llength $spares_used]} {
+    error "$::env(SPARES_USED) lists no cell"
+  }
+}
 run_check spares {
   set problems {}
+  foreach name $spares_used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match $spare_prefix* $name]} {
+      lappend problems "$name is listed as a used spare cell, and is none"
+    }
+  }
   set clusters {}
   set registers {}
   foreach inst $cells {
@@ -565,6 +582,7 @@ run_check spares {
     dict set expected $master $count
   }
   set centres {}
+  set used {}
   dict for {label insts} $clusters {
     set found {}
     set x 0.0
@@ -588,6 +606,17 @@ run_check spares {
         continue
       }
       dict incr found $master
+      if {[$inst getName] in $spares_used} {
+        dict lappend used $label [$inst getName]
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
+          set driver [lindex [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+          if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is used, and still on a tie"
+          }
+        }
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
           set net [$iterm getNet]
@@ -659,6 +688,9 @@ run_check spares {
     }
   }
   puts [format "     %d clusters, farthest register %s at %.1f um" [dict size $clusters] $farthest $reach]
+  dict for {label names} $used {
+    puts "     $label: [llength $names] cells used ([join [lsort $names] {, }])"
+  }
   if {$reach > $spare_reach} {
     lappend problems [format "%s is %.1f um from the nearest spare cluster, over %.0f um" $farthest $reach $spare_reach]
   }

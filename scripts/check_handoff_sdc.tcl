@@ -45,7 +45,8 @@ set report_file [existing [required SIGNOFF_REPORT]]
 set channel [open $report_file]
 set report [json::json2dict [read $channel]]
 close $channel
-set run_name [expr {$level eq "sfs_corr" ? "sfs_corr-$context" : $level}]
+# A revision of a level has a sign-off configuration of its own name (RUN_NAME).
+set run_name [setting RUN_NAME [expr {$level eq "sfs_corr" ? "sfs_corr-$context" : $level}]]
 if {[dict get $report name] ne $run_name} {
   cannot_run "$report_file is the report of [dict get $report name], not of $run_name"
 }

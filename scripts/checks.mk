@@ -68,7 +68,9 @@ check-area:
 
 # ECO RESERVE AND SCAN IN THE ROUTED LAYOUTS
 # The floorplan check's sections on the spare cells and the chains, on each level's final layout.
+# TOP_SPARES_USED names the file of spare cells that a metal-only change of the top put to use.
 spare_check = LEVEL=$(1) BUILD_DIR=$(BUILD) DEF=$(BUILD)/$(1)/final/$(1).def CHECKS="scan spares" \
+  $(if $(and $(TOP_SPARES_USED),$(filter sfs_top,$(1))),SPARES_USED=$(TOP_SPARES_USED)) \
   $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/spares_$(1).log 2>&1; code=$$?; \
   grep -E '^(PASS|FAIL|NOTE|     [0-9])' $(CHECK_DIR)/spares_$(1).log; test $$code -eq 0 && grep -q '^PASS: ' $(CHECK_DIR)/spares_$(1).log
 
