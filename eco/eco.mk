@@ -31,7 +31,8 @@ $(REVB_TOP)/synth/sfs_top.v: $(REVB_SRC)/design.json $(SYNTH_DEPS)
 # ECO STAGE
 # The change through the spare cells of revision A's routed top, then the GDS and its fill as revision A's are
 # made. The partition is revision A's, reached through a link.
-REVB_ECO_OUTPUTS := $(REVB_TOP)/eco/sfs_top.odb $(REVB_TOP)/eco/spares_used.txt $(REVB_TOP)/final/sfs_top.odb \
+REVB_ECO_OUTPUTS := $(REVB_TOP)/eco/sfs_top.odb $(REVB_TOP)/eco/spares_used.txt $(REVB_TOP)/eco/new_pins.txt \
+  $(REVB_TOP)/final/sfs_top.odb \
   $(REVB_TOP)/final/sfs_top.def $(REVB_TOP)/final/sfs_top_fill_nets.txt $(REVB_TOP)/views/sfs_top.v \
   $(REVB_TOP)/views/sfs_top.spef
 $(REVB_ECO_OUTPUTS): THREADS = $(TOP_THREADS)
@@ -130,9 +131,23 @@ revb_signoff = $(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) $(TOP_VARS) -j $(REVB_JOBS)
 # reserve check takes the ECO's list of the spare cells that it used.
 REVB_OWN_CHECKS := checks fill-timing liberty-timing chain-hops strobe-repeater
 
-.PHONY: checks-revb
+.PHONY: checks-revb eco-paths
 checks-revb: revb-signoff-links | $(REVB)/sfs_corr $(REVB_TOP)/place
-	$(MAKE) -k -j 3 $(REVB_OWN_CHECKS) BUILD=$(REVB) FLAT_FROM=signoff TOP_SPARES_USED=$(abspath $(REVB_TOP)/eco/spares_used.txt)
+	$(MAKE) -k -j 3 $(REVB_OWN_CHECKS) eco-paths BUILD=$(REVB) FLAT_FROM=signoff \
+	  TOP_SPARES_USED=$(abspath $(REVB_TOP)/eco/spares_used.txt)
+
+# NEW PATHS
+# Every pin that the change drives or reads, timed in both modes at the slow and fast corners on sign-off's
+# parasitics of revision B's top. Each run also repeats sign-off's worst slack. Run with BUILD=$(REVB), as
+# checks-revb does.
+ECO_PATH_RUNS := func-slow func-fast shift-slow shift-fast
+eco_path_run = $(call fill_step,$(BUILD)/checks/eco_paths/$(1).log,LEVEL=sfs_top BUILD_DIR=$(BUILD) THREADS=4 \
+  MODE=$(word 1,$(subst -, ,$(1))) CORNER=$(word 2,$(subst -, ,$(1))) DEF=$(BUILD)/sfs_top/final/sfs_top.def \
+  SPEF='$(BUILD)/signoff/sfs_top/parasitics/{corner_name}.spef' SIGNOFF_REPORT=$(BUILD)/signoff/sfs_top/report.json \
+  PINS=$(BUILD)/sfs_top/eco/new_pins.txt $(OPENROAD) -no_init -exit -threads 4 scripts/level_timing.tcl)
+
+eco-paths:
+	status=0; $(foreach run,$(ECO_PATH_RUNS),{ $(call eco_path_run,$(run)); } || status=1;) exit $$status
 
 # CI
 # The revision B bench on the patched sources, the ECO stage on the routed top, and its netlist proved equal to
@@ -147,9 +162,9 @@ eco: bench-revb eco-top equivalence-revb
 # Revision B's top beside revision A's: its GDS, netlist and sign-off's parasitics, the same constraints, and
 # stand-alone constraints for each mode and corner that a fresh session must time to sign-off's slacks, as
 # revision A's are. The partition is revision A's, read from the hand-off beside it.
-REVB_HANDOFF := $(HANDOFF)/revb
+REVB_HANDOFF = $(HANDOFF)/revb
 REVB_SLACK := $(REVB_SIGNOFF)/sfs_top-slack
-REVB_SDC_LABELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
+REVB_SDC_LABELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
 
 $(REVB_SLACK)/report.json: $(REVB_TOP)/final/sfs_top.def $(REVB_TOP)/final/sfs_top.gds $(REVB)/design.json \
   $(call src,$(REVB_SIGNOFF_CONFIG)) $(TOP_SDC)

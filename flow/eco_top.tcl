@@ -874,6 +874,9 @@ foreach inst [list $mask_flop $mask_mux $strobe_gate $read_nor $read_nand $read_
     }
   }
 }
+set file [open $folder/new_pins.txt w]
+puts $file [join [lmap pin $pins {get_full_name $pin}] \n]
+close $file
 set hold_miss 0
 foreach pin $pins {
   set setup [get_property $pin slack_max]

@@ -125,6 +125,35 @@ if {$signoff_report ne ""} {
   verdict "sign-off's slack repeated, $subject" $problems
 }
 
+# NAMED PINS
+# PINS names a file of pins, one a line as the timer writes them, whose worst setup and hold slack is listed,
+# such as those of a metal-only change. A name that matches no pin, or a pin without a path, fails.
+set pins_file [setting PINS ""]
+if {$pins_file ne ""} {
+  set file [open [required_file PINS]]
+  set names [lsearch -all -inline -not [split [read $file] \n] {}]
+  close $file
+  set problems {}
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      lappend problems "no pin $name"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup eq "INF" || $hold eq "INF"} {
+      lappend problems "no timed path through $name"
+      continue
+    }
+    figure "slack through $name" "setup [format %.3f $setup], hold [format %.3f $hold]" ns
+    if {$setup < 0 || $hold < 0} {
+      lappend problems "$name setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
+    }
+  }
+  verdict "[llength $names] named pins, $subject" $problems
+}
+
 if {$report ne ""} {
   report_checks -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -fields {cap slew} -digits 3 > $report
   report_checks -path_delay min -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -fields {cap slew} -digits 3 >> $report
