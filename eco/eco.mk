@@ -198,3 +198,9 @@ handoff-revb: $(REVB_SLACK)/report.json | $(REVB)/sfs_corr $(REVB_TOP)/place
 	cp $(REVB)/checks/flat_*.rpt $(REVB)/checks/flat_*.log $(REVB_HANDOFF)/flat_timing/
 	$(foreach label,$(REVB_SDC_LABELS),$(call revb_sdc_export,$(label)) &&) true
 	status=0; $(foreach label,$(REVB_SDC_LABELS),{ $(call revb_sdc_check,$(label)); } || status=1;) exit $$status
+
+# PICTURE
+doc/images/sfs_top_revb_eco.png: $(REVB_TOP)/final/sfs_top.def $(CORR)/abstract/sfs_corr.lef $(call src,flow/eco_image.tcl)
+	LEVEL=sfs_top BUILD_DIR=$(BUILD) DEF=$< CHANGED_NETS=$(REVB_TOP)/eco/changed_nets.txt IMAGE=$@ IMAGE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/eco_image.tcl > $(REVB_TOP)/eco/image.log 2>&1 \
+	  || { tail -n 20 $(REVB_TOP)/eco/image.log; exit 1; }

@@ -74,3 +74,18 @@ sfs_top,setup_slack_ns,0.429103
 sfs_top,synth_cells,22057
 sfs_top,timed_endpoints,21100
 sfs_top,wire_length_um,1.7141e+06
+sfs_top_revb,bench_strobe_latency_cycles,19
+sfs_top_revb,bench_symbols_per_cycle,1
+sfs_top_revb,cell_area_um2,479555
+sfs_top_revb,core_area_um2,5.49679e+06
+sfs_top_revb,die_area_um2,5.53681e+06
+sfs_top_revb,excepted_endpoints,490
+sfs_top_revb,exceptions,10
+sfs_top_revb,hold_slack_ns,0.085464
+sfs_top_revb,max_delays_ns,26.666
+sfs_top_revb,period_ns,6.666
+sfs_top_revb,power_mw,370.216
+sfs_top_revb,setup_slack_ns,0.429103
+sfs_top_revb,synth_cells,22008
+sfs_top_revb,timed_endpoints,21103
+sfs_top_revb,wire_length_um,1.71615e+06
