@@ -127,9 +127,9 @@ revb_signoff = $(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) $(TOP_VARS) -j $(REVB_JOBS)
   > $(REVB_SIGNOFF)/sfs_top$(2).log 2>&1
 
 # OWN CHECKS
-# The own checks of the top on revision B's build, which holds revision A's partition through links. The
-# reserve check takes the ECO's list of the spare cells that it used.
-REVB_OWN_CHECKS := checks fill-timing liberty-timing chain-hops strobe-repeater
+# The own checks of the top on revision B's build, which holds revision A's partition through links, with the
+# strict antenna deck on revision B's GDS. The reserve check takes the ECO's list of the spare cells that it used.
+REVB_OWN_CHECKS := checks fill-timing liberty-timing chain-hops strobe-repeater check-antennas
 
 .PHONY: checks-revb eco-paths
 checks-revb: revb-signoff-links | $(REVB)/sfs_corr $(REVB_TOP)/place
