@@ -656,6 +656,96 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - as whole-10
      - 0
      - as whole-10
+   * - eco-1 to eco-13
+     - working trees before 4b36264
+     - top (revision B)
+     - the ECO stage's trials on whole-11's routed top: eco-1 and eco-2 stopped in the script; eco-3 and eco-4 rerouted three Metal5 nets whole; eco-5 to eco-8 moved strobe_pass's Via4 and, in eco-8, eleven neighbours; eco-9 held every upper net and left 3 violations at the strobe register's pin; eco-10 and eco-11 held the other nets; eco-12 kept the moved via with its Metal5 pad; eco-13 returned it, Via4 and above unchanged
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0 (eco-3 on)
+     - 0 cells added
+   * - revb-1
+     - working tree before 4b36264
+     - top (revision B)
+     - revision B's whole sign-off on eco-11's layout in whole-11's build: 29 passed; DRC and LVS failed because a rerun of the stage had removed the GDS, nets_rerouted 27 over a goal of 26, which counted the renamed output net once, and no record
+     - +0.429
+     - 0
+     - +0.085 (fast)
+     - n/a
+     - n/a
+     - 479,555 cells
+   * - revb-2
+     - working tree before 4b36264
+     - top (revision B)
+     - revision B's DRC, LVS, frozen and goals groups on the GDS made again, with the goal at 27: all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - whole-12
+     - 94f6cfb
+     - both, all contexts, revision B
+     - release 1.3: ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout beside the locked files in 89 minutes; SIGNOFF PASS for the partition in four contexts, revision A's top and revision B's top (frozen, faults and the ECO's goals included), the lock judged and passed; every own check passed on both tops
+     - +0.653 / +0.429 / +0.429
+     - 0
+     - +0.128 / +0.085 / +0.085 (fast)
+     - as whole-10
+     - 0
+     - 576,036 / 479,555 / 479,555 cells
+   * - antenna-1
+     - 94f6cfb
+     - top (revision B)
+     - the strict antenna deck on whole-12's revision B GDS, which 94f6cfb did not yet run in ``make signoff``: no marker, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - handoff-11
+     - 15e81f0
+     - both, revision B
+     - release 1.3: ``make handoff`` in whole-12's clone moved to 15e81f0: passed in 22 minutes; 105 files, 33 of revision B; all 36 stand-alone constraint files, 6 of them revision B's, reproduced sign-off's slacks
+     - as whole-12
+     - 0
+     - as whole-12
+     - as whole-12
+     - 0
+     - as whole-12
+   * - release-10
+     - 15e81f0
+     - both, all contexts, revision B
+     - release 1.3: ``make release`` in whole-12's clone moved to 15e81f0: SIGNOFF PASS with the release bars and the record check at every level and context, revision B's top included (33 checks), in 45 minutes
+     - as whole-12
+     - 0
+     - as whole-12
+     - as whole-12
+     - 0
+     - as whole-12
+   * - ci13
+     - 15e81f0
+     - both, revision B
+     - ``.ci/run`` on a clean clone with an empty home folder, beside handoff-11, release-10 and antenna-1: stopped by hand 17 minutes in, still in its first step, because those runs loaded the machine past what a CI time says
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ci14
+     - 15e81f0
+     - both, revision B
+     - ``.ci/run`` on a clean clone with an empty home folder, beside release-10: 12 passed, 0 failed, 31.7 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -676,4 +766,6 @@ Records
 - Compact outline (``compact-outline.rst``): the spine sized from the top's needs, the partition's memories arranged afresh, the review, run compact-1 and the whole sign-off whole-7, against release 1.0.
 - Timing with the metal fill (``fill-timing.rst``): the fill extracted as grounded wires on sign-off's basis, the bounds for hold and setup, the known cases beside, over and under a wire, and the keep-out of the fill from clock and slow nets.
 - Timing with the PDK's newer cell Liberty (``newer-liberty.rst``): release 1.1 keeps positive slack with revision 0.1.4, whose wider pin capacitance ranges cost up to 0.27 ns of setup.
+- Revision B: the strobe mask by a metal-only change (``eco-revision-b.rst``): the cells, clusters, masks, nets and timing of the ECO, and how Via4 and Metal5 were kept.
+- Release 1.3 (``release-1.3.rst``): revision B's whole sign-off whole-12, the hand-off and the release runs of commit 15e81f0 against release 1.2, and the unloaded leaf buffers of release 1.1's tree.
 - Release 1.2 (``release-1.2.rst``): the ECO reserve, the fill and newer-Liberty checks, the chain budgets from the placed hops, and the whole sign-off whole-10, the hand-off and the release runs of commit c5bf6ae against release 1.1.
