@@ -18,7 +18,7 @@ if {$scan} {
   close $handle
   set sources [lmap {-> file} [regexp -all -inline {"([^"]+)"} $listed] {set file}]
   set boxes [expr {$level eq "sfs_top" ? {--blackbox sfs_corr} : {}}]
-  exec gatesyn ref --top $level {*}[concat {*}[lmap library $libraries {list --lib $library}]] {*}$boxes \
+  exec gatesyn ref --top $level --ignore-assertions {*}[concat {*}[lmap library $libraries {list --lib $library}]] {*}$boxes \
     --remove-port scan_out -o $folder/in/reference.v {*}$sources 2>@stderr
   set handle [open $netlist]
   set text [read $handle]

@@ -53,9 +53,9 @@ if {$package ni $sources} {
   error "$description does not list rtl/sfs_pkg.sv"
 }
 if {$level eq "sfs_top"} {
-  read_rtl -top sfs_top -blackbox sfs_corr {*}$sources
+  read_rtl -top sfs_top -blackbox sfs_corr -ignore_assertions {*}$sources
 } else {
-  read_rtl -top $level {*}$sources
+  read_rtl -top $level -ignore_assertions {*}$sources
 }
 
 # CONSTRAINTS
