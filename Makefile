@@ -8,7 +8,6 @@ include scripts/liberty_timing.mk
 include scripts/strobe_repeater.mk
 include scripts/fill_timing.mk
 include scripts/chain_hops.mk
-include eco/eco.mk
 .DEFAULT_GOAL := all
 
 SIGNOFF := signoff
@@ -34,6 +33,16 @@ TOP_DEF := build/sfs_top/place/sfs_top.def
 .PHONY: all synth synth-corr synth-top synth-sweep equivalence equivalence-corr equivalence-top bench early check-floorplan ci
 
 all: synth place
+
+# TESTBENCH
+# The testbench is the locked one with the tests of revisions B and C patched in, in a copy that the design
+# descriptions name.
+BENCH_TB := build/tb/sfs_tb.sv
+$(BENCH_TB): $(call src,tb/sfs_tb.sv tb/sfs_tb.patch)
+	mkdir -p $(@D)
+	cp tb/sfs_tb.sv $@.tmp
+	patch --no-backup-if-mismatch $@.tmp < tb/sfs_tb.patch
+	mv $@.tmp $@
 
 # SYNTHESIS
 # The partition is synthesized with the NE budgets, whose chain figures are the tightest of the four contexts.
@@ -136,7 +145,7 @@ build/sfs_top/equivalence-final/pass: build/sfs_top/views/sfs_top.v $(call src,t
 
 # ROUTED LEVELS
 # Both levels through detailed routing, then the sign-off command's layout and timing groups on each.
-routed: corr-backend corr-views top-backend
+routed: corr-backend corr-views top-backend $(BENCH_TB)
 
 signoff-routed: routed
 	$(SIGNOFF) run signoff/sfs_corr.toml -D context=ne -j $(SIGNOFF_JOBS) \
@@ -226,8 +235,6 @@ handoff: routed $(HANDOFF_SDC)
 	  $(HANDOFF)/clock/
 	cp build/checks/flat_*.rpt build/checks/flat_*.log $(HANDOFF)/flat_timing/
 	status=0; $(foreach label,$(SDC_LABELS),{ $(call handoff_sdc_check,$(label)); } || status=1;) exit $$status
-	$(MAKE) revb
-	$(MAKE) handoff-revb
 
 # WHOLE SIGN-OFF
 # Every level from a clean build to its GDS, then the whole sign-off: the partition in its four placed contexts
@@ -243,10 +250,8 @@ CONTEXT_JOBS := 3
 TOP_JOBS := 8
 OWN_SIGNOFF_CHECKS := checks fill-timing liberty-timing chain-hops strobe-repeater
 
-# $(call signoff_runs,EXTRA FLAGS,SUFFIX) runs the partition in each context side by side, then revision A's top
-# and revision B's top side by side, since both read the partition's runs. Revision B starts two minutes later,
-# so that the two runs do not write the record at once.
-REVB_JOBS := 6
+# $(call signoff_runs,EXTRA FLAGS,SUFFIX,OTHER WORK) runs the partition in each context side by side, with the
+# other work beside them, then the top, whose levels check reads the partition's runs.
 define signoff_runs
 	mkdir -p build/signoff; status=0; pids=""; \
 	for context in $(CONTEXTS); do \
@@ -257,34 +262,27 @@ define signoff_runs
 	$(3) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	$(SIGNOFF) run signoff/sfs_top.toml $(TOP_VARS) -j $(TOP_JOBS) $(1) --out build/signoff/sfs_top$(2) \
-	  > build/signoff/sfs_top$(2).log 2>&1 & top=$$!; \
-	sleep 120; $(MAKE) revb-signoff-links && $(call revb_signoff,$(1),$(2)) || status=1; \
-	wait $$top || status=1; \
-	for log in $(foreach context,$(CONTEXTS),build/signoff/sfs_corr-$(context)$(2).log) build/signoff/sfs_top$(2).log \
-	    $(REVB_SIGNOFF)/sfs_top$(2).log; do \
+	  > build/signoff/sfs_top$(2).log 2>&1 || status=1; \
+	for log in $(foreach context,$(CONTEXTS),build/signoff/sfs_corr-$(context)$(2).log) build/signoff/sfs_top$(2).log; do \
 	  echo "$$log: $$(grep -E '^SIGNOFF ' $$log | tail -n 1)"; \
 	done;
 endef
 
-# Revision B is built from revision A's routed top beside the partition's runs, with its simulations and
-# equivalence, and its own checks follow revision A's.
-signoff: routed
-	$(call signoff_runs,$(SIGNOFF_RECORD),,{ $(MAKE) -k -j 2 sim equivalence-final check-antennas revb sim-revb equivalence-revb \
+signoff: routed $(BENCH_TB)
+	$(call signoff_runs,$(SIGNOFF_RECORD),,{ $(MAKE) -k -j 2 sim equivalence-final check-antennas \
 	  > build/signoff/own_layout_checks.log 2>&1 || status=1; };) \
 	tail -n 5 build/signoff/own_layout_checks.log; \
 	$(MAKE) -k -j 3 $(OWN_SIGNOFF_CHECKS) FLAT_FROM=signoff || status=1; \
-	$(MAKE) -k checks-revb || status=1; \
 	exit $$status
 
 # RELEASE BARS
-# The release runs of every level and context, revision B's top included, after the whole sign-off.
-release: routed
-	$(MAKE) revb
+# The release runs of every level and context, after the whole sign-off.
+release: routed $(BENCH_TB)
 	$(call signoff_runs,--release,.release,) \
 	exit $$status
 
 # SIGN-OFF CHECKS
-bench:
+bench: $(BENCH_TB)
 	$(SIGNOFF) run signoff/sfs_top.toml $(TOP_VARS) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sfs_top.bench
 	$(SIGNOFF) run signoff/sfs_corr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sfs_corr.bench
 

@@ -59,7 +59,7 @@
   "bench": {
     "top": "sfs_tb",
     "files": [
-      "tb/sfs_tb.sv"
+      "build/tb/sfs_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -48,7 +48,7 @@
       "rtl/sfs_sync.sv",
       "rtl/sfs_top.sv",
       "rtl/sfs_window_seq.sv",
-      "tb/sfs_tb.sv"
+      "build/tb/sfs_tb.sv"
     ],
     "inc": [],
     "data": [

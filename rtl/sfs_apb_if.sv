@@ -31,8 +31,10 @@ module sfs_apb_if (
   logic        ack_sync;
   logic [1:0]  phase;
   logic        settled;
+  logic        sym_ready_q;
   logic        sym_ready_delayed;
   logic        sym_open;
+  logic        start;
 
   sfs_sync u_ack_sync (
     .clk   (clk),
@@ -41,18 +43,31 @@ module sfs_apb_if (
     .q     (ack_sync)
   );
 
-  // An access is taken only once sym_ready has been high for a full cycle. The synchronizers alone can
-  // release 27 ns after rst_sym_n rises, too early for a setup phase that starts just under two cycles
-  // after the release, which must still end with pslverr.
+  // The symbol reset clears sym_ready at any time, so only its registered copy reaches the state machine,
+  // and every register that uses it sees one value. An access is taken only once that copy has been high
+  // for a full cycle, which keeps an access that starts just under two cycles after the release on pslverr.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sym_ready_q       <= 1'b0;
       sym_ready_delayed <= 1'b0;
     end else begin
-      sym_ready_delayed <= sym_ready;
+      sym_ready_q       <= sym_ready;
+      sym_ready_delayed <= sym_ready_q;
     end
   end
 
-  assign sym_open = sym_ready && sym_ready_delayed;
+  assign sym_open = sym_ready_q && sym_ready_delayed;
+  assign start    = (phase == IDLE) && psel && !pready && sym_open;
+
+  // REQUEST WORDS
+  // No reset: the symbol side may still take them after this side's reset has cleared req.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      req_addr  <= paddr;
+      req_wdata <= pwdata;
+      req_write <= pwrite;
+    end
+  end
 
   // After a reset of this side the acknowledge synchronizer reads low for two
   // cycles whatever the symbol side holds, so it is trusted only after that.
@@ -61,9 +76,6 @@ module sfs_apb_if (
       phase     <= SETTLE;
       settled   <= 1'b0;
       req       <= 1'b0;
-      req_addr  <= '0;
-      req_wdata <= '0;
-      req_write <= 1'b0;
       prdata    <= '0;
       pready    <= 1'b0;
       pslverr   <= 1'b0;
@@ -73,6 +85,7 @@ module sfs_apb_if (
 
       case (phase)
         SETTLE: begin
+          req     <= 1'b0;
           settled <= 1'b1;
           if (settled) begin
             phase <= DRAIN;
@@ -80,24 +93,20 @@ module sfs_apb_if (
         end
 
         DRAIN: begin
+          req <= 1'b0;
           if (!ack_sync) begin
             phase <= IDLE;
           end
         end
 
         IDLE: begin
-          if (psel && !pready) begin
-            if (!sym_open) begin
-              prdata  <= '0;
-              pslverr <= 1'b1;
-              pready  <= 1'b1;
-            end else begin
-              req       <= 1'b1;
-              req_addr  <= paddr;
-              req_wdata <= pwdata;
-              req_write <= pwrite;
-              phase     <= WAIT;
-            end
+          req <= start;
+          if (start) begin
+            phase <= WAIT;
+          end else if (psel && !pready) begin
+            prdata  <= '0;
+            pslverr <= 1'b1;
+            pready  <= 1'b1;
           end
         end
 
@@ -119,5 +128,10 @@ module sfs_apb_if (
       endcase
     end
   end
+
+  // ASSERTIONS
+  // The request words change only as a request starts, and req is high only while waiting.
+  assert property (@(posedge clk) $changed({req_addr, req_wdata, req_write}) |-> $past(start));
+  assert property (@(posedge clk) req |-> phase == WAIT);
 
 endmodule

@@ -22,6 +22,7 @@ module sfs_record_out
 
   // STROBE
   input  logic                 strobe_pass,
+  input  logic                 strobe_mask,
   output logic                 sof_strobe,
 
   // STATUS
@@ -79,7 +80,7 @@ module sfs_record_out
       body_q     <= {rec_state, rec_pass, 1'b0, 4'd0, rec_hyp, rec_pos, rec_score};
       done_q     <= dec_done & enable;
       fmt_q      <= dec_fmt;
-      sof_strobe <= strobe_pass;
+      sof_strobe <= strobe_pass && !strobe_mask;
     end
   end
 

@@ -16,6 +16,7 @@ module sfs_regs
 
   // SETTINGS
   output logic                 enable,
+  output logic                 strobe_mask,
   output logic [POS_W-1:0]     sf_len_m1,
   output logic [POS_W-1:0]     sf_len_m32,
   output logic [12:0]          seg_len_m1,
@@ -92,6 +93,7 @@ module sfs_regs
   logic               read_error;
   logic               write_error;
   logic               idle_only;
+  logic               ack_load;
 
   sfs_sync u_req_sync (
     .clk   (clk),
@@ -110,7 +112,7 @@ module sfs_regs
     read_value = '0;
     case (addr)
       A_ID:           read_value = {16'h5F5C, 8'(N_HYP), 8'(HYP_PER_PART)};
-      A_CTRL:         read_value = {31'd0, enable};
+      A_CTRL:         read_value = {30'd0, strobe_mask, enable};
       A_STATUS:       read_value = {11'd0, win_count, 4'd0, miss_count, 2'd0, hdr_valid, hdr_bank, rec_drop,
                                     enable && (state == ST_LOCK), enable ? state : 2'd0};
       A_SF_LEN:       read_value = {12'd0, sf_len};
@@ -155,9 +157,8 @@ module sfs_regs
       wdata        <= '0;
       write        <= 1'b0;
       ack          <= 1'b0;
-      ack_rdata    <= '0;
-      ack_error    <= 1'b0;
       enable       <= 1'b0;
+      strobe_mask  <= 1'b0;
       sf_len       <= POS_W'(612540);
       n_verify     <= 4'd4;
       loss_limit   <= 4'd3;
@@ -195,8 +196,6 @@ module sfs_regs
         EXECUTE: begin
           if (is_cand || is_hdr) begin
             if (write) begin
-              ack_error <= 1'b1;
-              ack_rdata <= '0;
               ack       <= 1'b1;
               phase     <= HOLD;
             end else begin
@@ -207,13 +206,14 @@ module sfs_regs
               phase     <= MEMORY;
             end
           end else if (write) begin
-            ack_error <= write_error;
-            ack_rdata <= '0;
             ack       <= 1'b1;
             phase     <= HOLD;
             if (!write_error) begin
               case (addr)
-                A_CTRL:         enable       <= wdata[0];
+                A_CTRL: begin
+                  enable      <= wdata[0];
+                  strobe_mask <= wdata[1];
+                end
                 A_STATUS:       drop_clear   <= wdata[3];
                 A_SF_LEN:       sf_len       <= wdata[POS_W-1:0];
                 A_LOCK_THRESH:  lock_thresh  <= wdata;
@@ -252,8 +252,6 @@ module sfs_regs
               endcase
             end
           end else begin
-            ack_error <= read_error;
-            ack_rdata <= read_error ? '0 : read_value;
             ack       <= 1'b1;
             phase     <= HOLD;
           end
@@ -261,8 +259,6 @@ module sfs_regs
 
         MEMORY: begin
           if (cand_valid || hdr_rd_valid) begin
-            ack_error <= 1'b0;
-            ack_rdata <= is_cand ? cand_data : (hdr_high ? hdr_data[63:32] : hdr_data[31:0]);
             ack       <= 1'b1;
             phase     <= HOLD;
           end
@@ -277,6 +273,31 @@ module sfs_regs
       endcase
     end
   end
+
+  // ACKNOWLEDGE WORDS
+  // No reset: a symbol reset must not change them while the APB side may still take them. They are loaded
+  // only as ack rises.
+  assign ack_load = (phase == EXECUTE && (write || !(is_cand || is_hdr))) ||
+                    (phase == MEMORY && (cand_valid || hdr_rd_valid));
+
+  always_ff @(posedge clk) begin
+    if (ack_load) begin
+      if (phase == MEMORY) begin
+        ack_error <= 1'b0;
+        ack_rdata <= is_cand ? cand_data : (hdr_high ? hdr_data[63:32] : hdr_data[31:0]);
+      end else if (write) begin
+        ack_error <= (is_cand || is_hdr) || write_error;
+        ack_rdata <= '0;
+      end else begin
+        ack_error <= read_error;
+        ack_rdata <= read_error ? '0 : read_value;
+      end
+    end
+  end
+
+  // ASSERTIONS
+  // The acknowledge words change only as an acknowledge starts.
+  assert property (@(posedge clk) $changed({ack_rdata, ack_error}) |-> $past(ack_load));
 
   // DERIVED SIZES
   always_ff @(posedge clk or negedge rst_n) begin

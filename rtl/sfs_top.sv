@@ -45,6 +45,7 @@ module sfs_top
 
   // SETTINGS
   logic                           enable;
+  logic                           strobe_mask;
   logic [POS_W-1:0]               sf_len_m1;
   logic [POS_W-1:0]               sf_len_m32;
   logic [12:0]                    seg_len_m1;
@@ -214,6 +215,7 @@ module sfs_top
     .ack_rdata    (hs_rdata),
     .ack_error    (hs_error),
     .enable       (enable),
+    .strobe_mask  (strobe_mask),
     .sf_len_m1    (sf_len_m1),
     .sf_len_m32   (sf_len_m32),
     .seg_len_m1   (seg_len_m1),
@@ -561,6 +563,7 @@ module sfs_top
     .dec_done      (dec_done),
     .dec_fmt       (dec_fmt),
     .strobe_pass   (strobe_pass),
+    .strobe_mask   (strobe_mask),
     .sof_strobe    (sof_strobe),
     .drop_clear    (drop_clear),
     .rec_drop      (rec_drop),
