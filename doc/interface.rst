@@ -305,7 +305,7 @@ Resets
      - Effect
    * - ``rst_sym_n``
      - 80 ns, four cycles of ``clk_apb``
-     - Clears the whole symbol domain and the partitions: registers to their reset values, state machine stopped, pipelines empty, ``s_axis_tready``, ``m_axis_tvalid`` and ``sof_strobe`` low. Memory contents are kept but not used until rewritten. The APB side sees the reset at once and ends every access that needs the symbol domain with ``apb_pslverr``.
+     - Clears the whole symbol domain and the partitions: registers to their reset values, state machine stopped, pipelines empty, ``s_axis_tready``, ``m_axis_tvalid`` and ``sof_strobe`` low. Memory contents are kept but not used until rewritten. The APB side takes the reset at its next ``clk_apb`` edge and ends every access that needs the symbol domain with ``apb_pslverr``.
    * - ``apb_presetn``
      - 80 ns, four cycles of ``clk_apb``
      - Clears the APB interface and its side of the handshake, with ``apb_pready`` and ``apb_pslverr`` low. The registers, the state machine and the streams keep running.
@@ -315,8 +315,8 @@ Both lengths cover the two-stage synchronizers in both domains and the slowest h
 Access in flight and first accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``rst_sym_n`` asserted during an access: the access ends with ``apb_pslverr`` within two cycles of ``clk_apb``, unless the symbol domain had already acknowledged it. A write either takes effect before the reset (and is then cleared by it) or not at all.
-- ``apb_presetn`` asserted during an access: the access is abandoned. A write that the symbol domain had already taken is applied once, and never twice. The symbol domain drops its acknowledge when it sees the request gone.
+- ``rst_sym_n`` asserted during an access: the access ends with ``apb_pslverr`` within two cycles of ``clk_apb`` (``apb_pready`` and ``apb_pslverr`` rise at the second rising edge of ``clk_apb`` after the assertion, or in silicon at the third for an assertion just ahead of an edge), unless the symbol domain had already acknowledged it. An acknowledged access completes normally, and a read returns the register's value. A write either takes effect before the reset (and is then cleared by it) or not at all, and nothing of it is applied after the release.
+- ``apb_presetn`` asserted during an access: the access is abandoned. A write that the symbol domain had already taken is applied once, to the register and with the value written, and never twice. No other register changes. The symbol domain drops its acknowledge when it sees the request gone.
 - First access after ``rst_sym_n`` rises: an access whose setup phase is less than two ``clk_apb`` cycles after the release ends with ``apb_pslverr``. One that starts six or more ``clk_apb`` cycles after the release completes normally. In between, either can happen.
 - First access after ``apb_presetn`` rises: the interface holds ``apb_pready`` low until its own synchronizer releases and any old acknowledge has dropped, then completes the access normally.
 - First symbol after ``rst_sym_n`` rises: symbols are taken from the cycle ``s_axis_tready`` is high.
