@@ -9,12 +9,13 @@ CHECK_THREADS := 4
 CHECK_CORNERS := slow typ fast
 ESTIMATE ?= 0
 
-CHECK_TARGETS := checks check-spares check-kit-cells check-antennas check-views check-area check-hold-buffers check-insertion check-skew check-taps flat-timing
+CHECK_TARGETS := checks check-reset-crossing check-spares check-kit-cells check-antennas check-views check-area check-hold-buffers check-insertion check-skew check-taps flat-timing
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS): PNR_THREADS := $(CHECK_THREADS)
 $(CHECK_TARGETS): THREADS := $(CHECK_THREADS)
 
-checks: check-area check-hold-buffers check-insertion check-skew check-taps flat-timing check-kit-cells check-spares
+checks: check-area check-hold-buffers check-insertion check-skew check-taps flat-timing check-kit-cells check-spares \
+  check-reset-crossing
 
 # $(call run_check,SCRIPT,LOG,ENVIRONMENT) keeps the whole output in LOG and prints the verdicts and figures.
 run_check = mkdir -p $(dir $(2)) && LEVEL=sfs_top BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) $(3) \
@@ -83,6 +84,11 @@ hold_check = $(call run_check,check_hold_buffers,$(CHECK_DIR)/hold_$(1).log,LEVE
 
 check-hold-buffers:
 	status=0; $(foreach level,sfs_corr sfs_top,{ $(call hold_check,$(level)); } || status=1;) exit $$status
+
+# SYMBOL RESET INTO THE APB SIDE
+# The ready synchronizer's output reaches the APB state machine's copy of it alone, in the routed top.
+check-reset-crossing:
+	$(call run_check,check_reset_crossing,$(CHECK_DIR)/reset_crossing.log,DATABASE=$(BUILD)/sfs_top/final/sfs_top.odb)
 
 # CLOCK TREE, FLAT
 check-insertion: $(FLAT_DEPS)
