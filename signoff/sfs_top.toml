@@ -104,8 +104,9 @@ reason = "the APB reset pin reaches only its own synchronizer, which asserts at 
 [[crossing]]
 scheme = "reset"
 from = ["u_sym_reset.stage2"]
+to = ["u_sym_ready.stage1", "u_sym_ready.stage2"]
 modes = ["func"]
-reason = "the symbol domain's synchronized reset clears the APB side's ready synchronizer at once, so the APB side sees the symbol reset without delay, and releases through two clk_apb stages"
+reason = "the symbol domain's synchronized reset clears the APB side's ready synchronizer at once and is released through its two clk_apb stages; the synchronizer's output is taken by u_apb_if.sym_ready_q alone, which the project's reset crossing check holds"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -115,14 +116,33 @@ reason = "request and acknowledge of the four-phase APB handshake, each through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_if.req_addr", "u_apb_if.req_wdata", "u_apb_if.req_write"]
-reason = "address, data and direction are held stable while the request is up, and are taken only on the synchronized request"
+to = ["u_regs.addr", "u_regs.wdata", "u_regs.write"]
+reason = "address, data and direction have no reset and are loaded only as the request rises, so they stay stable through either reset until the symbol side has dropped its acknowledge; the symbol side takes them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
-reason = "read data and error are held stable while the acknowledge is up, and are taken only on the synchronized acknowledge"
+to = ["u_apb_if.prdata", "u_apb_if.pslverr"]
+reason = "read data and error have no reset and are loaded only as the acknowledge rises, so they stay stable through either reset until the symbol side takes the next request; the APB side takes them only on the synchronized acknowledge"
 
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are 32-bit words, so the byte address bits are ignored; the slave starts its request in the setup phase and ends the access with apb_pready, so it needs no apb_penable"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/mask_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mask_no_readback.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/request_words_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ack_words_reset.patch"
+fails = "bench"
