@@ -136,10 +136,10 @@ Records
      - lock state of the superframe: 0 SEARCH, 1 SELECT, 2 VERIFY, 3 LOCK
    * - [61]
      - ``pass``
-     - LOCK: the score at p* passed ``TRACK_THRESH`` and the strobe was given, or masked by ``CTRL.STROBE_MASK``
+     - LOCK: the score at p* passed ``TRACK_THRESH`` and the strobe was given, or masked by ``CTRL.STROBE_MASK``; 0 outside LOCK
    * - [60]
      - ``fmt_valid``
-     - LOCK: the format field was captured and decoded
+     - LOCK: the format field was captured and decoded; 0 outside LOCK
    * - [59:56]
      - ``fmt``
      - decoded format bits, 0 unless ``fmt_valid``
@@ -151,7 +151,7 @@ Records
      - SEARCH and VERIFY: position of the best score; LOCK: the p* that was judged; SELECT: 0
    * - [31:24]
      - ``seq``
-     - record count since ``CTRL.ENABLE`` was set, modulo 256, dropped records included
+     - record count, from 0 for the first record after ``CTRL.ENABLE`` is set, modulo 256, dropped records included
    * - [23:0]
      - ``score``
      - SEARCH and VERIFY: best score; LOCK: score at p*; SELECT: W, the number of windows kept. Saturates at 2^24 - 1.
@@ -161,7 +161,7 @@ A SEARCH or VERIFY superframe with no score at all gives ``hyp``, ``pos`` and ``
 Registers
 ---------
 
-The table is that of revision B (release 1.3). Revision A (releases 1.0 to 1.2) has no ``STROBE_MASK``: a write ignores ``CTRL`` bit 1, and a read returns it as 0. Everything else is the same in both revisions.
+The table is that of revisions B and C (releases 1.3 and 1.4). Revision A (releases 1.0 to 1.2) has no ``STROBE_MASK``: a write ignores ``CTRL`` bit 1, and a read returns it as 0.
 
 All registers are in the symbol domain and are reached through the APB handshake. An access to an address not listed, a write to a read-only register, and a write of a value out of range end with ``apb_pslverr`` and change nothing. Reads of unused bits return 0, and unused bits of a written value are ignored.
 
@@ -254,9 +254,9 @@ All registers are in the symbol domain and are reached through the APB handshake
      - undefined
      - header buffer word w: bits [31:0] at 0x800 + 8w, bits [63:32] at 0x804 + 8w
 
-``SF_LEN``, ``VERIFY_CFG``, ``LOCK_THRESH`` and ``TRACK_THRESH`` can be written only while ``CTRL.ENABLE`` is 0; a write while it is 1 ends with ``apb_pslverr``. ``ROW``, ``HYP_EN``, ``SCALE``, ``FREQ_BASE`` and ``FREQ_STEP`` can be written at any time.
+A write to ``STATUS`` is accepted, and only bit 3 acts. ``SF_LEN``, ``VERIFY_CFG``, ``LOCK_THRESH`` and ``TRACK_THRESH`` can be written only while ``CTRL.ENABLE`` is 0; a write while it is 1 ends with ``apb_pslverr``. ``ROW``, ``HYP_EN``, ``SCALE``, ``FREQ_BASE`` and ``FREQ_STEP`` can be written at any time.
 
-``STATUS.HDR_BANK`` names the bank of the last kept capture and ``HDR_VALID`` says that there is one. ``STATUS`` bits [1:0] read 0 while ``CTRL.ENABLE`` is 0.
+``STATUS`` bit 2, ``LOCKED``, is 1 while the state is LOCK. W holds the count of the last SELECT scan until the next scan (0 after a stop), the miss count is 0 outside LOCK, and ``LOCK_POS`` keeps its last value. ``STATUS.HDR_BANK`` names the bank of the last kept capture and ``HDR_VALID`` says that there is one. Both change when a kept capture takes its last symbol. ``STATUS`` bits [1:0] read 0 while ``CTRL.ENABLE`` is 0.
 
 Strobe mask
 ~~~~~~~~~~~
@@ -292,7 +292,7 @@ Bank b (0 or 1) holds captured symbol ``4i + s`` of its field in word ``128b + i
 Writes while running
 ~~~~~~~~~~~~~~~~~~~~
 
-A write to ``ROW``, ``HYP_EN``, ``FREQ_BASE`` or ``FREQ_STEP`` takes effect between two symbols, the same two in every partition, and restarts every hypothesis, so no metric is valid for the next 255 symbols. A write to ``SCALE`` applies from the next symbol on. Clearing ``CTRL.ENABLE`` stops the state machine in the cycle the write is applied. Changing it from 0 to 1 starts SEARCH with the next symbol taken, and a write of 1 while it is 1 changes nothing.
+Edge E is the edge at which a write is applied (section Strobe mask). A write to ``ROW``, ``HYP_EN``, ``FREQ_BASE`` or ``FREQ_STEP`` takes effect between two symbols, the same two in every partition, and restarts every hypothesis, so no metric is valid for the next 255 symbols. The symbol taken at edge E + 1 is the last before the restart, so the one taken at E + 2 is derotated at phase 0 and is the first of the 256. A write to ``SCALE`` applies from the symbol taken at edge E on. Clearing ``CTRL.ENABLE`` stops the state machine in the cycle the write is applied. Changing it from 0 to 1 makes the first symbol taken after edge E position 0 of SEARCH, and a write of 1 while it is 1 changes nothing.
 
 Resets
 ------
@@ -344,8 +344,8 @@ Where requests meet
      - The new record is dropped, ``STATUS.REC_DROP`` is set and ``DROP_COUNT`` counts it. The record on the port is kept.
    * - A record produced in the cycle in which the record on the port is taken
      - The new record is accepted. ``m_axis_tvalid`` is low for one cycle, then the new record is offered.
-   * - ``STATUS`` W1C and a dropped record in the same cycle
-     - The drop wins: ``REC_DROP`` stays set and ``DROP_COUNT`` becomes 1.
+   * - ``STATUS`` W1C and a dropped record
+     - The W1C clears ``REC_DROP`` and ``DROP_COUNT`` at edge E + 1. A drop counted at that edge wins: ``REC_DROP`` stays set and ``DROP_COUNT`` becomes 1.
 
 Partition ports
 ---------------

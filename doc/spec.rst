@@ -42,14 +42,14 @@ The 14 padding symbols carry chip +1. Chip ``k`` (0 to 255) of the field is
 
 ``b(k) = parity(ROW & k) xor q(k)``, chip value ``1 - 2 b(k)``,
 
-where ``parity(ROW & k)`` is entry (ROW, k) of the Sylvester Walsh-Hadamard matrix of order 256 and ``q`` is the field's scrambling sequence. ``q`` follows ``q(k+8) = q(k) xor q(k+3) xor q(k+5) xor q(k+7)`` from ``q(0) = 1`` and ``q(1..7) = 0``, and is ``sfs_pkg::SOSF_SCRAMBLE``. The scrambling breaks the repetition inside the Walsh-Hadamard rows. Without it, row 1 scores 98% of its peak two symbols off the peak. With it, the reference model finds no row whose noiseless metric exceeds 4% of its peak anywhere within 270 symbols of the peak (worst row 52, 3.8%), and a row scores at most 4.8% of its peak when row r+128 is sent (``sfs_model.py sidelobes``).
+where ``parity(ROW & k)`` is entry (ROW, k) of the Sylvester Walsh-Hadamard matrix of order 256 and ``q`` is the field's scrambling sequence. ``q`` follows ``q(k+8) = q(k) xor q(k+3) xor q(k+5) xor q(k+7)`` from ``q(0) = 1`` and ``q(1..7) = 0``, and is ``sfs_pkg::SOSF_SCRAMBLE``. The scrambling breaks the repetition inside the Walsh-Hadamard rows. Without it, row 1 scores 98% of its peak two symbols off the peak. With it, at the reference model's amplitude of 64, the model finds no row whose noiseless metric exceeds 4% of its peak anywhere within 270 symbols of the peak (worst row 52, 3.8%), and a row scores at most 4.8% of its peak when row r+128 is sent (``sfs_model.py sidelobes``). Over all amplitudes of the 8-bit samples the worst are 4.7% (row 52, at amplitude 9 to 16) and 5.2% (row 86).
 
 The first 128 chips are the field's first half ``a(i) = 1 - 2 b(i)``, and the last 128 its second half ``h(i) = 1 - 2 b(128 + i)``, for i = 0 to 127. Since ``b(128 + i) = parity(ROW[6:0] & i) xor ROW[7] xor q(128 + i)``, bit 7 of ``ROW`` negates the whole second half.
 
 Format field
 ~~~~~~~~~~~~
 
-Symbol ``k`` (0 to 449) of the format field carries chip ``1 - 2 parity(F & (k mod 16))``, where ``F`` is the four-bit format value. The 16 codewords are rows of the Walsh-Hadamard matrix of order 16, repeated. Any two of them agree on 25 or 26 of every 50 consecutive chips.
+Symbol ``k`` (0 to 449) of the format field carries chip ``1 - 2 parity(F & (k mod 16))``, where ``F`` is the four-bit format value. The 16 codewords are rows of the Walsh-Hadamard matrix of order 16, repeated. Any two of them agree on 24 to 26 of every 50 consecutive chips.
 
 Function
 --------
@@ -105,7 +105,7 @@ The partition takes the largest present score of its hypotheses (ties to the low
 Superframe counter and lock state machine
 -----------------------------------------
 
-When ``CTRL.ENABLE`` changes from 0 to 1, the next symbol taken is position 0 of a SEARCH superframe. Positions count symbols taken, modulo ``SF_LEN``. Clearing ``CTRL.ENABLE`` stops the state machine at once, with no record for the superframe in progress. The partitions keep running.
+When ``CTRL.ENABLE`` changes from 0 to 1, the next symbol taken is position 0 of a SEARCH superframe. Positions count symbols taken, modulo ``SF_LEN``. Clearing ``CTRL.ENABLE`` stops the state machine at once, with no record for the superframe in progress. A stop also cancels a LOCK record that waits for its decode. The partitions keep running.
 
 Positions in this section are those of the symbols whose scores arrive at the decision. The decision sees them in order, one per symbol, at a fixed delay. State changes take effect at superframe boundaries, and all ties between positions go to the earlier one.
 
@@ -132,7 +132,9 @@ VERIFY lasts ``N_VERIFY`` superframes. Window k (0 to W-1, in position order) gi
 
 ``S_g(a) = (first ? 0 : S_g(a)) + m_g(n)``.
 
-The updated sum is the hypothesis' score at that position, and the chain brings the best one to the top. In each VERIFY superframe the top keeps the best score and its position and id. At the end of the last, if that score is at least ``LOCK_THRESH``, the block enters LOCK with ``p* =`` that position and ``hyp* =`` that id; otherwise it returns to SEARCH.
+A disabled hypothesis adds 0, so its sums also start from 0 in the first VERIFY superframe.
+
+The updated sum is the hypothesis' score at that position, and the chain brings the best one to the top. In each VERIFY superframe the top keeps the best score and its position and id. At the end of the last, if that score is at least ``LOCK_THRESH``, the block enters LOCK with ``p* =`` that position and ``hyp* =`` that id; otherwise it returns to SEARCH. With no score in the last VERIFY superframe the block returns to SEARCH.
 
 LOCK
 ~~~~
@@ -140,14 +142,14 @@ LOCK
 In LOCK the scores are metrics again, and the sums are idle. At position p* of each superframe the top compares the score at p* with ``TRACK_THRESH``:
 
 - Pass (score present and at least ``TRACK_THRESH``): ``sof_strobe`` pulses, the miss count clears, and ``hyp*`` takes the id that won the chain at p*, so that a drifting carrier carries the locked hypothesis along.
-- Miss: the miss count rises by one. When it reaches ``LOSS_LIMIT`` the block returns to SEARCH at the next boundary, and no further strobe is given meanwhile.
+- Miss: the miss count rises by one. When it reaches ``LOSS_LIMIT`` the block returns to SEARCH at the next boundary, and no further strobe is given meanwhile. After that miss there is no further judgement, and so no record, before the boundary.
 
 Once the score at p*+1 is in, the three scores at p*-1, p* and p*+1 give a direction. An absent score reads as 0. p*-1 is the symbol before p*, across a boundary if need be, and reads as 0 if it belonged to a superframe that was not LOCK. It is left if ``m(p*-1) > m(p*)`` and ``m(p*-1) >= m(p*+1)``, right if ``m(p*+1) > m(p*)`` and ``m(p*+1) > m(p*-1)``, and none otherwise. If the direction is the same as the one from the previous LOCK superframe, and not none, p* moves one position that way (modulo ``SF_LEN``) and the stored direction clears. Otherwise the stored direction becomes this one. A one-symbol slip therefore moves p* within two superframes. A left move from position 0 takes p* to ``SF_LEN - 1``, which is judged again before the next boundary. A right move from ``SF_LEN - 1`` takes p* to 0, which has just passed, so the next superframe has no judgement.
 
 Header capture and format decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The strobe comes about 19 symbols into the format field, so the capture cannot wait for it. In LOCK the 450 scaled symbols from position p*+1 on are written to the header buffer, four to a word, in the bank that the last kept capture did not use (bank 1 for the first capture after reset). In the first LOCK superframe the capture is made only when p* is 32 or more, because the decision to lock is made about 18 symbols into that superframe. The capture is kept only if the strobe at p* passed, and is then decoded.
+The strobe comes about 19 symbols into the format field, so the capture cannot wait for it. In LOCK the 450 scaled symbols from position p*+1 on are written to the header buffer, four to a word, in the bank that the last kept capture did not use (bank 1 for the first capture after reset). In the first LOCK superframe the capture is made only when p* is 32 or more, because the decision to lock is made about 18 symbols into that superframe. The capture is kept only if the strobe at p* passed, and is then decoded. A capture that a stop cuts short is not kept, and a kept capture whose record a stop cancels stays kept.
 
 The decoder derotates the 450 symbols with ``F(hyp*)``, the phase starting at 0 on the first one:
 
