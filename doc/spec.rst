@@ -279,6 +279,15 @@ Each reset has a synchronizer in its own domain (asynchronous assertion, release
 
 All registers are in the symbol domain. An APB access is one four-phase request and acknowledge handshake: the APB side holds address, data and direction while its request is up, the symbol domain acts on the synchronized request and raises its acknowledge with the read data held, and the APB side completes the access on the synchronized acknowledge and drops its request. A new request waits until the acknowledge is low. The symbol domain's synchronized reset is also synchronized into the APB domain, asserting at once, so the APB side knows when the symbol domain is in reset. Each reset's effect and its minimum length are given in the interface document.
 
+Either reset can come at any time during a handshake, so no register takes, as data, a value from the other domain that that domain's reset can change while it is taken:
+
+- The ready synchronizer's output, which the symbol reset clears at once, reaches the APB state machine only through one ``clk_apb`` register, ``sym_ready_q``, so every register of the state machine sees one value. The access then ends with ``apb_pslverr`` at the second ``clk_apb`` edge after the assertion.
+- ``req`` is low in every state but WAIT.
+- The request words have no reset and are loaded only as ``req`` rises, so an APB reset that clears ``req`` leaves them as the symbol side may still take them.
+- The acknowledge words (read data and error) have no reset and are loaded only as ``ack`` rises, so a symbol reset that clears ``ack`` leaves them as the APB side may still take them.
+
+Assertions in the RTL state the last three, and every run of the bench checks them. The own check ``check-reset-crossing`` holds the first in the routed top, since sign-off's crossing check does not follow a reset through a register's clear.
+
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 
@@ -451,52 +460,37 @@ The spare flops are clocked and scanned like the design's own. In the placement 
 
 The floorplan check counts the clusters in the placed and in the routed layout of each level, and fails unless there are 35 in the partition and 30 at the top, each with exactly this mix, every gate input and flop data and reset pin on a tie cell of its own cluster (the reset on the tie-high cell), at most 7 loads on a tie, each flop on a clock port's tree and on a chain, every other output open, and no register farther than 200 um from a cluster. A metal-only change that uses spare cells must update these figures with it.
 
-Revision B: strobe mask
------------------------
-
-Revision B adds ``CTRL.STROBE_MASK`` (interface specification, section Strobe mask) as a change in the metal layers of the top alone, made through the ECO reserve on revision A's routed top. Revision A is release 1.2, and its RTL, testbench and scripts stay as they are, so that make still rebuilds its database exactly. The partition does not change. Revision B is released as 1.3.
-
-The change in RTL terms is three lines. ``sfs_regs`` holds the mask in a new register that a write of ``CTRL`` loads from bit 1 of the write data, in the same cycle as ``ENABLE``, and returns it in bit 1 of a ``CTRL`` read. ``sfs_record_out`` registers ``strobe_pass && !strobe_mask`` as ``sof_strobe``. The patch, the testbench's patch and the reference model's patch lie in ``eco/``, and make applies them to copies of the sources, which revision B's sign-off reads.
-
-Gates
-~~~~~
+Revisions
+---------
 
 .. list-table::
    :header-rows: 1
 
-   * - Function
-     - Spare cells
-     - Inputs taken
-   * - mask register
-     - ``sg13g2_sdfrbpq_1`` on ``clk_sym``, and ``sg13g2_mux2_1`` as its load enable
-     - the net that selects write data bit 0 into ``ENABLE``, the write data register's bit 1, the flop's own output, and the reset net of a symbol-domain register near it
-   * - strobe gate
-     - ``sg13g2_nor2_1``
-     - the input of the inverter that drives ``strobe_pass`` (so ``!strobe_pass``), and the mask
-   * - read-back
-     - ``sg13g2_nor2_1``, ``sg13g2_nand2_1``, two ``sg13g2_inv_1``, ``sg13g2_a21o_1``
-     - the decode of phase EXECUTE (inverted), ``write`` (inverted), the decode of the ``CTRL`` address, the mask, and the old data input of ``ack_rdata[1]``
+   * - Revision
+     - Release
+     - Change
+     - Built by
+   * - A
+     - 1.0 to 1.2
+     - the design as first signed off
+     - the flow from the RTL
+   * - B
+     - 1.3
+     - ``CTRL.STROBE_MASK`` (interface specification, section Strobe mask)
+     - a metal-only change of revision A's routed top through the ECO reserve
+   * - C
+     - 1.4
+     - the strobe mask in the RTL, and the APB handshake's reset crossings (section Clocks, resets and crossings)
+     - the flow from the RTL, the top laid out anew
 
-The read-back ORs ``EXECUTE && !write && (addr == CTRL) && mask`` into the data input of ``ack_rdata[1]``. Revision A loads 0 into that bit on a ``CTRL`` read, so the OR gives the mask there and leaves every other case as it was. The strobe gate gives ``!(!strobe_pass || mask)``, which is ``strobe_pass && !mask``. Where no inverter drives ``strobe_pass``, the cluster's mux takes its place, selecting its A1 input, still on the tie-low, while the mask is 1. The mask register keeps the spare flop's clock, which the tree already reaches, and its place on its scan chain, so the chain's length and order do not change. Its reset moves from the cluster's tie-high cell to the reset net of a neighbouring register of the symbol domain, with at most seven loads and the same source as ``ENABLE``'s reset through buffers, so it resets with ``rst_sym_n`` like ``ENABLE``. Its output net is named ``u_regs.strobe_mask``, the RTL's register, so that the equivalence checks pair it by name. Every input that the change takes is cut from its tie cell. The other cells of the clusters used stay tied.
+In RTL terms the strobe mask is three lines. ``sfs_regs`` holds the mask in a register that a write of ``CTRL`` loads from bit 1 of the write data, in the same cycle as ``ENABLE``, and returns it in bit 1 of a ``CTRL`` read. ``sfs_record_out`` registers ``strobe_pass && !strobe_mask`` as ``sof_strobe``. The partition is the same in all three revisions.
 
-Method
-~~~~~~
-
-The ECO stage reads revision A's routed top database and finds every net by its function, not by its generated name. From the named registers (``ENABLE``, the write data, ``phase``, ``write``, ``addr``, ``ack_rdata[1]`` and ``sof_strobe``) it evaluates the logic cone in front of each data input by the cells' Liberty functions on 4,096 random states, and takes the net whose function matches. Half of the states hold the ``CTRL`` address in ``addr`` and a quarter hold it with some bits flipped, so that a rare decode is told apart from a constant and from a decode that misses a bit. The load condition is the net L for which ``ENABLE``'s input equals ``L ? wdata[0] : enable``. Where buffered copies of a net match, the one nearest the cluster is taken. A missing match, or one that is constant in every state, stops the stage, and the equivalence checks of the result prove the choice. ``!strobe_pass`` is too rare in random states to be found so, and is taken structurally, as the input of an inverter that drives ``strobe_pass``. Each group of new cells comes from the spare cluster nearest the pins it joins, by the sum of Manhattan distances, and the stage prints what it took and why.
-
-No cell is added, removed, moved or resized. A net is taken only if its wire stays on Metal1 to Metal4, so that routing it again cuts no upper mask, and the changed nets are routed with their layers held to Metal2 to Metal4 (Metal1 for pin access). While they are routed, every other net is made a special net, so that the router treats its wire as fixed and moves nothing of it. A net that only loses a pin and whose wire reaches Metal5 (``strobe_pass``, which leaves the strobe register's data pin) keeps its wire without the path that drops onto that pin. The strobe register's data pin has a single way in, under that net's via stack, so the router moves the stack to reach it. The stage then puts the net's Metal5 paths back as revision A's and returns the moved Via4 to its place, with its own short stub down to the router's new Metal3 line, and has the router count the violations of the result. If that fails, the via stays moved and its Metal5 pad stays in place, and the miss is listed. The stage fails on any routing or antenna violation left, because antenna diodes would be new cells.
-
-The metal fill is made again by the same script as revision A's, whose pieces lie on a grid fixed to the die's origin, so the fill changes only where the new wires and their keep-out reach on Metal1 to Metal4, and the base layers and the other metal layers keep their fill. The fill keep-out list is revision A's with every net added that qualifies in revision B's timing. Revision B's sign-off configuration compares the final layout with revision A's routed top in its [frozen] table: ports, pins, pin order, outline, placement, base layers and clock tree, and the wires, vias and fill of Via4 to TopMetal2. The masks that change are Metal1 to Metal4 and Via1 to Via3, with their fill.
-
-Timing
-~~~~~~
-
-Every new path starts and ends at a register of the symbol domain: ``wdata[1]``, the decodes and the mask into the mask register, the mask and ``!strobe_pass`` into ``sof_strobe``, and the decodes and the mask into ``ack_rdata[1]``. They are single-cycle paths with about 6 ns of slack before any wire, and the ECO note lists their slack at both corners in both modes from sign-off's extraction. A new path that missed hold would take the cluster's delay cell; the stage stops if one does. The mask register's output also drives the next scan flop on its chain, as before.
+Revision B's ECO stage (``flow/eco_top.tcl``), its patches in ``eco/`` and its sign-off configuration stay in the tree, outside the build, and run at commit e5bf978. The ECO note in the run records describes its gates and method.
 
 RTL freeze
 ----------
 
-The RTL is frozen from the commit "Candidate table: take the read data into its register every cycle" on. The last changes before it were the ones that the first layouts, the bench and the reviews asked for: the APB ready flag delayed on release, and the read data of both top memories taken straight into their registers. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen from the commit "Candidate table: take the read data into its register every cycle" on. The last changes before it were the ones that the first layouts, the bench and the reviews asked for: the APB ready flag delayed on release, and the read data of both top memories taken straight into their registers. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Revision C's change of the APB handshake is one, for reset faults found in the handshake after release 1.3 (design review table, R54 to R57).
 
 Two changes have been made since, both at the top's ports and both for the flat timing of run whole-2, where ``m_axis_tready`` set the worst setup path (+0.019 ns) and the inputs' hold from the pin had 0.008 ns to spare:
 - The record output takes a record that is produced against a full port into a skid register, and ``m_axis_tready`` of that cycle, registered, decides whether it follows or is dropped. ``m_axis_tready`` then reaches two registers instead of 82. The acceptance rule stays as the interface specification states it.
