@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. For release 1.2 the ECO reserve (specification, section ECO reserve) and the method of the timing check with the metal fill (run record Timing with the metal fill) were reviewed from the requirements and those two sections alone, before the first full build, which added R21 to R35. Revision B's strobe mask (interface specification, section Strobe mask) and its method as a metal-only change (specification, section Revision B) were reviewed from the requirements and those sections alone before the ECO script was written, which added R36 to R52. R53 came from writing revision B's bench from the interface specification. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. For release 1.2 the ECO reserve (specification, section ECO reserve) and the method of the timing check with the metal fill (run record Timing with the metal fill) were reviewed from the requirements and those two sections alone, before the first full build, which added R21 to R35. Revision B's strobe mask (interface specification, section Strobe mask) and its method as a metal-only change (specification, section Revision B) were reviewed from the requirements and those sections alone before the ECO script was written, which added R36 to R52. R53 came from writing revision B's bench from the interface specification. R54 to R57 are faults of the APB handshake's reset crossings and of the top's crossing waivers, found after release 1.3 by working each reset alone through an access. Revision C's repair (specification, section Clocks, resets and crossings) was then reviewed from the requirements, the interface's reset rules and that section alone. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +278,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - The specification and interface say "changes from 0 to 1", and that a write of 1 while it is 1 changes nothing.
      - Revision B bench, run ``apb``: ``ENABLE`` written again in SELECT, VERIFY and LOCK.
+   * - R54
+     - APB handshake. ``apb_presetn`` cleared the request words asynchronously while the symbol side's synchronized request could still be high. With the clear reaching some bits before a ``clk_sym`` edge and the rest after it, a write of ``FREQ_BASE`` = 0x123456 was taken as a write of 0x50 to ``ROW``.
+     - serious
+     - The request words have no reset and are loaded only as ``req`` rises.
+     - Assertion in ``sfs_apb_if`` (words change only as a request starts), in every bench run; it fails in runs ``reset_sweep`` and ``apb`` on the unrepaired handshake and on the fault ``request_words_reset``. The bench's write sweep of ``FREQ_BASE`` under each reset alone checks every other register.
+   * - R55
+     - APB handshake. The symbol reset's assertion cleared the ready synchronizer at once, and its output fed ``req``, ``phase``, ``pready``, ``pslverr`` and the words through logic of different depth. An assertion 0.1 ns before the edge that ends a setup phase could end the write with ``apb_pslverr`` and leave ``req`` high in IDLE, so the refused write was applied after the release and the next write completed OKAY without being applied.
+     - serious
+     - The synchronizer's output reaches the state machine only through ``sym_ready_q``, and ``req`` is low outside WAIT.
+     - Own check ``check-reset-crossing`` on the routed top: 81 endpoints on release 1.3's top, 1 on revision C's. Assertion in ``sfs_apb_if`` that ``req`` is high only in WAIT. Neither a zero-delay simulation nor sign-off's crossing check shows the race itself.
+   * - R56
+     - APB handshake. The symbol reset cleared the acknowledge words at once while the APB side's synchronized acknowledge could still be high, so a read acknowledged just before the reset could complete OKAY with some bits cleared.
+     - serious
+     - The acknowledge words have no reset and are loaded only as ``ack`` rises.
+     - Assertion in ``sfs_regs`` (words change only as an acknowledge starts), in every bench run; it fails in run ``resets`` on the unrepaired handshake and on the fault ``ack_words_reset``. The bench's read sweep under each reset alone.
+   * - R57
+     - Crossing waivers. The top's reset waiver from ``u_sym_reset.stage2`` named no endpoints, and the reasons of the two held-word waivers ("held stable while the request is up", "while the acknowledge is up") did not hold across a reset.
+     - minor
+     - The reset waiver names the ready synchronizer's two stages, each held-word waiver names the registers that take the words, and the reasons state what holds across both resets.
+     - Sign-off's crossing check of the top (84 crossings, none unlisted).

@@ -363,7 +363,7 @@ Finding R15 of the design review table (Design review) showed that the input reg
 APB clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk_apb`` (50 MHz) is asynchronous to ``clk_sym`` and needs no phase relation with it. It enters at y = 1,058.40 um and is buffered by a small tree at the west end (insertion 0.515 to 0.565 ns at the slow corner). All paths between the two clocks belong to the APB handshake or to the symbol reset passed into the APB side. Each crossing has two-stage synchronizers and is bounded inside the block at one period of the capturing clock. The chip's constraints should treat the two clocks as asynchronous at this block.
+``clk_apb`` (50 MHz) is asynchronous to ``clk_sym`` and needs no phase relation with it. It enters at y = 1,058.40 um and is buffered by a small tree at the west end (insertion 0.515 to 0.565 ns at the slow corner). All paths between the two clocks belong to the APB handshake or to the symbol reset passed into the APB side. Request and acknowledge each cross through a two-stage synchronizer, and the words held under them, which neither reset changes, are taken only on the synchronized strobe. The symbol reset reaches the APB side through a two-stage synchronizer of its own, which asserts at once, and one more ``clk_apb`` register before the state machine uses it. Every crossing path is bounded inside the block at one period of the capturing clock. The chip's constraints should treat the two clocks as asynchronous at this block.
 
 Scan shift
 ~~~~~~~~~~
