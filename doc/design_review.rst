@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. For release 1.2 the ECO reserve (specification, section ECO reserve) and the method of the timing check with the metal fill (run record Timing with the metal fill) were reviewed from the requirements and those two sections alone, before the first full build, which added R21 to R35. Revision B's strobe mask (interface specification, section Strobe mask) and its method as a metal-only change (specification, section Revision B) were reviewed from the requirements and those sections alone before the ECO script was written, which added R36 to R52. R53 came from writing revision B's bench from the interface specification. R54 to R57 are faults of the APB handshake's reset crossings and of the top's crossing waivers, found after release 1.3 by working each reset alone through an access. Revision C's repair (specification, section Clocks, resets and crossings) was then reviewed from the requirements, the interface's reset rules and that section alone. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. For release 1.2 the ECO reserve (specification, section ECO reserve) and the method of the timing check with the metal fill (run record Timing with the metal fill) were reviewed from the requirements and those two sections alone, before the first full build, which added R21 to R35. Revision B's strobe mask (interface specification, section Strobe mask) and its method as a metal-only change (specification, section Revision B) were reviewed from the requirements and those sections alone before the ECO script was written, which added R36 to R52. R53 came from writing revision B's bench from the interface specification. R54 to R57 are faults of the APB handshake's reset crossings and of the top's crossing waivers, found after release 1.3 by working each reset alone through an access. Revision C's repair (specification, section Clocks, resets and crossings) was then reviewed from the requirements, the interface's reset rules, that section and the handshake's RTL, which added R58 and R59. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +298,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - The reset waiver names the ready synchronizer's two stages, each held-word waiver names the registers that take the words, and the reasons state what holds across both resets.
      - Sign-off's crossing check of the top (84 crossings, none unlisted).
+   * - R58
+     - APB handshake. A ``CAND`` read held behind the SELECT scan stays in MEMORY when ``apb_presetn`` drops its request. After the release the next access starts, the read's data arrives and raises ``ack``, and that access completes OKAY with the candidate word: a write of ``SCALE`` = 3 was never applied, and a read of ``ID`` returned 0.
+     - serious
+     - A read whose request drops while it waits ends in MEMORY without ``ack`` and returns to IDLE, where the next request is taken. The interface states that such a read delays the first access after the release.
+     - Bench, run ``reset_sweep``: a ``CAND`` read during the SELECT scan with ``apb_presetn`` asserted during its wait, then a write read back.
+   * - R59
+     - APB handshake. An access that starts while the interface still waits for the previous acknowledge to drop, with ``rst_sym_n`` asserted at its setup phase, ends with ``apb_pslverr`` at the third ``clk_apb`` edge after the assertion, not the second. A write acknowledged less than about two ``clk_apb`` cycles before the reset ends with ``apb_pslverr`` although it took effect.
+     - minor
+     - None to the design. The interface gives both cases.
+     - Bench, run ``reset_sweep``: the end of an access under ``rst_sym_n`` within three ``clk_apb`` edges.

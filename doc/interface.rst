@@ -98,7 +98,7 @@ Top ports
      - out
      - 1
      - ``clk_apb``
-     - the access failed and changed nothing
+     - the access failed and changed nothing, except a write ended by ``rst_sym_n`` (section Access in flight and first accesses)
    * - ``scan_en``
      - in
      - 1
@@ -265,7 +265,7 @@ While ``CTRL.STROBE_MASK`` is 1, ``sof_strobe`` stays low. Nothing else changes:
 
 A write to ``CTRL`` sets ``ENABLE`` and ``STROBE_MASK`` together, from bits 0 and 1 of the written value. A write of ``ENABLE`` = 1 while it is already 1 changes nothing else: the state machine, the record count and the lock continue as before, and only the mask takes the new bit 1. A write of 0x2 stops the state machine and sets the mask, and a later write of 0x3 starts it with the mask already set.
 
-Each register write is applied at one rising edge of ``clk_sym``, edge E, at which the register takes its new value. The interface takes an access at the rising edge of ``clk_apb`` that ends its setup phase, provided that edge comes at least eight ``clk_apb`` cycles after the latest of the previous access's ``apb_pready``, an abandoned access, and the release of either reset. An access that starts sooner is taken at the first ``clk_apb`` edge at which the interface is idle again, which the ports do not show. In RTL simulation E is then the fourth rising edge of ``clk_sym`` strictly after that ``clk_apb`` edge, counted at the ports. In silicon, and in a netlist simulation with the clock trees' delays, the two trees' insertion delays and the synchronizer move it to the third, fourth or fifth edge. The mask acts on the strobe register's input, so a strobe that rises at edge E or earlier is governed by the value before the write, and one that would rise at edge E + 1 or later by the value written. A write that sets the mask therefore suppresses every strobe from edge E + 1 on, and one that clears it lets every strobe from edge E + 1 on through. A write of 0x0 stops the state machine at E as well, so no strobe follows it. The ``pass`` bit of a LOCK record is set whenever the strobe is given or masked.
+Each register write is applied at one rising edge of ``clk_sym``, edge E, at which the register takes its new value. The interface takes an access at the rising edge of ``clk_apb`` that ends its setup phase, provided that edge comes at least eight ``clk_apb`` cycles after the latest of the previous access's ``apb_pready``, an abandoned access (for a ``CAND`` or ``HDR`` read abandoned while it waits for its memory, the end of that wait), and the release of either reset. An access that starts sooner is taken at the first ``clk_apb`` edge at which the interface is idle again, which the ports do not show. In RTL simulation E is then the fourth rising edge of ``clk_sym`` strictly after that ``clk_apb`` edge, counted at the ports. In silicon, and in a netlist simulation with the clock trees' delays, the two trees' insertion delays and the synchronizer move it to the third, fourth or fifth edge. The mask acts on the strobe register's input, so a strobe that rises at edge E or earlier is governed by the value before the write, and one that would rise at edge E + 1 or later by the value written. A write that sets the mask therefore suppresses every strobe from edge E + 1 on, and one that clears it lets every strobe from edge E + 1 on through. A write of 0x0 stops the state machine at E as well, so no strobe follows it. The ``pass`` bit of a LOCK record is set whenever the strobe is given or masked.
 
 A write of ``CTRL`` that meets ``rst_sym_n`` follows the rule of section Access in flight: it either takes effect before the reset and is then cleared by it, or not at all, so ``CTRL`` reads 0 after the reset either way.
 
@@ -310,13 +310,13 @@ Resets
      - 80 ns, four cycles of ``clk_apb``
      - Clears the APB interface and its side of the handshake, with ``apb_pready`` and ``apb_pslverr`` low. The registers, the state machine and the streams keep running.
 
-Both lengths cover the two-stage synchronizers in both domains and the slowest handshake step. The resets can be asserted and released in any order.
+Both lengths cover the two-stage synchronizers in both domains and every handshake step but a read's wait for its memory, which the symbol domain ends on its own. The resets can be asserted and released in any order.
 
 Access in flight and first accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``rst_sym_n`` asserted during an access: the access ends with ``apb_pslverr`` within two cycles of ``clk_apb`` (``apb_pready`` and ``apb_pslverr`` rise at the second rising edge of ``clk_apb`` after the assertion, or in silicon at the third for an assertion just ahead of an edge), unless the symbol domain had already acknowledged it. An acknowledged access completes normally, and a read returns the register's value. A write either takes effect before the reset (and is then cleared by it) or not at all, and nothing of it is applied after the release.
-- ``apb_presetn`` asserted during an access: the access is abandoned. A write that the symbol domain had already taken is applied once, to the register and with the value written, and never twice. No other register changes. The symbol domain drops its acknowledge when it sees the request gone.
+- ``rst_sym_n`` asserted during an access: the access ends with ``apb_pslverr``, unless its acknowledge had already crossed to the APB side. ``apb_pready`` and ``apb_pslverr`` rise at the second rising edge of ``clk_apb`` after the assertion, or at the third for an access that starts while the interface still waits for the previous acknowledge to drop. In silicon either can be one edge later for an assertion just ahead of an edge. An access whose acknowledge had crossed completes normally, and a read returns the register's value. A write either takes effect before the reset (and is then cleared by it) or not at all, and nothing of it is applied after the release. A write that the symbol domain acknowledged less than about two ``clk_apb`` cycles before the reset can end with ``apb_pslverr`` and still have taken effect.
+- ``apb_presetn`` asserted during an access: the access is abandoned. A write that the symbol domain had already taken is applied once, to the register and with the value written, and never twice. No other register changes. The symbol domain drops its acknowledge when it sees the request gone. A read of ``CAND`` or ``HDR`` that still waits for its memory ends on the symbol side without an acknowledge, and delays the first access after the release by up to the rest of that wait (about K + 4 cycles of ``clk_sym`` during the SELECT scan).
 - First access after ``rst_sym_n`` rises: an access whose setup phase is less than two ``clk_apb`` cycles after the release ends with ``apb_pslverr``. One that starts six or more ``clk_apb`` cycles after the release completes normally. In between, either can happen.
 - First access after ``apb_presetn`` rises: the interface holds ``apb_pready`` low until its own synchronizer releases and any old acknowledge has dropped, then completes the access normally.
 - First symbol after ``rst_sym_n`` rises: symbols are taken from the cycle ``s_axis_tready`` is high.
@@ -324,7 +324,7 @@ Access in flight and first accesses
 Access timing
 ~~~~~~~~~~~~~
 
-A register access takes one ``clk_apb`` cycle for the setup phase, two to three ``clk_sym`` cycles for the request to cross, one ``clk_sym`` cycle to act, and about three ``clk_apb`` cycles for the acknowledge to return. An access to ``CAND`` or ``HDR`` also waits for a free cycle of the macro, at most about 260 ``clk_sym`` cycles during the SELECT scan.
+A register access takes one ``clk_apb`` cycle for the setup phase, two to three ``clk_sym`` cycles for the request to cross, one ``clk_sym`` cycle to take it and one to act, and about three ``clk_apb`` cycles for the acknowledge to return. An access to ``CAND`` or ``HDR`` also waits for a free cycle of the macro, at most about 260 ``clk_sym`` cycles during the SELECT scan.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

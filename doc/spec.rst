@@ -281,10 +281,11 @@ All registers are in the symbol domain. An APB access is one four-phase request 
 
 Either reset can come at any time during a handshake, so no register takes, as data, a value from the other domain that that domain's reset can change while it is taken:
 
-- The ready synchronizer's output, which the symbol reset clears at once, reaches the APB state machine only through one ``clk_apb`` register, ``sym_ready_q``, so every register of the state machine sees one value. The access then ends with ``apb_pslverr`` at the second ``clk_apb`` edge after the assertion.
+- The ready synchronizer's output, which the symbol reset clears at once, reaches the APB state machine only through one ``clk_apb`` register, ``sym_ready_q``, so every register of the state machine sees one value.
 - ``req`` is low in every state but WAIT.
 - The request words have no reset and are loaded only as ``req`` rises, so an APB reset that clears ``req`` leaves them as the symbol side may still take them.
 - The acknowledge words (read data and error) have no reset and are loaded only as ``ack`` rises, so a symbol reset that clears ``ack`` leaves them as the APB side may still take them.
+- A memory read whose request drops while it waits behind the hardware still ends in MEMORY, so that no pending read is left for a later access, but raises no ``ack`` and returns to IDLE, where a new request is taken.
 
 Assertions in the RTL state the last three, and every run of the bench checks them. The own check ``check-reset-crossing`` holds the first in the routed top, since sign-off's crossing check does not follow a reset through a register's clear.
 

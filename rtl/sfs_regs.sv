@@ -94,6 +94,7 @@ module sfs_regs
   logic               write_error;
   logic               idle_only;
   logic               ack_load;
+  logic               withdrawn;    // request dropped while a memory read waits
 
   sfs_sync u_req_sync (
     .clk   (clk),
@@ -177,6 +178,7 @@ module sfs_regs
       cand_addr    <= '0;
       hdr_re       <= 1'b0;
       hdr_addr     <= '0;
+      withdrawn    <= 1'b0;
     end else begin
       cfg_we     <= 1'b0;
       drop_clear <= 1'b0;
@@ -257,10 +259,19 @@ module sfs_regs
           end
         end
 
+        // An APB reset can drop the request while the read waits behind the hardware. The read still ends
+        // here, so that the memory's pending read is not left for a later access, but it raises no ack.
         MEMORY: begin
           if (cand_valid || hdr_rd_valid) begin
-            ack       <= 1'b1;
-            phase     <= HOLD;
+            withdrawn <= 1'b0;
+            if (withdrawn || !req_sync) begin
+              phase <= IDLE;
+            end else begin
+              ack   <= 1'b1;
+              phase <= HOLD;
+            end
+          end else if (!req_sync) begin
+            withdrawn <= 1'b1;
           end
         end
 
@@ -278,7 +289,7 @@ module sfs_regs
   // No reset: a symbol reset must not change them while the APB side may still take them. They are loaded
   // only as ack rises.
   assign ack_load = (phase == EXECUTE && (write || !(is_cand || is_hdr))) ||
-                    (phase == MEMORY && (cand_valid || hdr_rd_valid));
+                    (phase == MEMORY && (cand_valid || hdr_rd_valid) && req_sync && !withdrawn);
 
   always_ff @(posedge clk) begin
     if (ack_load) begin

@@ -117,13 +117,13 @@ reason = "request and acknowledge of the four-phase APB handshake, each through 
 scheme = "qualified"
 from = ["u_apb_if.req_addr", "u_apb_if.req_wdata", "u_apb_if.req_write"]
 to = ["u_regs.addr", "u_regs.wdata", "u_regs.write"]
-reason = "address, data and direction have no reset and are loaded only as the request rises, so they stay stable through either reset until the symbol side has dropped its acknowledge; the symbol side takes them only on the synchronized request"
+reason = "address, data and direction have no reset and are loaded only as the request rises, so neither reset changes them while the synchronized request can be high; the symbol side takes them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
 to = ["u_apb_if.prdata", "u_apb_if.pslverr"]
-reason = "read data and error have no reset and are loaded only as the acknowledge rises, so they stay stable through either reset until the symbol side takes the next request; the APB side takes them only on the synchronized acknowledge"
+reason = "read data and error have no reset and are loaded only as the acknowledge rises, so neither reset changes them while the synchronized acknowledge can be high; the APB side takes them only on the synchronized acknowledge"
 
 [[allow]]
 what = "unread_input"
