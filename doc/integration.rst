@@ -9,15 +9,14 @@ Unless a table says otherwise, the figures come from run |run|, the whole sign-o
 
 Release 1.2 (commit c5bf6ae, run whole-10) keeps this outline, its pins, straps, clocks and supplies. It adds an ECO reserve of spare cells at both levels (Hegemone-SFS specification, section ECO reserve), keeps the metal fill 1.0 um from clock and slow nets on Metal2 and Metal3, and takes the partition's chain budgets from the placed hops. Its figures at the ports are given below where they differ from |run|, and the rest in the release record (Release 1.2).
 
-Revision B
+Revision C
 ----------
 
-Release 1.3 is revision B of the top (commit 15e81f0). It adds ``CTRL.STROBE_MASK`` (interface specification, section Strobe mask) as a metal-only change of release 1.2's routed top through the ECO reserve (Hegemone-SFS specification, section Revision B). Its ports, pins, outline, power grid, clock tree, placement and port budgets are those of release 1.2, and so is every figure of these notes at the ports. For the chip:
+Release 1.4 is revision C of the top, laid out anew by the flow from its RTL. It holds revision B's strobe mask (interface specification, section Strobe mask) in the RTL, and an APB handshake that keeps its words through either reset (Hegemone-SFS specification, section Clocks, resets and crossings). Its outline, pins, pin order, supply straps, partition places, clocks and port budgets are those of releases 1.2 and 1.3, and the partition's layout is byte-identical to theirs. For the chip:
 
-- The masks that change are Metal1 to Metal4 and Via1 to Via3, with their fill. The base layers, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.2's, which sign-off's frozen check of run whole-12 confirms.
-- Software that writes ``CTRL`` must write bit 1 as 0 to keep revision A's behaviour. Revision A ignores the bit.
-- Revision B's views are in ``build/handoff/revb/`` beside revision A's: the GDS, the routed netlist, sign-off's parasitics at each corner, the same constraints, and stand-alone constraints for each mode and corner, which a fresh session timed to sign-off's slacks. The partition's views are revision A's.
-- Revision B's worst slacks at sign-off equal revision A's to 1 ps, because no path that the change touches is near the worst: setup +0.429 ns, hold +0.085 ns, power 370.2 mW (run whole-12). The change's own paths keep at least +0.864 ns of setup and +0.294 ns of hold slack (run record Revision B: the strobe mask by a metal-only change).
+- Every mask of the top is new, from the base layers up. Revision B's metal-only change does not apply to it.
+- Software sees revision B's registers. Under a reset during an access, revision C keeps the interface's rules (section Access in flight and first accesses), where revision B could complete an access with another access's data or apply a refused write after the reset. An access ended by ``rst_sym_n`` now sees ``apb_pslverr`` one ``clk_apb`` edge later than in revision B.
+- The figures of these notes come from the runs of releases 1.1 and 1.2 that they name, whose top had the same floorplan and port logic. Revision C's own sign-off figures, at the ports too, are in the release record (Release 1.4) beside release 1.3's.
 
 Outline
 -------

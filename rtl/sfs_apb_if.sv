@@ -130,8 +130,9 @@ module sfs_apb_if (
   end
 
   // ASSERTIONS
-  // The request words change only as a request starts, and req is high only while waiting.
-  assert property (@(posedge clk) $changed({req_addr, req_wdata, req_write}) |-> $past(start));
-  assert property (@(posedge clk) req |-> phase == WAIT);
+  // The request words change only as a request starts, and req is high only while waiting. $past(1'b1)
+  // is low at the first edge, which has no history and may sample a random start state.
+  assert property (@(posedge clk) $past(1'b1) && $changed({req_addr, req_wdata, req_write}) |-> $past(start));
+  assert property (@(posedge clk) $past(1'b1) && req |-> phase == WAIT);
 
 endmodule

@@ -307,8 +307,9 @@ module sfs_regs
   end
 
   // ASSERTIONS
-  // The acknowledge words change only as an acknowledge starts.
-  assert property (@(posedge clk) $changed({ack_rdata, ack_error}) |-> $past(ack_load));
+  // The acknowledge words change only as an acknowledge starts, judged from the second edge on as in
+  // sfs_apb_if.
+  assert property (@(posedge clk) $past(1'b1) && $changed({ack_rdata, ack_error}) |-> $past(ack_load));
 
   // DERIVED SIZES
   always_ff @(posedge clk or negedge rst_n) begin
