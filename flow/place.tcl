@@ -30,6 +30,46 @@ if {[llength [$block getRegions]]} {
   global_placement -timing_driven -routability_driven -density $place_density
 }
 
+# MEMORY READ REGISTERS
+# At the top, global placement can pull a memory's read register round the macro to the spine's far side,
+# 300 um of wire from its pin, more than the memory's 64 fF output limit allows. Every register whose data
+# input a read-data pin drives is therefore moved under its pin, just past the soft keep-out below the pin
+# edge, and the detailed placement below makes it legal. The partition's slice regions already keep its
+# registers beside their memories.
+if {$level eq "sfs_top"} {
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set moved 0
+  foreach memory [memory_instances] {
+    set edge [microns [[$memory getBBox] yMin]]
+    set y [dbu [snap_down [expr {$edge - $pin_keepout - $row_height}] $row_height]]
+    foreach pin [$memory getITerms] {
+      if {![string match *_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+      set pin_x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+      # The timing-driven placement may have put buffers on the pin's net, so they are followed to the register.
+      set nets [list [$pin getNet]]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          set master [[$cell getMaster] getName]
+          if {$cell eq $memory || ![$load isInputSignal]} continue
+          if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            foreach output [$cell getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+              }
+            }
+          } elseif {[regexp {^sg13g2_s?df} $master]} {
+            $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $y
+            incr moved
+          }
+        }
+      }
+    }
+  }
+  puts "memory read registers moved under their pins: $moved"
+}
+
 # SCAN CHAINS
 # The spare flops take their clocks first, so that they join the chains of their clocks. A flop that a change
 # puts to use then stays testable.

@@ -22,6 +22,7 @@ set antenna_cell sg13g2_antennanp
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # REPAIR, TOP
-# The repairs after the tree keep this much setup in hand, because sign-off extracts the filled layout on its
-# own. One build met setup by 0.011 ns in the flow and missed it by 0.054 ns at sign-off on the same path.
-set setup_margin 0.1
+# The setup repairs at global routing and on the routed top keep this much in hand. Sign-off's own extraction
+# read up to 0.054 ns worse than the flow's on the same path, and the timing with the metal fill took up to
+# 0.213 ns more at the top (release 1.2: +0.429 ns without the fill, +0.216 ns with it).
+set setup_margin 0.3
