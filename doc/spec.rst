@@ -258,7 +258,7 @@ Memories
 
 With two hypotheses per partition the subsystem holds 18 macros, four in each partition and the two top memories. The requirements' estimate of 26 macros assumed three hypotheses per partition.
 
-Each macro sits behind a wrapper (``sfs_ram_dp256x16``, ``sfs_ram_sp256x64``, ``sfs_ram_sp256x32``) that ties the BIST pins off and ``A_DLY``/``B_DLY`` to 1. At the slow corner the read data leaves the macro 5.2 ns after its clock, 5.5 ns with the 5% derate, which leaves about 0.6 ns for the capture register's setup and the uncertainty. Read data therefore goes straight into a register next to the macro. At the fast corner the data inputs need about 0.4 ns of hold, so each SRAM is clocked no later than the registers that drive and capture it, and at most 0.3 ns earlier.
+Each macro sits behind a wrapper (``sfs_ram_dp256x16``, ``sfs_ram_sp256x64``, ``sfs_ram_sp256x32``) that ties the BIST pins off and ``A_DLY``/``B_DLY`` to 1. At the slow corner the read data leaves the macro 5.2 ns after its clock, 5.5 ns with the 5% derate, which leaves about 0.6 ns for the capture register's setup and the uncertainty. Read data therefore goes straight into a register next to the macro. In the partition the slice regions keep the registers there, and at the top the placement moves each read register under its pin after global placement, because the output can drive only 64 fF. At the fast corner the data inputs need about 0.4 ns of hold, so each SRAM is clocked no later than the registers that drive and capture it, and at most 0.3 ns earlier.
 
 Sum memory port
 ~~~~~~~~~~~~~~~
