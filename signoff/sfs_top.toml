@@ -146,3 +146,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/ack_words_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/abandoned_read_acked.patch"
+fails = "bench"
