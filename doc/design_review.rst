@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. For release 1.2 the ECO reserve (specification, section ECO reserve) and the method of the timing check with the metal fill (run record Timing with the metal fill) were reviewed from the requirements and those two sections alone, before the first full build, which added R21 to R35. Revision B's strobe mask (interface specification, section Strobe mask) and its method as a metal-only change (specification, section Revision B) were reviewed from the requirements and those sections alone before the ECO script was written, which added R36 to R52. R53 came from writing revision B's bench from the interface specification. R54 to R57 are faults of the APB handshake's reset crossings and of the top's crossing waivers, found after release 1.3 by working each reset alone through an access. Revision C's repair (specification, section Clocks, resets and crossings) was then reviewed from the requirements, the interface's reset rules, that section and the handshake's RTL, which added R58 and R59. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. For release 1.2 the ECO reserve (specification, section ECO reserve) and the method of the timing check with the metal fill (run record Timing with the metal fill) were reviewed from the requirements and those two sections alone, before the first full build, which added R21 to R35. Revision B's strobe mask (interface specification, section Strobe mask) and its method as a metal-only change (now specification, section Revisions, and the run record Revision B: the strobe mask by a metal-only change) were reviewed from the requirements and those sections alone before the ECO script was written, which added R36 to R52. R53 came from writing revision B's bench from the interface specification. R54 to R57 are faults of the APB handshake's reset crossings and of the top's crossing waivers, found after release 1.3 by working each reset alone through an access. Revision C's repair (specification, section Clocks, resets and crossings) was then reviewed from the requirements, the interface's reset rules, that section and the handshake's RTL, which added R58 and R59. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
 
 .. list-table::
    :header-rows: 1
