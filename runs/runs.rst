@@ -746,6 +746,86 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - n/a
      - n/a
      - n/a
+   * - rdc-1
+     - e5bf978
+     - top (release 1.3 rebuilt)
+     - release 1.3's top rebuilt on this machine: sign-off's crossings with the waivers narrowed to their reasons passed (84 crossings, 2 from ``u_sym_reset.stage2``); the own reset crossing check failed, 81 endpoints take the ready synchronizer's output; the bench with the handshake assertions added failed in ``reset_sweep``, ``apb`` and ``resets``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - dev-1
+     - d401cba
+     - both (revision C)
+     - first layout of revision C, sign-off's top groups: electrical failed, ``u_cand_table.u_ram.u_macro/A_DOUT[27]`` 69.99 fF against 64 fF (its read register placed above the macro, 326 um of wire); the partition's gate simulation failed the new assertions at the first edge in every context
+     - met, not read
+     - 0
+     - met, not read
+     - n/a
+     - 0
+     - n/a
+   * - dev-2
+     - working tree before c955621
+     - top (revision C)
+     - read registers moved under their pins: every read-data net under 30 um, electrical passed; setup +0.199 ns on ``u_regs.addr[8]`` to ``u_regs.ack_rdata[21]``
+     - +0.199
+     - 0
+     - +0.112 (fast)
+     - n/a
+     - 0
+     - n/a
+   * - dev-3
+     - c955621
+     - top (revision C)
+     - the top's setup repairs keep 0.3 ns: slack, electrical, clocks, placement, routing, antenna and crossings passed, and the own reset crossing check (1 endpoint)
+     - +0.446
+     - 0
+     - +0.116 (fast)
+     - n/a
+     - 0
+     - 487,170 um2 of cells
+   * - whole-13
+     - f8105ea
+     - both, all contexts
+     - release 1.4: ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout beside the locked files in 95 minutes; SIGNOFF PASS for the partition in four contexts and for revision C's top (levels, goals and five faults included), the lock judged and passed; every own check passed
+     - +0.653 / +0.446
+     - 0
+     - +0.128 / +0.116 (fast)
+     - as whole-10
+     - 0
+     - 576,036 / 487,170 um2 of cells
+   * - ci15
+     - 68884bf
+     - both
+     - ``.ci/run`` on a clean clone with an empty home folder, beside whole-13: 11 passed, 0 failed, 41 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - handoff-12
+     - f10f6f9
+     - both
+     - release 1.4: ``make handoff`` in whole-13's clone moved to f10f6f9: passed in 23 minutes; 72 files; all 30 stand-alone constraint files reproduced sign-off's slacks
+     - as whole-13
+     - 0
+     - as whole-13
+     - as whole-13
+     - 0
+     - as whole-13
+   * - release-11
+     - f10f6f9
+     - both, all contexts
+     - release 1.4: ``make release`` on a clean clone: SIGNOFF PASS with the release bars and the record check at every level and context (the top 32 checks, five faults caught), in 70 minutes
+     - as whole-13
+     - 0
+     - as whole-13
+     - as whole-13
+     - 0
+     - as whole-13
 
 Records
 -------
@@ -767,5 +847,6 @@ Records
 - Timing with the metal fill (``fill-timing.rst``): the fill extracted as grounded wires on sign-off's basis, the bounds for hold and setup, the known cases beside, over and under a wire, and the keep-out of the fill from clock and slow nets.
 - Timing with the PDK's newer cell Liberty (``newer-liberty.rst``): release 1.1 keeps positive slack with revision 0.1.4, whose wider pin capacitance ranges cost up to 0.27 ns of setup.
 - Revision B: the strobe mask by a metal-only change (``eco-revision-b.rst``): the cells, clusters, masks, nets and timing of the ECO, and how Via4 and Metal5 were kept.
+- Release 1.4 (``release-1.4.rst``): revision C, the handshake's reset faults and their repair, what each check saw before and after, the top laid out anew with its read registers under their pins, the whole sign-off whole-13, the hand-off and the release runs, against release 1.3.
 - Release 1.3 (``release-1.3.rst``): revision B's whole sign-off whole-12, the hand-off and the release runs of commit 15e81f0 against release 1.2, and the unloaded leaf buffers of release 1.1's tree.
 - Release 1.2 (``release-1.2.rst``): the ECO reserve, the fill and newer-Liberty checks, the chain budgets from the placed hops, and the whole sign-off whole-10, the hand-off and the release runs of commit c5bf6ae against release 1.1.
