@@ -78,7 +78,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
 It runs, in order: `make bench` (the sign-off command's lock, design, bench, coverage and mutant checks at both levels), `make synth` (both levels with their constraint checks), `make place` (floorplan, scan, grid, placement and the partition's abstract at both levels), `make check-floorplan`, `make early` (the sign-off command's early run on each level's placed DEF, the partition in all four contexts), `make equivalence` (each synthesized netlist against the RTL), `make routed` (both levels through the clock trees, routing, fill and GDS), `make sim` (a scan shift simulation through all twenty chains of the routed netlists, and a four-state reset simulation of the RTL, the synthesized and the routed netlists in which no control output may be unknown), `make signoff-routed` (the sign-off command's slack, electrical, clocks, placement, macros, grid, routing and antenna groups on both routed levels), `make equivalence-final` (each level's routed netlist against the RTL) and `make checks` (the own reset crossing, clock, utilization, hold-cell, flat timing, spare-cell and kit-memory checks). It ends with a line `N passed, N failed`. It took 41 minutes on a clean clone of 68884bf, beside the whole sign-off whole-13 (run ci15, 11 passed).
 
-`make signoff` is the whole sign-off, outside CI. From a clean checkout it builds both levels to GDS, runs the sign-off command in full on the partition in each of its four placed contexts side by side, with the simulations, the equivalence of the routed netlists and the antenna check beside them, then on the top, then the own checks, among them the reset crossing check (`make check-reset-crossing`), the timing with the metal fill (`make fill-timing`), with the PDK's newer cell Liberty (`make liberty-timing`), the chain hops (`make chain-hops`) and the strobe's first repeater (`make strobe-repeater`). Its flat timing reads the parasitics that those sign-off runs extracted. It took 95 minutes in run whole-13. A run whose clone lies beside the project's locked files (`../shared`) judges the lock check; elsewhere it is not applicable. The outline that every target builds is the setting `outline` in `flow/settings.tcl` (compact, or wide for release 1.0's outline); make passes it to the top's sign-off. A failing run does not stop the later ones, and the target fails at the end if any of them failed. `make handoff` runs the own checks and the sign-off command's slack group on each level and context, and collects the hand-off in `build/handoff/`: both levels' GDS and netlists, sign-off's parasitics at each corner, the project's constraints with the partition's budgets, stand-alone constraints for each mode, context and corner, the partition's LEF abstract and Liberty views per corner, the H-tree script with its tap-arrival reports at each corner, and the flat timing reports. It fails unless a fresh timing session that reads only the hand-off reproduces sign-off's worst slacks with each stand-alone file (see Hand-off constraints in the [constraints notes](constraints/README.rst)).
+`make signoff` is the whole sign-off, outside CI. From a clean checkout it builds both levels to GDS, runs the sign-off command in full on the partition in each of its four placed contexts side by side, with the simulations, the equivalence of the routed netlists and the antenna check beside them, then on the top, then the own checks, among them the reset crossing check (`make check-reset-crossing`), the timing with the metal fill (`make fill-timing`), with the PDK's newer cell Liberty (`make liberty-timing`), the chain hops (`make chain-hops`) and the strobe's first repeater (`make strobe-repeater`). Its flat timing reads the parasitics that those sign-off runs extracted. It took 95 minutes in run whole-13. A run whose clone lies beside the project's locked files judges the lock check; elsewhere it is not applicable. The outline that every target builds is the setting `outline` in `flow/settings.tcl` (compact, or wide for release 1.0's outline); make passes it to the top's sign-off. A failing run does not stop the later ones, and the target fails at the end if any of them failed. `make handoff` runs the own checks and the sign-off command's slack group on each level and context, and collects the hand-off in `build/handoff/`: both levels' GDS and netlists, sign-off's parasitics at each corner, the project's constraints with the partition's budgets, stand-alone constraints for each mode, context and corner, the partition's LEF abstract and Liberty views per corner, the H-tree script with its tap-arrival reports at each corner, and the flat timing reports. It fails unless a fresh timing session that reads only the hand-off reproduces sign-off's worst slacks with each stand-alone file (see Hand-off constraints in the [constraints notes](constraints/README.rst)).
 
 `make release` runs the sign-off command's release bars (`--release`) on the partition in its four contexts side by side and then on the top, after the build; a release run also holds each run's main figures to `runs/signoff.csv`, which `make signoff SIGNOFF_RECORD=--record` writes.
 
