@@ -35,6 +35,11 @@ module sfs_apb_if (
   logic        sym_ready_delayed;
   logic        sym_open;
   logic        start;
+  logic        held;
+  logic        refuse;
+  logic        ready_q;
+  logic        error_q;
+  logic        pending;
 
   sfs_sync u_ack_sync (
     .clk   (clk),
@@ -43,8 +48,8 @@ module sfs_apb_if (
     .q     (ack_sync)
   );
 
-  // The symbol reset clears sym_ready at any time, so only its registered copy reaches the state machine,
-  // and every register that uses it sees one value. An access is taken only once that copy has been high
+  // The symbol reset clears sym_ready at any time, so only its registered copy reaches the state machine
+  // and the response, and every register that uses it sees one value. An access is taken only once that copy has been high
   // for a full cycle, which keeps an access that starts just under two cycles after the release on pslverr.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,7 +62,15 @@ module sfs_apb_if (
   end
 
   assign sym_open = sym_ready_q && sym_ready_delayed;
-  assign start    = (phase == IDLE) && psel && !pready && sym_open;
+
+  // A symbol reset refuses at once, from sym_ready_q, an access that the interface has taken (WAIT) or has
+  // seen at an edge without taking it (held, while it settles or drains): pready and pslverr then rise
+  // in the cycle after the first clk_apb edge that follows the assertion. Every other response is registered.
+  assign refuse  = !sym_ready_q && ((phase == WAIT) || held);
+  assign pready  = ready_q || refuse;
+  assign pslverr = error_q || refuse;
+  assign pending = psel && !pready;
+  assign start   = (phase == IDLE) && pending && sym_open;
 
   // REQUEST WORDS
   // No reset: the symbol side may still take them after this side's reset has cleared req.
@@ -71,17 +84,21 @@ module sfs_apb_if (
 
   // After a reset of this side the acknowledge synchronizer reads low for two
   // cycles whatever the symbol side holds, so it is trusted only after that.
+  // prdata is zero but in the cycle of a registered response.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase     <= SETTLE;
       settled   <= 1'b0;
       req       <= 1'b0;
+      held      <= 1'b0;
       prdata    <= '0;
-      pready    <= 1'b0;
-      pslverr   <= 1'b0;
+      ready_q   <= 1'b0;
+      error_q   <= 1'b0;
     end else begin
-      pready  <= 1'b0;
-      pslverr <= 1'b0;
+      ready_q <= 1'b0;
+      error_q <= 1'b0;
+      prdata  <= '0;
+      held    <= pending && ((phase == SETTLE) || (phase == DRAIN));
 
       case (phase)
         SETTLE: begin
@@ -103,25 +120,22 @@ module sfs_apb_if (
           req <= start;
           if (start) begin
             phase <= WAIT;
-          end else if (psel && !pready) begin
-            prdata  <= '0;
-            pslverr <= 1'b1;
-            pready  <= 1'b1;
+          end else if (pending) begin
+            error_q <= 1'b1;
+            ready_q <= 1'b1;
           end
         end
 
         default: begin
-          if (!sym_open) begin
+          if (!sym_ready_q) begin
+            // refused in this cycle
             req     <= 1'b0;
-            prdata  <= '0;
-            pslverr <= 1'b1;
-            pready  <= 1'b1;
             phase   <= DRAIN;
           end else if (ack_sync) begin
             req     <= 1'b0;
             prdata  <= ack_rdata;
-            pslverr <= ack_error;
-            pready  <= 1'b1;
+            error_q <= ack_error;
+            ready_q <= 1'b1;
             phase   <= DRAIN;
           end
         end
@@ -134,5 +148,7 @@ module sfs_apb_if (
   // is low at the first edge, which has no history and may sample a random start state.
   assert property (@(posedge clk) $past(1'b1) && $changed({req_addr, req_wdata, req_write}) |-> $past(start));
   assert property (@(posedge clk) $past(1'b1) && req |-> phase == WAIT);
+  // A refusal is never also a registered response, and a refused read returns zero.
+  assert property (@(posedge clk) $past(1'b1) && refuse |-> !ready_q && prdata == '0);
 
 endmodule

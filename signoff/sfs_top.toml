@@ -122,7 +122,7 @@ reason = "address, data and direction have no reset and are loaded only as the r
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
-to = ["u_apb_if.prdata", "u_apb_if.pslverr"]
+to = ["u_apb_if.prdata", "u_apb_if.error_q"]
 reason = "read data and error have no reset and are loaded only as the acknowledge rises, so neither reset changes them while the synchronized acknowledge can be high; the APB side takes them only on the synchronized acknowledge"
 
 [[allow]]
