@@ -315,7 +315,7 @@ Both lengths cover the two-stage synchronizers in both domains and every handsha
 Access in flight and first accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``rst_sym_n`` asserted during an access: the access ends with ``apb_pslverr``, unless its acknowledge had already crossed to the APB side. ``apb_pready`` and ``apb_pslverr`` rise at the second rising edge of ``clk_apb`` after the assertion, or at the third for an access that starts while the interface still waits for the previous acknowledge to drop. In silicon either can be one edge later for an assertion just ahead of an edge. An access whose acknowledge had crossed completes normally, and a read returns the register's value. A write either takes effect before the reset (and is then cleared by it) or not at all, and nothing of it is applied after the release. A write that the symbol domain acknowledged less than about two ``clk_apb`` cycles before the reset can end with ``apb_pslverr`` and still have taken effect.
+- ``rst_sym_n`` asserted during an access: the access ends with ``apb_pslverr`` within two cycles of ``clk_apb``, unless its acknowledge had already crossed to the APB side. ``apb_pready`` and ``apb_pslverr`` rise after the first rising edge of ``clk_apb`` that follows the assertion, and the master samples them at the second. This holds whether the access started with the interface idle or while it still waited for the previous acknowledge to drop, and whether the assertion falls in the setup phase or later. In silicon an assertion within a setup time of a ``clk_apb`` edge can move both one edge later. An access whose acknowledge had crossed completes normally, and a read returns the register's value. A write either takes effect before the reset (and is then cleared by it) or not at all, and nothing of it is applied after the release. A write that the symbol domain acknowledged less than about two ``clk_apb`` cycles before the reset can end with ``apb_pslverr`` and still have taken effect.
 - ``apb_presetn`` asserted during an access: the access is abandoned. A write that the symbol domain had already taken is applied once, to the register and with the value written, and never twice. No other register changes. The symbol domain drops its acknowledge when it sees the request gone. A read of ``CAND`` or ``HDR`` that still waits for its memory ends on the symbol side without an acknowledge, and delays the first access after the release by up to the rest of that wait (about K + 4 cycles of ``clk_sym`` during the SELECT scan).
 - First access after ``rst_sym_n`` rises: an access whose setup phase is less than two ``clk_apb`` cycles after the release ends with ``apb_pslverr``. One that starts six or more ``clk_apb`` cycles after the release completes normally. In between, either can happen.
 - First access after ``apb_presetn`` rises: the interface holds ``apb_pready`` low until its own synchronizer releases and any old acknowledge has dropped, then completes the access normally.
