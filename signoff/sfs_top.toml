@@ -150,3 +150,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/abandoned_read_acked.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refusal_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refusal_drain_late.patch"
+fails = "bench"
