@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. For release 1.2 the ECO reserve (specification, section ECO reserve) and the method of the timing check with the metal fill (run record Timing with the metal fill) were reviewed from the requirements and those two sections alone, before the first full build, which added R21 to R35. Revision B's strobe mask (interface specification, section Strobe mask) and its method as a metal-only change (now specification, section Revisions, and the run record Revision B: the strobe mask by a metal-only change) were reviewed from the requirements and those sections alone before the ECO script was written, which added R36 to R52. R53 came from writing revision B's bench from the interface specification. R54 to R57 are faults of the APB handshake's reset crossings and of the top's crossing waivers, found after release 1.3 by working each reset alone through an access. Revision C's repair (specification, section Clocks, resets and crossings) was then reviewed from the requirements, the interface's reset rules, that section and the handshake's RTL, which added R58 and R59. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan added R11 to R14. The compact outline of release 1.1 was reviewed in the same way from the requirements and its floorplan section alone, which added R16 to R20. For release 1.2 the ECO reserve (specification, section ECO reserve) and the method of the timing check with the metal fill (run record Timing with the metal fill) were reviewed from the requirements and those two sections alone, before the first full build, which added R21 to R35. Revision B's strobe mask (interface specification, section Strobe mask) and its method as a metal-only change (now specification, section Revisions, and the run record Revision B: the strobe mask by a metal-only change) were reviewed from the requirements and those sections alone before the ECO script was written, which added R36 to R52. R53 came from writing revision B's bench from the interface specification. R54 to R57 are faults of the APB handshake's reset crossings and of the top's crossing waivers, found after release 1.3 by working each reset alone through an access. Revision C's repair (specification, section Clocks, resets and crossings) was then reviewed from the requirements, the interface's reset rules, that section and the handshake's RTL, which added R58 and R59. R60 is a fault of that repair found after release 1.4 against the interface's rule for a refused access, and revision D mends it with R59. Every row below is a fault that held for the plan, with the fix that the specification now carries and the test or run that covers it. Where a cover is not yet in place, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A read whose request drops while it waits ends in MEMORY without ``ack`` and returns to IDLE, where the next request is taken. The interface states that such a read delays the first access after the release.
      - Bench, run ``reset_sweep``: a ``CAND`` read during the SELECT scan with ``apb_presetn`` asserted during its wait, then a write read back.
    * - R59
-     - APB handshake. An access that starts while the interface still waits for the previous acknowledge to drop, with ``rst_sym_n`` asserted at its setup phase, ends with ``apb_pslverr`` at the third ``clk_apb`` edge after the assertion, not the second. A write acknowledged less than about two ``clk_apb`` cycles before the reset ends with ``apb_pslverr`` although it took effect.
+     - APB handshake. An access that starts while the interface still waits for the previous acknowledge to drop was refused under ``rst_sym_n`` only once the cleared acknowledge had passed its synchronizer and the interface was idle, at the third or fourth ``clk_apb`` edge after the assertion. A write acknowledged less than about two ``clk_apb`` cycles before the reset ends with ``apb_pslverr`` although it took effect.
      - minor
-     - None to the design. The interface gives both cases.
-     - Bench, run ``reset_sweep``: the end of an access under ``rst_sym_n`` within three ``clk_apb`` edges.
+     - An access seen at an edge while the interface settles or drains is refused from ``sym_ready_q`` at once, as in WAIT (R60). The interface gives the acknowledged write's case.
+     - Bench, run ``reset_sweep``: ``rst_sym_n`` at every ``clk_sym`` step across an access that starts while the interface drains, refused by the second ``clk_apb`` edge. Fault ``refusal_drain_late``.
+   * - R60
+     - APB handshake. Revision C answered a refusal under ``rst_sym_n`` through the registered ``pready`` and ``pslverr``, one register after ``sym_ready_q``, so an access that started idle ended at the third ``clk_apb`` edge after the assertion against the interface's two cycles.
+     - minor
+     - ``apb_pready`` and ``apb_pslverr`` are the registered response or a refusal taken straight from ``sym_ready_q``, so a refused access ends at the second edge. ``sym_ready_q`` stays the only register on the ready synchronizer's output.
+     - Bench, runs ``resets`` and ``reset_sweep``: each reset alone at every step across a write and a read, refused by the second edge. Fault ``refusal_late``. Own check ``check-reset-crossing``.

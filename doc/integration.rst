@@ -9,14 +9,15 @@ Unless a table says otherwise, the figures come from run |run|, the whole sign-o
 
 Release 1.2 (commit c5bf6ae, run whole-10) keeps this outline, its pins, straps, clocks and supplies. It adds an ECO reserve of spare cells at both levels (Hegemone-SFS specification, section ECO reserve), keeps the metal fill 1.0 um from clock and slow nets on Metal2 and Metal3, and takes the partition's chain budgets from the placed hops. Its figures at the ports are given below where they differ from |run|, and the rest in the release record (Release 1.2).
 
-Revision C
+Revision D
 ----------
 
-Release 1.4 is revision C of the top, laid out anew by the flow from its RTL. It holds revision B's strobe mask (interface specification, section Strobe mask) in the RTL, and an APB handshake that keeps its words through either reset (Hegemone-SFS specification, section Clocks, resets and crossings). Its outline, pins, pin order, supply straps, partition places, clocks and port budgets are those of releases 1.2 and 1.3, and the partition's layout is byte-identical to theirs. For the chip:
+Release 1.5 is revision D of the top, laid out anew by the flow from its RTL. It holds revision B's strobe mask (interface specification, section Strobe mask) in the RTL, and an APB handshake that keeps its words through either reset and refuses an access under ``rst_sym_n`` within two cycles of ``clk_apb`` (Hegemone-SFS specification, section Clocks, resets and crossings). Its outline, pins, pin order, supply straps, partition places, clocks and port budgets are those of releases 1.2 to 1.4, and the partition's layout is byte-identical to theirs. For the chip:
 
-- Every mask of the top is new, from the base layers up. Revision B's metal-only change does not apply to it.
-- Software sees revision B's registers. Under a reset during an access, revision C keeps the interface's rules (section Access in flight and first accesses), where revision B could complete an access with another access's data or apply a refused write after the reset. An access ended by ``rst_sym_n`` now sees ``apb_pslverr`` one ``clk_apb`` edge later than in revision B.
-- The figures of these notes come from the runs of releases 1.1 and 1.2 that they name, whose top had the same floorplan and port logic. Revision C's own sign-off figures, at the ports too, are in the release record (Release 1.4) beside release 1.3's.
+- Every mask of the top is new, from the base layers up. Revision B's metal-only change does not apply to it, and neither does revision C's layout.
+- Software sees revision B's registers. Under a reset during an access the interface's rules hold (section Access in flight and first accesses). An access that ``rst_sym_n`` refuses ends within two ``clk_apb`` cycles, as in revisions A and B, where revision C took one edge more. Revision B could complete an access with another access's data or apply a refused write after the reset.
+- ``apb_pready`` and ``apb_pslverr`` leave through one gate after their registers, within the same port budget.
+- The figures of these notes come from the runs of releases 1.1 and 1.2 that they name, whose top had the same floorplan and port logic. Revision D's own sign-off figures, at the ports too, are in the release record (Release 1.5) beside release 1.4's.
 
 Outline
 -------
@@ -362,7 +363,7 @@ Finding R15 of the design review table (Design review) showed that the input reg
 APB clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk_apb`` (50 MHz) is asynchronous to ``clk_sym`` and needs no phase relation with it. It enters at y = 1,058.40 um and is buffered by a small tree at the west end (insertion 0.515 to 0.565 ns at the slow corner). All paths between the two clocks belong to the APB handshake or to the symbol reset passed into the APB side. Request and acknowledge each cross through a two-stage synchronizer, and the words held under them, which neither reset changes, are taken only on the synchronized strobe. The symbol reset reaches the APB side through a two-stage synchronizer of its own, which asserts at once, and one more ``clk_apb`` register before the state machine uses it. Every crossing path is bounded inside the block at one period of the capturing clock. The chip's constraints should treat the two clocks as asynchronous at this block.
+``clk_apb`` (50 MHz) is asynchronous to ``clk_sym`` and needs no phase relation with it. It enters at y = 1,058.40 um and is buffered by a small tree at the west end (insertion 0.515 to 0.565 ns at the slow corner). All paths between the two clocks belong to the APB handshake or to the symbol reset passed into the APB side. Request and acknowledge each cross through a two-stage synchronizer, and the words held under them, which neither reset changes, are taken only on the synchronized strobe. The symbol reset reaches the APB side through a two-stage synchronizer of its own, which asserts at once, and one more ``clk_apb`` register before the state machine and the refusal of an access use it. Every crossing path is bounded inside the block at one period of the capturing clock. The chip's constraints should treat the two clocks as asynchronous at this block.
 
 Scan shift
 ~~~~~~~~~~

@@ -282,12 +282,13 @@ All registers are in the symbol domain. An APB access is one four-phase request 
 Either reset can come at any time during a handshake, so no register takes, as data, a value from the other domain that that domain's reset can change while it is taken:
 
 - The ready synchronizer's output, which the symbol reset clears at once, reaches the APB state machine only through one ``clk_apb`` register, ``sym_ready_q``, so every register of the state machine sees one value.
+- A symbol reset refuses an access that the APB side has taken (WAIT), or has seen at an edge while it settles or drains, straight from ``sym_ready_q``: ``apb_pready`` and ``apb_pslverr`` are the registered response or this refusal, so they rise one edge after ``sym_ready_q`` falls. The refused access leaves WAIT at the next edge without a registered response, and ``apb_prdata`` is zero outside a registered response.
 - ``req`` is low in every state but WAIT.
 - The request words have no reset and are loaded only as ``req`` rises, so an APB reset that clears ``req`` leaves them as the symbol side may still take them.
 - The acknowledge words (read data and error) have no reset and are loaded only as ``ack`` rises, so a symbol reset that clears ``ack`` leaves them as the APB side may still take them.
 - A memory read whose request drops while it waits behind the hardware still ends in MEMORY, so that no pending read is left for a later access, but raises no ``ack`` and returns to IDLE, where a new request is taken.
 
-Assertions in the RTL state the last three, and every run of the bench checks them. The own check ``check-reset-crossing`` holds the first in the routed top, since sign-off's crossing check does not follow a reset through a register's clear.
+Assertions in the RTL state that ``req`` is high only in WAIT, that both sets of words change only as their handshake starts, and that a refusal is never also a registered response, and every run of the bench checks them. The bench's reset sweeps test the memory read and the refusal's timing at the ports. The own check ``check-reset-crossing`` holds the first in the routed top, since sign-off's crossing check does not follow a reset through a register's clear.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -483,15 +484,19 @@ Revisions
      - 1.4
      - the strobe mask in the RTL, and the APB handshake's reset crossings (section Clocks, resets and crossings)
      - the flow from the RTL, the top laid out anew
+   * - D
+     - 1.5
+     - an access that ``rst_sym_n`` refuses ends within two cycles of ``clk_apb`` (section Clocks, resets and crossings)
+     - the flow from the RTL, the top laid out anew
 
-In RTL terms the strobe mask is three lines. ``sfs_regs`` holds the mask in a register that a write of ``CTRL`` loads from bit 1 of the write data, in the same cycle as ``ENABLE``, and returns it in bit 1 of a ``CTRL`` read. ``sfs_record_out`` registers ``strobe_pass && !strobe_mask`` as ``sof_strobe``. The partition is the same in all three revisions.
+In RTL terms the strobe mask is three lines. ``sfs_regs`` holds the mask in a register that a write of ``CTRL`` loads from bit 1 of the write data, in the same cycle as ``ENABLE``, and returns it in bit 1 of a ``CTRL`` read. ``sfs_record_out`` registers ``strobe_pass && !strobe_mask`` as ``sof_strobe``. The partition is the same in every revision.
 
 Revision B's ECO stage (``flow/eco_top.tcl``), its patches in ``eco/`` and its sign-off configuration stay in the tree, outside the build, and run at commit e5bf978. The ECO note in the run records describes its gates and method.
 
 RTL freeze
 ----------
 
-The RTL is frozen from the commit "Candidate table: take the read data into its register every cycle" on. The last changes before it were the ones that the first layouts, the bench and the reviews asked for: the APB ready flag delayed on release, and the read data of both top memories taken straight into their registers. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Revision C's change of the APB handshake is one, for reset faults found in the handshake after release 1.3 (design review table, R54 to R57).
+The RTL is frozen from the commit "Candidate table: take the read data into its register every cycle" on. The last changes before it were the ones that the first layouts, the bench and the reviews asked for: the APB ready flag delayed on release, and the read data of both top memories taken straight into their registers. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Revision C's change of the APB handshake is one, for reset faults found in the handshake after release 1.3 (design review table, R54 to R57), and revision D's is another, for the late refusal under ``rst_sym_n`` found after release 1.4 (R59 and R60).
 
 Two changes have been made since, both at the top's ports and both for the flat timing of run whole-2, where ``m_axis_tready`` set the worst setup path (+0.019 ns) and the inputs' hold from the pin had 0.008 ns to spare:
 - The record output takes a record that is produced against a full port into a skid register, and ``m_axis_tready`` of that cycle, registered, decides whether it follows or is dropped. ``m_axis_tready`` then reaches two registers instead of 82. The acceptance rule stays as the interface specification states it.
