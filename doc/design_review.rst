@@ -287,7 +287,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - APB handshake. The symbol reset's assertion cleared the ready synchronizer at once, and its output fed ``req``, ``phase``, ``pready``, ``pslverr`` and the words through logic of different depth. An assertion 0.1 ns before the edge that ends a setup phase could end the write with ``apb_pslverr`` and leave ``req`` high in IDLE, so the refused write was applied after the release and the next write completed OKAY without being applied.
      - serious
      - The synchronizer's output reaches the state machine only through ``sym_ready_q``, and ``req`` is low outside WAIT.
-     - Own check ``check-reset-crossing`` on the routed top: 81 endpoints on release 1.3's top, 1 on revision C's. Assertion in ``sfs_apb_if`` that ``req`` is high only in WAIT. Neither a zero-delay simulation nor sign-off's crossing check shows the race itself.
+     - Own check ``check-reset-crossing`` on the routed top: 81 endpoints on release 1.3's top, 1 on revisions C and D. Assertion in ``sfs_apb_if`` that ``req`` is high only in WAIT. Neither a zero-delay simulation nor sign-off's crossing check shows the race itself.
    * - R56
      - APB handshake. The symbol reset cleared the acknowledge words at once while the APB side's synchronized acknowledge could still be high, so a read acknowledged just before the reset could complete OKAY with some bits cleared.
      - serious

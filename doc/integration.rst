@@ -16,7 +16,7 @@ Release 1.5 is revision D of the top, laid out anew by the flow from its RTL. It
 
 - Every mask of the top is new, from the base layers up. Revision B's metal-only change does not apply to it, and neither does revision C's layout.
 - Software sees revision B's registers. Under a reset during an access the interface's rules hold (section Access in flight and first accesses). An access that ``rst_sym_n`` refuses ends within two ``clk_apb`` cycles, as in revisions A and B, where revision C took one edge more. Revision B could complete an access with another access's data or apply a refused write after the reset.
-- ``apb_pready`` and ``apb_pslverr`` leave through one gate after their registers, within the same port budget.
+- ``apb_pready`` and ``apb_pslverr`` now leave through a few gates after their registers and ``sym_ready_q``, within the same port budget.
 - The figures of these notes come from the runs of releases 1.1 and 1.2 that they name, whose top had the same floorplan and port logic. Revision D's own sign-off figures, at the ports too, are in the release record (Release 1.5) beside release 1.4's.
 
 Outline
