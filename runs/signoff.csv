@@ -61,19 +61,19 @@ sfs_corr-sw,timed_endpoints,24702
 sfs_corr-sw,wire_length_um,1.49213e+06
 sfs_top,bench_strobe_latency_cycles,19
 sfs_top,bench_symbols_per_cycle,1
-sfs_top,cell_area_um2,487170
+sfs_top,cell_area_um2,482251
 sfs_top,core_area_um2,5.49679e+06
 sfs_top,die_area_um2,5.53681e+06
 sfs_top,excepted_endpoints,490
 sfs_top,exceptions,10
-sfs_top,hold_slack_ns,0.115746
+sfs_top,hold_slack_ns,0.104805
 sfs_top,max_delays_ns,26.666
 sfs_top,period_ns,6.666
-sfs_top,power_mw,371.855
-sfs_top,setup_slack_ns,0.445674
-sfs_top,synth_cells,22086
-sfs_top,timed_endpoints,21039
-sfs_top,wire_length_um,1.66284e+06
+sfs_top,power_mw,370.731
+sfs_top,setup_slack_ns,0.373211
+sfs_top,synth_cells,22116
+sfs_top,timed_endpoints,21044
+sfs_top,wire_length_um,1.63356e+06
 sfs_top_revb,bench_strobe_latency_cycles,19
 sfs_top_revb,bench_symbols_per_cycle,1
 sfs_top_revb,cell_area_um2,479555
