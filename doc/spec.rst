@@ -282,7 +282,7 @@ All registers are in the symbol domain. An APB access is one four-phase request 
 Either reset can come at any time during a handshake, so no register takes, as data, a value from the other domain that that domain's reset can change while it is taken:
 
 - The ready synchronizer's output, which the symbol reset clears at once, reaches the APB state machine only through one ``clk_apb`` register, ``sym_ready_q``, so every register of the state machine sees one value.
-- A symbol reset refuses an access that the APB side has taken (WAIT), or has seen at an edge while it settles or drains, straight from ``sym_ready_q``: ``apb_pready`` and ``apb_pslverr`` are the registered response or this refusal, so they rise one edge after ``sym_ready_q`` falls. The refused access leaves WAIT at the next edge without a registered response, and ``apb_prdata`` is zero outside a registered response.
+- A symbol reset refuses an access that the APB side has taken (WAIT), or has seen at an edge while it settles or drains, straight from ``sym_ready_q``: ``apb_pready`` and ``apb_pslverr`` are the registered response or this refusal, so they rise as ``sym_ready_q`` falls, at the first ``clk_apb`` edge after the assertion, and the master samples them at the second. The refused access leaves WAIT at the next edge without a registered response, and ``apb_prdata`` is zero outside a registered response.
 - ``req`` is low in every state but WAIT.
 - The request words have no reset and are loaded only as ``req`` rises, so an APB reset that clears ``req`` leaves them as the symbol side may still take them.
 - The acknowledge words (read data and error) have no reset and are loaded only as ``ack`` rises, so a symbol reset that clears ``ack`` leaves them as the APB side may still take them.
