@@ -826,6 +826,76 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - as whole-13
      - 0
      - as whole-13
+   * - dev-4
+     - c285cfb
+     - top (revision D)
+     - revision D's first layout in the working build (the partition rebuilt there, its DEF byte-identical to whole-13's): sign-off without the lock, bench and fault groups, 23 checks passed (DRC 1,400 s, LVS, rtl, crossings with 84, slack, electrical), levels failed on that build's stale partition reports; own reset crossing check 1 endpoint
+     - +0.373
+     - 0
+     - +0.105 (fast)
+     - n/a
+     - 0
+     - 482,251 um2 of cells
+   * - rdc-2
+     - 9e67920 with ``tests/faults/ready_unregistered.patch``
+     - both (revision D, fault planted)
+     - the crossing check's ``tool:`` row tried again with signoff 1.6d: crossings failed on 82 crossings from the pin ``rst_sym_n`` (a scan bypass that synthesis built with a redundant term), none from ``u_sym_ready``; without the fault it passed with 84; own reset crossing check failed with 84 endpoints (1 without the fault)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - whole-14
+     - 7aaf0e6
+     - both, all contexts
+     - release 1.5: ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout beside the locked files in 100 minutes; SIGNOFF PASS for the partition in four contexts and for revision D's top (levels, goals and seven faults included), the lock judged and passed; every own check passed
+     - +0.653 / +0.373
+     - 0
+     - +0.128 / +0.105 (fast)
+     - as whole-10
+     - 0
+     - 576,036 / 482,251 um2 of cells
+   * - ci16
+     - 7aaf0e6
+     - both
+     - ``.ci/run`` on a clean clone with an empty home folder, beside whole-14: 11 passed, 0 failed, 47 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - handoff-13
+     - febfcb0
+     - both
+     - release 1.5: ``make handoff`` in whole-14's clone moved to febfcb0: passed in 27 minutes; 72 files; all 30 stand-alone constraint files reproduced sign-off's slacks
+     - as whole-14
+     - 0
+     - as whole-14
+     - as whole-14
+     - 0
+     - as whole-14
+   * - release-12
+     - febfcb0
+     - both, all contexts
+     - release 1.5: ``make release`` on a clean clone: ended with its machine during the top's run, no verdict for the top; the partition had given SIGNOFF PASS with the release bars in all four contexts (30 checks each)
+     - as whole-14
+     - 0
+     - as whole-14
+     - as whole-14
+     - 0
+     - as whole-14
+   * - release-13
+     - febfcb0
+     - both, all contexts
+     - release 1.5: ``make release`` on a clean clone on a new machine: SIGNOFF PASS with the release bars and the record check at every level and context (the partition 30 checks in each of ne, se, sw and nw, the top 32 checks with seven faults caught), its figures those of whole-14 in ``runs/signoff.csv`` (top setup +0.373 ns, hold +0.105 ns, 370.73 mW), in 94 minutes
+     - as whole-14
+     - 0
+     - as whole-14
+     - as whole-14
+     - 0
+     - as whole-14
 
 Records
 -------
@@ -847,6 +917,7 @@ Records
 - Timing with the metal fill (``fill-timing.rst``): the fill extracted as grounded wires on sign-off's basis, the bounds for hold and setup, the known cases beside, over and under a wire, and the keep-out of the fill from clock and slow nets.
 - Timing with the PDK's newer cell Liberty (``newer-liberty.rst``): release 1.1 keeps positive slack with revision 0.1.4, whose wider pin capacitance ranges cost up to 0.27 ns of setup.
 - Revision B: the strobe mask by a metal-only change (``eco-revision-b.rst``): the cells, clusters, masks, nets and timing of the ECO, and how Via4 and Metal5 were kept.
+- Release 1.5 (``release-1.5.rst``): revision D, the refusal under ``rst_sym_n`` within two cycles again, what each check saw before and after, the crossing check's ``tool:`` row tried again, the whole sign-off whole-14, the hand-off and the release runs, against release 1.4.
 - Release 1.4 (``release-1.4.rst``): revision C, the handshake's reset faults and their repair, what each check saw before and after, the top laid out anew with its read registers under their pins, the whole sign-off whole-13, the hand-off and the release runs, against release 1.3.
 - Release 1.3 (``release-1.3.rst``): revision B's whole sign-off whole-12, the hand-off and the release runs of commit 15e81f0 against release 1.2, and the unloaded leaf buffers of release 1.1's tree.
 - Release 1.2 (``release-1.2.rst``): the ECO reserve, the fill and newer-Liberty checks, the chain budgets from the placed hops, and the whole sign-off whole-10, the hand-off and the release runs of commit c5bf6ae against release 1.1.
