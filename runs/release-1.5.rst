@@ -98,6 +98,10 @@ Every run used a fresh clone with an empty home folder and its own build, except
      - febfcb0
      - ``make release`` on a new machine
      - SIGNOFF PASS with the release bars and the record check at every level and context (the partition 30 checks in each of ne, se, sw and nw, the top 32 checks with seven faults caught), its figures those of whole-14 in ``runs/signoff.csv`` (top setup +0.373 ns, hold +0.105 ns, 370.73 mW), in 94 minutes
+   * - ci17
+     - 7e92b09
+     - ``bash .ci/run``
+     - 11 passed, 0 failed, in 53 minutes, alone on the new machine
 
 febfcb0 adds whole-14's figures to ``runs/signoff.csv`` and nothing else, so release-12, release-13 and handoff-13 run whole-14's sources.
 

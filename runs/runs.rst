@@ -896,6 +896,16 @@ One line per run that reached a stage. Slack is at the slow corner (1.08 V, 125 
      - as whole-14
      - 0
      - as whole-14
+   * - ci17
+     - 7e92b09
+     - both
+     - ``.ci/run`` on a clean clone with an empty home folder, alone on a new machine after release-13: 11 passed, 0 failed, 53 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------

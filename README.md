@@ -6,7 +6,7 @@ Hegemone-SFS is the start-of-superframe acquisition subsystem of a wideband DVB-
 
 The picture is the routed top of release 1.5 (run whole-14): the four partitions around the spine, the H-tree's trunk along the spine's centre line, the candidate table next to the channel and the header buffer at the east end. The stripes over the partitions are the top's TopMetal2 straps and the routing obstructions over the partitions' TopMetal2 fill. Pictures of the placed levels, the routed partition and the congestion maps are in `doc/images/`.
 
-**Release 1.5 is commit febfcb0, revision D of the top.** It mends one rule of revision C's APB handshake: an access that `rst_sym_n` refuses ends with `apb_pslverr` within two cycles of `clk_apb` again, whether it started with the interface idle or while the interface drained the previous acknowledge (interface specification, section Access in flight and first accesses; specification, section Clocks, resets and crossings; review table R59 and R60). `apb_pready` and `apb_pslverr` are the registered response or a refusal taken straight from `sym_ready_q`, which stays the only register on the ready synchronizer's output. The bench holds every refusal to the second edge, across accesses that start idle and while draining, and fails on revision C's RTL and on two planted faults. The flow lays the top out anew; the partition's layout is byte-identical to release 1.4's. `make signoff` ran as one command on a clean checkout of 7aaf0e6 and gave SIGNOFF PASS for the partition in all four contexts and for the top, with every own check passing (run whole-14); febfcb0 adds its figures to `runs/signoff.csv`. `make release` on a clean clone of febfcb0 gave SIGNOFF PASS with the release bars and the record check at every level and context (run release-13), and `make handoff` passed on it (run handoff-13). CI's command passed on 7aaf0e6 (run ci16). The run record Release 1.5 has the fault, what each check saw before and after, and every figure against release 1.4. Sign-off's crossing check still does not follow a reset through a register's clear; the pending list holds that as a `tool:` row, tried again on this release (run rdc-2), and the own check `make check-reset-crossing` stands in for it.
+**Release 1.5 is commit febfcb0, revision D of the top.** It mends one rule of revision C's APB handshake: an access that `rst_sym_n` refuses ends with `apb_pslverr` within two cycles of `clk_apb` again, whether it started with the interface idle or while the interface drained the previous acknowledge (interface specification, section Access in flight and first accesses; specification, section Clocks, resets and crossings; review table R59 and R60). `apb_pready` and `apb_pslverr` are the registered response or a refusal taken straight from `sym_ready_q`, which stays the only register on the ready synchronizer's output. The bench holds every refusal to the second edge, across accesses that start idle and while draining, and fails on revision C's RTL and on two planted faults. The flow lays the top out anew; the partition's layout is byte-identical to release 1.4's. `make signoff` ran as one command on a clean checkout of 7aaf0e6 and gave SIGNOFF PASS for the partition in all four contexts and for the top, with every own check passing (run whole-14); febfcb0 adds its figures to `runs/signoff.csv`. `make release` on a clean clone of febfcb0 gave SIGNOFF PASS with the release bars and the record check at every level and context (run release-13), and `make handoff` passed on it (run handoff-13). CI's command passed on 7aaf0e6 (run ci16) and on 7e92b09, which adds only records (run ci17). The run record Release 1.5 has the fault, what each check saw before and after, and every figure against release 1.4. Sign-off's crossing check still does not follow a reset through a register's clear; the pending list holds that as a `tool:` row, tried again on this release (run rdc-2), and the own check `make check-reset-crossing` stands in for it.
 
 **Release 1.4 is commit f10f6f9**, revision C: revision B's strobe mask in the RTL and the APB handshake's reset crossings mended, the top laid out anew (run record Release 1.4). **Release 1.3 is commit 15e81f0**, revision B: the strobe mask as a metal-only change of release 1.2's routed top through the ECO reserve (run record Revision B: the strobe mask by a metal-only change). Its ECO stage (`flow/eco_top.tcl`, `eco/`, `signoff/sfs_top_revb.toml`) stays in the tree outside the build and CI, and runs at commit e5bf978. **Release 1.2 is commit c5bf6ae**, revision A, with the ECO reserve, the fill and newer-Liberty checks and the chain budgets from the placed hops (run record Release 1.2). **Release 1.1 is commit 5db9456**, the compact outline without the reserve (run record Release 1.1). **Release 1.0 is commit 8169a39**, the wide outline (run record Release 1.0). Check out a commit to build its release exactly. The current scripts still build the wide outline with `set outline wide` in `flow/settings.tcl`, but that build was neither run nor signed off, and its record check would fail, since runs/signoff.csv holds the compact outline's figures. RTL is frozen (see the specification's section on RTL freeze); the changes of revisions C and D name their reasons.
 
@@ -77,7 +77,7 @@ The test command, which CI runs on a clean checkout through `.ci/run`, is
 
     bash .ci/run
 
-It runs, in order: `make bench` (the sign-off command's lock, design, bench, coverage and mutant checks at both levels), `make synth` (both levels with their constraint checks), `make place` (floorplan, scan, grid, placement and the partition's abstract at both levels), `make check-floorplan`, `make early` (the sign-off command's early run on each level's placed DEF, the partition in all four contexts), `make equivalence` (each synthesized netlist against the RTL), `make routed` (both levels through the clock trees, routing, fill and GDS), `make sim` (a scan shift simulation through all twenty chains of the routed netlists, and a four-state reset simulation of the RTL, the synthesized and the routed netlists in which no control output may be unknown), `make signoff-routed` (the sign-off command's slack, electrical, clocks, placement, macros, grid, routing and antenna groups on both routed levels), `make equivalence-final` (each level's routed netlist against the RTL) and `make checks` (the own reset crossing, clock, utilization, hold-cell, flat timing, spare-cell and kit-memory checks). It ends with a line `N passed, N failed`. It took 47 minutes on a clean clone of 7aaf0e6, beside the whole sign-off whole-14 (run ci16, 11 passed).
+It runs, in order: `make bench` (the sign-off command's lock, design, bench, coverage and mutant checks at both levels), `make synth` (both levels with their constraint checks), `make place` (floorplan, scan, grid, placement and the partition's abstract at both levels), `make check-floorplan`, `make early` (the sign-off command's early run on each level's placed DEF, the partition in all four contexts), `make equivalence` (each synthesized netlist against the RTL), `make routed` (both levels through the clock trees, routing, fill and GDS), `make sim` (a scan shift simulation through all twenty chains of the routed netlists, and a four-state reset simulation of the RTL, the synthesized and the routed netlists in which no control output may be unknown), `make signoff-routed` (the sign-off command's slack, electrical, clocks, placement, macros, grid, routing and antenna groups on both routed levels), `make equivalence-final` (each level's routed netlist against the RTL) and `make checks` (the own reset crossing, clock, utilization, hold-cell, flat timing, spare-cell and kit-memory checks). It ends with a line `N passed, N failed`. It took 53 minutes on a clean clone of 7e92b09, alone on the machine (run ci17, 11 passed), and 47 minutes on 7aaf0e6 beside the whole sign-off whole-14 (run ci16).
 
 `make signoff` is the whole sign-off, outside CI. From a clean checkout it builds both levels to GDS, runs the sign-off command in full on the partition in each of its four placed contexts side by side, with the simulations, the equivalence of the routed netlists and the antenna check beside them, then on the top, then the own checks, among them the reset crossing check (`make check-reset-crossing`), the timing with the metal fill (`make fill-timing`), with the PDK's newer cell Liberty (`make liberty-timing`), the chain hops (`make chain-hops`) and the strobe's first repeater (`make strobe-repeater`). Its flat timing reads the parasitics that those sign-off runs extracted. It took 100 minutes in run whole-14. A run whose clone lies beside the project's locked files judges the lock check; elsewhere it is not applicable. The outline that every target builds is the setting `outline` in `flow/settings.tcl` (compact, or wide for release 1.0's outline); make passes it to the top's sign-off. A failing run does not stop the later ones, and the target fails at the end if any of them failed. `make handoff` runs the own checks and the sign-off command's slack group on each level and context, and collects the hand-off in `build/handoff/`: both levels' GDS and netlists, sign-off's parasitics at each corner, the project's constraints with the partition's budgets, stand-alone constraints for each mode, context and corner, the partition's LEF abstract and Liberty views per corner, the H-tree script with its tap-arrival reports at each corner, and the flat timing reports. It fails unless a fresh timing session that reads only the hand-off reproduces sign-off's worst slacks with each stand-alone file (see Hand-off constraints in the [constraints notes](constraints/README.rst)).
 
