@@ -15,9 +15,9 @@ Revision D
 Release 1.5 is revision D of the top, laid out anew by the flow from its RTL. It holds revision B's strobe mask (interface specification, section Strobe mask) in the RTL, and an APB handshake that keeps its words through either reset and refuses an access under ``rst_sym_n`` within two cycles of ``clk_apb`` (Hegemone-SFS specification, section Clocks, resets and crossings). Its outline, pins, pin order, supply straps, partition places, clocks and port budgets are those of releases 1.2 to 1.4, and the partition's layout is byte-identical to theirs. For the chip:
 
 - Every mask of the top is new, from the base layers up. Revision B's metal-only change does not apply to it, and neither does revision C's layout.
-- Software sees revision B's registers. Under a reset during an access the interface's rules hold (section Access in flight and first accesses). An access that ``rst_sym_n`` refuses ends within two ``clk_apb`` cycles, as in revisions A and B, where revision C took one edge more. Revision B could complete an access with another access's data or apply a refused write after the reset.
+- Software sees revision B's registers. Under a reset during an access the interface's rules hold (section Access in flight and first accesses). An access that ``rst_sym_n`` refuses ends within two ``clk_apb`` cycles. Revision B could complete an access with another access's data or apply a refused write after the reset.
 - ``apb_pready`` and ``apb_pslverr`` now leave through a few gates after their registers and ``sym_ready_q``, within the same port budget.
-- The figures of these notes come from the runs of releases 1.1 and 1.2 that they name, whose top had the same floorplan and port logic. Revision D's own sign-off figures, at the ports too, are in the release record (Release 1.5) beside release 1.4's.
+- The figures of these notes come from the runs of releases 1.1 and 1.2 that they name, whose top had the same floorplan and, but for ``apb_pready`` and ``apb_pslverr``, the same port logic. Revision D's own sign-off figures, at the ports too, are in the release record (Release 1.5) beside release 1.4's.
 
 Outline
 -------
